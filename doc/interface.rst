@@ -65,7 +65,7 @@ The accepted beats are written to the host as orbit blocks. A block opens with t
 * software clears ``ENABLE``, or
 * software writes 1 to ``FLUSH``.
 
-A block closed by ``ENABLE`` or ``FLUSH`` ends after the last beat accepted before the core received the request. A crossing in progress at that moment is split, and its later beats open the next block, which has its own header with the same orbit number. With no block open, clearing ``ENABLE`` or writing ``FLUSH`` has no effect on the host.
+A block closed by ``ENABLE`` or ``FLUSH`` ends after the last beat accepted up to and including the core cycle in which the request arrives (the cycle of the FLUSH word, or the first cycle with ENABLE clear). A crossing in progress at that moment is split, and its later beats open the next block, which has its own header with the same orbit number. With no block open, clearing ``ENABLE`` or writing ``FLUSH`` has no effect on the host.
 
 A block is a header beat, one or more data beats and a trailer beat, each 64 bytes. Word k of a beat is ``tdata[64k+63:64k]``.
 
@@ -93,7 +93,7 @@ Header     0       63:0       0x4F42_425F_4845_4144 (ASCII "OBB_HEAD", read from
 Trailer    0       63:0       0x4F42_425F_5441_494C (ASCII "OBB_TAIL", read from bit 63)
            1       31:0       Data beat count of the block
            1       63:32      Crossing count of the block (accepted beats with ``agg_tlast`` high)
-           2       31:0       Run number
+           2       31:0       Run number (the header's)
            2       63:32      Orbit number
            7       63:32      CRC-32
 =========  ======  =========  ==========================================================
@@ -105,7 +105,7 @@ The block's beats are written into 4 KB pages, 64 beats a page. A block always s
 DMA write port
 --------------
 
-The port follows the AXI4-Stream handshake, with the controller's request sideband. A write request is one or more beats, the last with ``dma_tlast`` high. ``dma_addr``, ``dma_len`` and ``dma_tag`` are valid with the first beat of a request and are don't-care on later beats. Each page is written as two requests, always in this order:
+The port follows the AXI4-Stream handshake, with the controller's request sideband. A write request is one or more beats, the last with ``dma_tlast`` high. ``dma_addr``, ``dma_len`` and ``dma_tag`` are valid with the first beat of a request and are don't-care on later beats. ``dma_tkeep`` is zero while ``dma_tvalid`` is low. Each page is written as two requests, always in this order:
 
 =============  ===================================  ==================  ============================  ====================
 Request        ``dma_addr``                         ``dma_len``         Beats                         ``dma_tkeep``
@@ -119,7 +119,7 @@ Here N is the ring size, 2 to the power ``RING_LOG2``, and the slot is the page'
 =========  ================================================================
 Bytes      Descriptor field
 =========  ================================================================
-0 to 3     Slot count at commit (13 bits, zero-extended)
+0 to 3     The page's slot: the slots-taken count before this page's commit (13 bits, zero-extended)
 4 and 5    Data length in bytes (64 x beat count)
 6          Flags: bit 0 first page of a block (holds the header), bit 1 last page of a block (holds the trailer)
 7          Zero
@@ -132,7 +132,7 @@ Pages leave the block in the order in which they were filled, and a page's descr
 Tags and completions
 ~~~~~~~~~~~~~~~~~~~~
 
-Each request carries a tag from a free list of the 32 tags, taken in first-in, first-out order, so that a tag is reused as late as possible. Tags start in the order 0 to 31 after reset. A tag is in flight from the first beat of its request until its completion. The controller returns each tag once, in any order, by a one-cycle pulse of ``dma_cpl_valid`` with ``dma_cpl_tag``. The tag then returns to the tail of the free list.
+Each request carries a tag from a free list of the 32 tags, taken in first-in, first-out order, so that a tag is reused as late as possible. Tags start in the order 0 to 31 after reset. A tag is in flight from the transfer of its request's first beat until its completion, and a completion for it is accepted from the cycle after that transfer. A completion in the same cycle as the first beat, or before it, is for a tag not in flight. The controller returns each tag once, in any order, by a one-cycle pulse of ``dma_cpl_valid`` with ``dma_cpl_tag``. The tag then returns to the tail of the free list.
 
 A page is freed for reuse when the completions of both of its requests have arrived. A completion for a tag that is not in flight is dropped and counted in ``BAD_CPL_COUNT``. Two completions can arrive for one page in any order, including in consecutive cycles. A completion that frees a page and the allocation of a new page can occur in the same cycle. The freed page is then available from the cycle after, and the allocation in that cycle takes another free page or waits.
 
@@ -209,8 +209,10 @@ Reset            Core (``clk``)                                                 
 ``presetn``      Abort: ``agg_tready`` falls at once, the request in progress on the   All registers reset. Both halves of each crossing reset.
                  DMA port is completed, every outstanding completion is awaited,
                  then the core returns to its reset state and discards the pages
-                 that were not sent.
+                 that were not sent (see below).
 ===============  ====================================================================  =================================================================
+
+During an abort the DMA writer commits no page and starts reading no committed page. Every data beat already in the read pipeline is sent, so a data write is never cut short. Its descriptor is dropped unless it has already reached the port register, so the slot of an aborted page is never published. ``agg_tready`` falls in the cycle after ``abort`` is seen by the core, and a beat transferred before that is discarded with the rest of the core's state.
 
 The controller is reset with ``rst_n`` and returns no completion for a request from before the reset. It is not reset with ``presetn``, which is why an APB reset does not cut a request short. After an APB reset, software waits for STATUS.IDLE, programs the ring again and writes CONS_IDX equal to the slots taken, which the core has reset to zero.
 
@@ -226,9 +228,9 @@ Case                                                    Outcome
 ======================================================  ================================================================================
 Two completions of one page, any order or same cycle    The page is freed after the second. Completions are taken one a cycle, as the port allows.
 Completion and allocation in one cycle                  The allocation does not see the page freed in that cycle; it is free from the next.
-Completion for a tag not in flight                      Dropped, BAD_CPL_COUNT incremented, no page or tag state changes.
+Completion for a tag not in flight                      Dropped, BAD_CPL_COUNT incremented, no page or tag state changes. This includes a completion before or in the cycle of its request's first beat.
 Consumer-index write during a credit check              The check uses the index that the core holds in that cycle; a late index only withholds credit.
-ENABLE clear or FLUSH against an orbit change           Whichever the core sees first closes the block. The beat of the new orbit opens the next block if ENABLE is still set.
+ENABLE clear or FLUSH against an orbit change           Whichever the core sees first closes the block. The beat of the new orbit opens the next block if ENABLE is still set. A CTRL write with ENABLE and FLUSH both set closes the block once.
 ENABLE clear or FLUSH during a crossing                 The block closes after the last accepted beat; the crossing continues in the next block.
 APB write during a crossing transfer                    The register updates at once; the word reloads after the acknowledge. CTRL writes stall while one is pending.
 Reset during any of these                               The reset's own outcome above applies; a request on the DMA port is never cut short by ``presetn``.
