@@ -161,7 +161,7 @@ The consumer index reaches the core through the clock crossing some 30 ns after 
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Byte strobes apply to writes of read-write fields. An access to an address not listed, a write to a read-only register, and a write of an illegal ``RING_LOG2`` complete with ``apb_slverr`` high and change nothing. Reads of unlisted addresses return zero. Unused bits read as zero.
+All registers are 32 bits wide at word addresses. Every transfer has one wait state: ``apb_ready`` is first high in the second cycle of the access phase, and a write takes effect in the cycle in which ``apb_ready`` is high. A transfer cut by a reset is held and completes once the reset has ended. Byte strobes apply to writes of read-write fields. An access to an address not listed, a write to a read-only register, and a write of an illegal ``RING_LOG2`` complete with ``apb_slverr`` high and change nothing. Reads of unlisted addresses return zero. Unused bits read as zero.
 
 =======  ===============  ======  =============  ==========================================================
 Offset   Name             Access  Reset          Fields
@@ -186,14 +186,16 @@ STATUS fields:
 
 * IDLE is high when the core holds no open block, no page and no request, and no abort is in progress.
 * ABORT is high from an APB reset until the core has finished its abort (see Resets).
-* RESET_SEEN is set by every core reset and cleared by writing 1. It is high after power-up with both resets.
+* RESET_SEEN is set by every core reset, including the one that ends an abort, and cleared by writing 1. A set in the same cycle as the clear wins. It is high after power-up with both resets.
 * CTRL_PENDING is high from a write to CTRL until the core has acknowledged the word that carries it.
 
-PROD_IDX, ORBIT_COUNT, PAGE_COUNT, BAD_CPL_COUNT, IDLE and ABORT are a snapshot that the core sends across the clock crossing about every 40 ns. All of them are taken in one core cycle, so they agree with each other, and a read can be up to about 60 ns old. A read never returns a producer index above the true one.
+PROD_IDX, ORBIT_COUNT, PAGE_COUNT, BAD_CPL_COUNT, IDLE and ABORT are a snapshot that the core sends across the clock crossing about every 40 ns. All of them are taken in one core cycle, so they agree with each other, and a read can be up to about 60 ns old. A read never returns a producer index above the true one. IDLE and ABORT read zero after either reset until the first snapshot after it has arrived, about 40 ns after the reset ends.
 
 Configuration reaches the core as one word that crosses the clock boundary, loaded whenever a core-bound register has been written and the previous word has been acknowledged. CTRL, RUN, RING, the bases and CONS_IDX are core-bound. The core applies each word as a whole, so a word never shows half of one write.
 
 A write to CTRL is held pending until the word that carries it has been acknowledged by the core. While it is pending a further write to CTRL is stalled with ``apb_ready`` low, so every ENABLE clear and every FLUSH reaches the core. Writes to the other registers are not stalled, and consecutive writes to CONS_IDX can be merged into one word, of which the core sees the last.
+
+A write of RING with ``apb_strb[0]`` low leaves RING_LOG2 unchanged and is not an error. Any write to CTRL counts for CTRL_PENDING and the stall, even one that changes nothing.
 
 RUN is taken into a block's header when the block opens. RING and the bases are applied at each commit. Software changes RING, DATA_BASE and DESC_BASE only while STATUS.IDLE is high and ENABLE is clear.
 
@@ -205,7 +207,7 @@ Both reset pins are asynchronous. Each is synchronized in every domain that it r
 ===============  ====================================================================  =================================================================
 Reset            Core (``clk``)                                                         APB side (``pclk``)
 ===============  ====================================================================  =================================================================
-``rst_n``        Whole core in reset. ``agg_tready`` low, completions ignored.          Crossing's APB half, ENABLE and CONS_IDX reset, RESET_SEEN set. Other registers kept. APB transfers stall (``apb_ready`` low) until the reset has ended in both domains.
+``rst_n``        Whole core in reset. ``agg_tready`` low, completions ignored.          Crossing's APB half, ENABLE and CONS_IDX reset, RESET_SEEN set. Other registers kept. APB transfers stall (``apb_ready`` low) until the synchronized reset has ended in the ``pclk`` domain, which is after it has ended in the core.
 ``presetn``      Abort: ``agg_tready`` falls at once, the request in progress on the   All registers reset. Both halves of each crossing reset.
                  DMA port is completed, every outstanding completion is awaited,
                  then the core returns to its reset state and discards the pages

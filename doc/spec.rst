@@ -161,14 +161,16 @@ Control
 Clock crossing
 ~~~~~~~~~~~~~~
 
-Configuration crosses into the core as one held word of 162 bits (ENABLE, a FLUSH flag, RUN, RING_LOG2, the two bases and CONS_IDX), qualified by a request toggle through a three-stage synchronizer. The core captures the word on a toggle edge and returns an acknowledge toggle through a two-stage synchronizer. The status snapshot (IDLE, ABORT, PROD_IDX and the three counters) crosses back the same way, with two stages into ``pclk`` and three back into ``clk``. In each direction a new word is loaded only after the acknowledge of the last one has returned, so a word is never sampled while it changes. Nothing else crosses between the domains. The crossing paths are bounded by a maximum delay of one core period.
+Configuration crosses into the core as one held word of 162 bits (ENABLE, a FLUSH flag, RUN, RING_LOG2, the two bases and CONS_IDX), qualified by a request toggle through a three-stage synchronizer. The core captures the word on a toggle edge and returns an acknowledge toggle through a two-stage synchronizer. The status snapshot (IDLE, ABORT, PROD_IDX, the three counters and a flag that the core has been reset since the previous snapshot, 96 bits) crosses back the same way, with two stages into ``pclk`` and three back into ``clk``. In each direction a new word is loaded only after the acknowledge of the last one has returned, so a word is never sampled while it changes. Nothing else crosses between the domains. The crossing paths are bounded by a maximum delay of one core period.
 
 Resets
 ~~~~~~
 
 ``rst_n`` is synchronized by three stages into ``clk`` and two into ``pclk``. ``presetn`` is synchronized by two stages into ``pclk`` and three into ``clk``. Every synchronized reset is used as a synchronous reset, and every clock gate's enable includes its domain's reset, so a gated bank sees clock edges during reset.
 
-The core reset is the synchronized ``rst_n`` or the end of an abort. ``agg_tready`` is masked by the core reset, so no beat is accepted in the first reset cycle. The synchronized ``presetn`` in the core starts an abort: ``abort`` is set, the ingress drops ``agg_tready``, the DMA writer commits no further page, the request in progress finishes, and when ``back_quiet`` is seen the reset control asserts ``core_rst`` for four cycles and clears ``abort``. Each half of a crossing is reset by either reset.
+The core reset is the synchronized ``rst_n`` or the end of an abort. ``agg_tready`` is masked by the core reset, so no beat is accepted in the first reset cycle. The synchronized ``presetn`` in the core starts an abort: ``abort`` is set, the ingress drops ``agg_tready``, the DMA writer commits no further page, the request in progress finishes, and when ``back_quiet`` is seen, no earlier than the eighth cycle of the abort, the reset control asserts ``core_rst`` for four cycles, or until the synchronized ``presetn`` has ended in the core if that is later, and then clears ``abort``. The wait of eight cycles lets a commit made just before the back saw ``abort`` count. Each half of a crossing is reset by either reset.
+
+The core takes no configuration word during an abort, so the request in progress keeps the ring and bases that it started with. Every core reset returns the core's copy of the configuration to the register reset values. Either reset marks the configuration word for loading, so the registers that ``rst_n`` keeps reach the core again once both halves of the crossing are out of reset. ``core_rst`` is a flip-flop that starts asserted from a zero start.
 
 Modes
 -----
