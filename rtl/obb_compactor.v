@@ -273,8 +273,12 @@ module obb_compactor (
   // packed_ready, which comes late from the framer, only picks one of them.
   wire emit = packed_valid_q && packed_ready;
   wire emit_words = emit && !packed_marker_q;
-  wire [2:0] shift = word_count[2:0];
-  wire [4:0] insert_end = {2'b00, shift} + {1'b0, group_count};
+
+  // word positions of the waiting group, decoded a cycle ahead
+  reg  [15:0] group_span;
+  reg  [15:0] pad_after_group;
+  reg  [7:0]  pad_from_shift;
+  reg  [63:0] rotate_select;
 
   genvar outcome;
 
@@ -290,14 +294,34 @@ module obb_compactor (
       wire [4:0] rounded_count = end_count == 5'd0 ? 5'd0 : (end_count <= 5'd8 ? 5'd8 : 5'd16);
       wire [4:0] count_next = closing ? rounded_count : end_count;
       wire pending_next = closing || pending_after;
-      reg [15:0] insert_word;
-      reg [15:0] fill_word;
+      wire pad_low = closing && !insert && remaining <= 5'd7;
+      wire pad_high = closing && !insert && remaining >= 5'd8;
+      wire [15:0] insert_word = {16{insert}} & group_span;
+      wire [15:0] fill_word = ({16{closing && insert}} & pad_after_group) | {{8{pad_high}} & pad_from_shift, {8{pad_low}} & pad_from_shift};
 
-      always @(*) begin : word_select
+      // next group's positions
+      wire group_load_next = ranked_valid && (!group_valid || insert || close_marker);
+      wire [2:0] shift_next = rst ? 3'd0 : count_next[2:0];
+      wire [3:0] size_next = group_load_next ? ranked_count : group_count;
+      wire [4:0] span_end = {2'b00, shift_next} + {1'b0, size_next};
+      wire [4:0] span_round = span_end <= 5'd8 ? 5'd8 : 5'd16;
+      reg  [15:0] span_next;
+      reg  [15:0] pad_after_next;
+      reg  [7:0]  pad_from_shift_next;
+      reg  [63:0] rotate_next;
+
+      always @(*) begin : position_decode
         integer i;
+        integer k;
         for (i = 0; i < 16; i = i + 1) begin
-          insert_word[i] = insert && i >= shift && i < insert_end;
-          fill_word[i] = closing && i >= end_count && i < rounded_count;
+          span_next[i] = i >= shift_next && i < span_end;
+          pad_after_next[i] = i >= span_end && i < span_round;
+        end
+        for (i = 0; i < 8; i = i + 1) begin
+          pad_from_shift_next[i] = shift_next != 3'd0 && i >= shift_next;
+          for (k = 0; k < 8; k = k + 1) begin
+            rotate_next[8 * i + k] = shift_next == ((i - k) & 7) && k < size_next;
+          end
         end
       end
     end
@@ -314,12 +338,35 @@ module obb_compactor (
 
   assign group_advance = !group_valid || insert || close_marker;
 
+  // the rotation select of each destination word also holds whether its source
+  // word exists, which keeps the 64 selects distinct so that synthesis cannot
+  // merge them back into one high-fanout register per shift
+  always @(posedge clk) begin
+    group_span <= emit ? g_outcome[1].span_next : g_outcome[0].span_next;
+    pad_after_group <= emit ? g_outcome[1].pad_after_next : g_outcome[0].pad_after_next;
+    pad_from_shift <= emit ? g_outcome[1].pad_from_shift_next : g_outcome[0].pad_from_shift_next;
+    rotate_select <= emit ? g_outcome[1].rotate_next : g_outcome[0].rotate_next;
+  end
+
   // group rotated to the write position
   wire [575:0] group_words = {group_objects, CROSSING_TYPE, 35'd0, group_last, group_keep, group_bunch};
-  wire [511:0] rotate_one = shift[0] ? {group_words[447:0], group_words[511:448]} : group_words[511:0];
-  wire [511:0] rotate_two = shift[1] ? {rotate_one[383:0], rotate_one[511:384]} : rotate_one;
-  wire [511:0] rotated = shift[2] ? {rotate_two[255:0], rotate_two[511:256]} : rotate_two;
-  wire [63:0] last_word = group_words[575:512];
+  reg  [511:0] rotated_low;
+  reg  [511:0] rotated_high;
+
+  always @(*) begin : rotation
+    integer i;
+    integer k;
+    for (i = 0; i < 8; i = i + 1) begin
+      rotated_low[64 * i +: 64] = 64'd0;
+      rotated_high[64 * i +: 64] = {64{rotate_select[8 * i]}} & group_words[512 +: 64];
+      for (k = 0; k < 8; k = k + 1) begin
+        rotated_low[64 * i +: 64] = rotated_low[64 * i +: 64] | ({64{rotate_select[8 * i + k]}} & group_words[64 * k +: 64]);
+        if (k > 0) begin
+          rotated_high[64 * i +: 64] = rotated_high[64 * i +: 64] | ({64{rotate_select[8 * i + k]}} & group_words[64 * k +: 64]);
+        end
+      end
+    end
+  end
 
   // accumulator words
   generate
@@ -336,7 +383,7 @@ module obb_compactor (
       );
 
       always @(posedge word_clk) begin
-        word <= insert_word[w] ? rotated[64 * w +: 64] : (accumulator[64 * (w + 8) +: 64] | {64{fill_word[w]}});
+        word <= insert_word[w] ? rotated_low[64 * w +: 64] : (accumulator[64 * (w + 8) +: 64] | {64{fill_word[w]}});
       end
 
       assign accumulator[64 * w +: 64] = word;
@@ -355,7 +402,7 @@ module obb_compactor (
       );
 
       always @(posedge word_clk) begin
-        word <= insert_word[w + 8] ? (shift == w ? last_word : rotated[64 * w +: 64]) : {64{1'b1}};
+        word <= insert_word[w + 8] ? rotated_high[64 * w +: 64] : {64{1'b1}};
       end
 
       assign accumulator[64 * (w + 8) +: 64] = word;
@@ -426,10 +473,21 @@ module obb_compactor (
     end
   end
 
+  // decoded positions against the count
+  reg [15:0] span_check;
+
+  always @(*) begin : span_reference
+    integer i;
+    for (i = 0; i < 16; i = i + 1) begin
+      span_check[i] = i >= word_count[2:0] && i < word_count[2:0] + group_count;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst) begin
       assert (word_count <= 5'd16);
-      assert (!(insert && insert_end > 5'd16));
+      assert (!(insert && word_count[2:0] + group_count > 5'd16));
+      assert (!group_valid || group_span == span_check);
       assert (!((close_first || close_marker) && !block_open));
       assert (!(fire && skid_valid));
     end

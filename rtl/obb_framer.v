@@ -38,6 +38,8 @@ module obb_framer (
 
   reg          in_block;
   reg          trailer_due;
+  reg          header_mode;
+  reg          beat_mode;
   reg  [31:0]  beat_count;
   reg  [31:0]  block_orbit;
   reg  [31:0]  block_run;
@@ -91,12 +93,18 @@ module obb_framer (
   wire skid_load = fire && !consume;
   wire skid_valid_next = skid_valid ? !consume : skid_load;
 
-  // data selects do not wait for the advance, which comes late from blk_ready
-  wire choose_header = !trailer_due && !in_block;
-  wire choose_beat = !trailer_due && in_block && !current_marker;
+  // data selects do not wait for the advance, which comes late from blk_ready.
+  // They come from their own registers, decoded a cycle ahead, because each one
+  // drives several hundred data bits.
+  wire choose_header = header_mode;
+  wire choose_beat = beat_mode && !current_marker;
   wire [31:0] trailer_crossings = trailer_due ? block_crossings : current_crossings;
   wire [511:0] header_beat = {384'd0, current_orbit, current_run, HEADER_MARK};
   wire [511:0] trailer_beat = {320'd0, block_orbit, block_run, trailer_crossings, beat_count, TRAILER_MARK};
+
+  // block state after this cycle
+  wire in_block_next = take_header || (in_block && !trailer);
+  wire trailer_due_next = !take_trailer_due && (trailer_due || (take_beat && current_last));
 
   always @(posedge clk) begin
     if (rst) begin
@@ -104,6 +112,8 @@ module obb_framer (
       skid_valid <= 1'b0;
       in_block <= 1'b0;
       trailer_due <= 1'b0;
+      header_mode <= 1'b1;
+      beat_mode <= 1'b0;
       sequenced_valid <= 1'b0;
       staged_valid <= 1'b0;
       blk_valid_q <= 1'b0;
@@ -112,16 +122,10 @@ module obb_framer (
     end else begin
       ready_q <= !skid_valid_next;
       skid_valid <= skid_valid_next;
-      if (take_header) begin
-        in_block <= 1'b1;
-      end else if (trailer) begin
-        in_block <= 1'b0;
-      end
-      if (take_trailer_due) begin
-        trailer_due <= 1'b0;
-      end else if (take_beat && current_last) begin
-        trailer_due <= 1'b1;
-      end
+      in_block <= in_block_next;
+      trailer_due <= trailer_due_next;
+      header_mode <= !trailer_due_next && !in_block_next;
+      beat_mode <= !trailer_due_next && in_block_next;
       if (sequenced_advance) begin
         sequenced_valid <= sequenced_load;
       end
@@ -254,6 +258,8 @@ module obb_framer (
     if (!rst) begin
       assert (!(fire && skid_valid));
       assert (!(current_valid && current_marker && !in_block && !trailer_due));
+      assert (header_mode == (!trailer_due && !in_block));
+      assert (beat_mode == (!trailer_due && in_block));
     end
   end
 
