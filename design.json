@@ -58,8 +58,19 @@
     ],
     "inc": [],
     "data": [],
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=completions",
+      "+test=ring",
+      "+test=control",
+      "+test=status",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",
