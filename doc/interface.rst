@@ -69,7 +69,7 @@ A block closed by ``ENABLE`` or ``FLUSH`` ends after the last beat accepted up t
 
 A block is a header beat, one or more data beats and a trailer beat, each 64 bytes. Word k of a beat is ``tdata[64k+63:64k]``.
 
-The data beats hold a stream of 64-bit words. For every accepted input beat the stream has one crossing word followed by the objects of its valid lanes in ascending lane order. The words fill the data beats from word 0 to word 7. The last data beat of a block is padded with fill words.
+The data beats hold a stream of 64-bit words. For every accepted input beat the stream has one crossing word followed by the objects of its valid lanes in ascending lane order. The words fill the data beats from word 0 to word 7. The last data beat of a block is padded with fill words. Fill words pad only the last data beat, and a block whose words end on a beat boundary has no fill word.
 
 ================  ========  =====================================================
 Word              Bits      Field
@@ -132,7 +132,7 @@ Pages leave the block in the order in which they were filled, and a page's descr
 Tags and completions
 ~~~~~~~~~~~~~~~~~~~~
 
-Each request carries a tag from a free list of the 32 tags, taken in first-in, first-out order, so that a tag is reused as late as possible. Tags start in the order 0 to 31 after reset. A tag is in flight from the transfer of its request's first beat until its completion, and a completion for it is accepted from the cycle after that transfer. A completion in the same cycle as the first beat, or before it, is for a tag not in flight. The controller returns each tag once, in any order, by a one-cycle pulse of ``dma_cpl_valid`` with ``dma_cpl_tag``. The tag then returns to the tail of the free list.
+Each request carries a tag from a free list of the 32 tags, taken in first-in, first-out order, so that a tag is reused as late as possible. A data request takes the head of the list at its page's commit, and a descriptor request takes the head when its beat leaves the read pipeline. Because a later page can commit before an earlier page's descriptor leaves, a descriptor carries one of the first PAGES entries of the list rather than the tag after its data request's. Tags start in the order 0 to 31 after reset. A tag is in flight from the transfer of its request's first beat until its completion, and a completion for it is accepted from the cycle after that transfer. A completion in the same cycle as the first beat, or before it, is for a tag not in flight. The controller returns each tag once, in any order, by a one-cycle pulse of ``dma_cpl_valid`` with ``dma_cpl_tag``. The tag then returns to the tail of the free list.
 
 A page is freed for reuse when the completions of both of its requests have arrived. A completion for a tag that is not in flight is dropped and counted in ``BAD_CPL_COUNT``. Two completions can arrive for one page in any order, including in consecutive cycles. A completion that frees a page and the allocation of a new page can occur in the same cycle. The freed page is then available from the cycle after, and the allocation in that cycle takes another free page or waits.
 
@@ -161,7 +161,7 @@ The consumer index reaches the core through the clock crossing some 30 ns after 
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Every transfer has one wait state: ``apb_ready`` is first high in the second cycle of the access phase, and a write takes effect in the cycle in which ``apb_ready`` is high. A transfer cut by a reset is held and completes once the reset has ended. Byte strobes apply to writes of read-write fields. An access to an address not listed, a write to a read-only register, and a write of an illegal ``RING_LOG2`` complete with ``apb_slverr`` high and change nothing. Reads of unlisted addresses return zero. Unused bits read as zero.
+All registers are 32 bits wide at word addresses. Every transfer has one wait state: ``apb_ready`` is first high in the second cycle of the access phase, and a write takes effect in the cycle in which ``apb_ready`` is high. A transfer cut by a reset is held and completes once the reset has ended. Byte strobes apply to writes of read-write fields. An access to an address not listed, a write to a read-only register, and a write of an illegal ``RING_LOG2`` complete with ``apb_slverr`` high and change nothing. A write to STATUS is legal. The legality of a RING write depends on bits 3:0 alone. Reads of unlisted addresses return zero. Unused bits read as zero.
 
 =======  ===============  ======  =============  ==========================================================
 Offset   Name             Access  Reset          Fields
@@ -193,7 +193,7 @@ PROD_IDX, ORBIT_COUNT, PAGE_COUNT, BAD_CPL_COUNT, IDLE and ABORT are a snapshot 
 
 Configuration reaches the core as one word that crosses the clock boundary, loaded whenever a core-bound register has been written and the previous word has been acknowledged. CTRL, RUN, RING, the bases and CONS_IDX are core-bound. The core applies each word as a whole, so a word never shows half of one write.
 
-A write to CTRL is held pending until the word that carries it has been acknowledged by the core. While it is pending a further write to CTRL is stalled with ``apb_ready`` low, so every ENABLE clear and every FLUSH reaches the core. Writes to the other registers are not stalled, and consecutive writes to CONS_IDX can be merged into one word, of which the core sees the last.
+A CTRL write takes effect in the core within 120 ns of its completion on APB (about 15 ns in practice). A write to CTRL is held pending until the word that carries it has been acknowledged by the core. While it is pending a further write to CTRL is stalled with ``apb_ready`` low, so every ENABLE clear and every FLUSH reaches the core. Writes to the other registers are not stalled, and consecutive writes to CONS_IDX can be merged into one word, of which the core sees the last.
 
 A write of RING with ``apb_strb[0]`` low leaves RING_LOG2 unchanged and is not an error. Any write to CTRL counts for CTRL_PENDING and the stall, even one that changes nothing.
 
@@ -218,7 +218,7 @@ During an abort the DMA writer commits no page and starts reading no committed p
 
 The controller is reset with ``rst_n`` and returns no completion for a request from before the reset. It is not reset with ``presetn``, which is why an APB reset does not cut a request short. After an APB reset, software waits for STATUS.IDLE, programs the ring again and writes CONS_IDX equal to the slots taken, which the core has reset to zero.
 
-No port accepts a transfer while the logic behind it is in reset. An APB access that starts in the first cycle after ``presetn`` or ``rst_n`` rises is held with ``apb_ready`` low until the synchronized reset has ended in the ``pclk`` domain, at most 3 ``pclk`` cycles, and then completes normally. The first aggregator beat after ``rst_n`` rises is accepted once ENABLE has been written and has crossed to the core.
+No port accepts a transfer while the logic behind it is in reset. ``agg_tready`` is low within 5 core cycles of either reset pin falling, and ``dma_tvalid`` within 5 core cycles of ``rst_n`` falling. An APB access that starts in the first cycle after ``presetn`` or ``rst_n`` rises is held with ``apb_ready`` low until the synchronized reset has ended in the ``pclk`` domain, at most 3 ``pclk`` cycles, and then completes normally. The first aggregator beat after ``rst_n`` rises is accepted once ENABLE has been written and has crossed to the core.
 
 Requests that meet
 ------------------
