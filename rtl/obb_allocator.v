@@ -269,6 +269,8 @@ module obb_allocator #(
   // tag free list, oldest returned tag first
   // the list never holds fewer than 18 tags, so the entry after the head is
   // always valid and never the one being written
+  // every completion writes the entry past the tail and only a good one moves the
+  // tail, which keeps the in-flight lookup out of the entry enables and their gates
   assign tag_pop = commit | descriptor_take;
   assign tag_head = free_head;
 
@@ -287,8 +289,10 @@ module obb_allocator #(
         free_read <= free_read + 5'd1;
         free_head <= free_tag[free_read + 5'd1];
       end
-      if (completion_good) begin
+      if (completion_valid) begin
         free_tag[free_write] <= completion_tag;
+      end
+      if (completion_good) begin
         free_write <= free_write + 5'd1;
       end
     end
@@ -314,10 +318,11 @@ module obb_allocator #(
       done_valid <= 1'b0;
       bad_cpl_count <= 16'd0;
     end else begin
+      // the clear skips the lookup, because a tag that is not in flight is clear already
       for (i = 0; i < 32; i = i + 1) begin
         if (issue_valid && issue_tag == i[4:0]) begin
           in_flight[i] <= 1'b1;
-        end else if (completion_good && completion_tag == i[4:0]) begin
+        end else if (completion_valid && completion_tag == i[4:0]) begin
           in_flight[i] <= 1'b0;
         end
       end

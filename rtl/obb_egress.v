@@ -30,8 +30,10 @@ module obb_egress (
 );
 
   reg         port_valid;
+  reg         port_empty;
+  reg         keep_lower;
+  reg         keep_upper;
   reg [511:0] port_data;
-  reg         port_upper;
   reg         port_last;
   reg         port_first;
   reg [63:0]  port_addr;
@@ -59,18 +61,36 @@ module obb_egress (
   // during an abort a descriptor is dropped here unless it is already on the port
   assign incoming = output_valid & room & ~(output_descriptor & abort);
 
-  // dma_tready reaches only the two gate enables, the valid and room flops and the issue flop
-  assign port_take = ~port_valid | dma_tready;
+  // dma_tready reaches only the two gate enables, the port and room flops and the issue flop
+  assign port_take = port_empty | dma_tready;
 
   always @(posedge clk) begin
     if (rst) begin
-      port_valid <= 1'b0;
+      port_empty <= 1'b1;
       skid_valid <= 1'b0;
       room <= 1'b1;
     end else begin
-      port_valid <= ~port_take | skid_valid | incoming;
+      port_empty <= port_take & ~(skid_valid | incoming);
       skid_valid <= ~port_take & (skid_valid | incoming);
       room <= port_take | ~(skid_valid | incoming);
+    end
+  end
+
+  // port valid and keep
+  // dma_tvalid and each half of dma_tkeep come from a flop that drives only its pins,
+  // and port_empty serves the logic inside. the keep flops load only when the port
+  // takes a beat, which keeps synthesis from merging them with port_valid.
+  always @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      keep_lower <= 1'b0;
+      keep_upper <= 1'b0;
+    end else begin
+      port_valid <= ~port_take | skid_valid | incoming;
+      if (port_take) begin
+        keep_lower <= skid_valid | incoming;
+        keep_upper <= skid_valid ? skid_upper : incoming & ~output_descriptor;
+      end
     end
   end
 
@@ -95,15 +115,12 @@ module obb_egress (
       port_tag <= request_tag;
     end
     if (rst) begin
-      port_upper <= 1'b0;
       port_last <= 1'b0;
       port_first <= 1'b0;
     end else if (skid_valid) begin
-      port_upper <= skid_upper;
       port_last <= skid_last;
       port_first <= skid_first;
     end else begin
-      port_upper <= ~output_descriptor;
       port_last <= output_last;
       port_first <= output_first;
     end
@@ -128,7 +145,7 @@ module obb_egress (
   end
 
   assign dma_tdata = port_data;
-  assign dma_tkeep = {{32{port_upper}}, {32{port_valid}}};
+  assign dma_tkeep = {{32{keep_upper}}, {32{keep_lower}}};
   assign dma_tlast = port_last;
   assign dma_tvalid = port_valid;
   assign dma_addr = port_addr;
@@ -142,17 +159,22 @@ module obb_egress (
       issue_valid <= 1'b0;
     end else begin
       completion_valid <= dma_cpl_valid;
-      issue_valid <= port_valid & port_first & dma_tready;
+      issue_valid <= ~port_empty & port_first & dma_tready;
     end
     completion_tag <= dma_cpl_tag;
     issue_tag <= port_tag;
   end
 
-  assign busy = port_valid | skid_valid | issue_valid;
+  assign busy = ~port_empty | skid_valid | issue_valid;
 
   always @(posedge clk) begin
     if (!rst) begin
       assert (room == ~skid_valid);
+      assert (port_empty == ~port_valid);
+      assert (keep_lower == port_valid);
+      if (!port_valid) begin
+        assert (!keep_upper);
+      end
     end
   end
 
