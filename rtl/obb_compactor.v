@@ -487,7 +487,8 @@ module obb_compactor (
     if (!rst) begin
       assert (word_count <= 5'd16);
       assert (!(insert && word_count[2:0] + group_count > 5'd16));
-      assert (!group_valid || group_span == span_check);
+      // a close marker carries the idle beat's lane mask, which is unknown in simulation
+      assert (!group_valid || group_marker || group_span == span_check);
       assert (!((close_first || close_marker) && !block_open));
       assert (!(fire && skid_valid));
     end
