@@ -70,7 +70,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=scenarios"
     ]
   },
   "spec": "doc/spec.rst",

@@ -31,12 +31,19 @@ module obb_checker (
   real close_window = 120.0;
   real close_latency = 0.0;
 
+  // RUN as written over apb, and the writes that set ENABLE
+  real         run_time [$];
+  logic [31:0] run_value [$];
+  real         enable_rise [$];
+  real         run_window = 120.0;
+  int          runs_checked = 0;
+  int          runs_exact = 0;
+
   // block decoder
   bit          in_block = 0;
   bit          entry_lost = 0;
   logic [31:0] block_orbit = 0;
   logic [31:0] block_run = 0;
-  logic [31:0] expected_run = 0;
   logic [31:0] crc = 0;
   int          data_beats = 0;
   int          crossings = 0;
@@ -127,6 +134,53 @@ module obb_checker (
     end
   end
 
+  function automatic void note_run(input logic [31:0] value, input real when);
+    run_time.push_back(when);
+    run_value.push_back(value);
+  endfunction
+
+  function automatic void note_enable(input real when);
+    enable_rise.push_back(when);
+  endfunction
+
+  // a block takes RUN when it opens. Writes older than the crossing's latency, or made before the
+  // ENABLE write that let the block open, have reached the core; a later one may or may not have.
+  function automatic void check_run(input int beat);
+    real opened;
+    real settled;
+    logic [31:0] expected;
+    bit allowed;
+    bit exact;
+    opened = accepted_time[beat];
+    settled = opened - run_window;
+    for (int i = 0; i < enable_rise.size(); i++) begin
+      if (enable_rise[i] <= opened && enable_rise[i] > settled) begin
+        settled = enable_rise[i];
+      end
+    end
+    expected = 0;
+    allowed = 0;
+    exact = 1;
+    for (int i = 0; i < run_time.size(); i++) begin
+      if (run_time[i] <= settled) begin
+        expected = run_value[i];
+      end else if (run_time[i] <= opened) begin
+        exact = 0;
+        if (block_run == run_value[i]) begin
+          allowed = 1;
+        end
+      end
+    end
+    runs_checked++;
+    if (exact) begin
+      runs_exact++;
+    end
+    if (block_run != expected && !allowed) begin
+      fail($sformatf("slot %0d: header run %h for a block opened at %0.1f ns, expected %h", page_slot, block_run,
+                     opened, expected));
+    end
+  endfunction
+
   function automatic void note_close(input real when);
     close_time.push_back(when);
     close_used.push_back(1'b0);
@@ -198,9 +252,6 @@ module obb_checker (
     if (beat[63:0] != HEAD_MAGIC) begin
       fail($sformatf("slot %0d: header word 0 %h", page_slot, beat[63:0]));
     end
-    if (beat[95:64] != expected_run) begin
-      fail($sformatf("slot %0d: header run %h, expected %h", page_slot, beat[95:64], expected_run));
-    end
     if (beat[127:96] != page_orbit) begin
       fail($sformatf("slot %0d: header orbit %h, descriptor orbit %h", page_slot, beat[127:96], page_orbit));
     end
@@ -262,6 +313,7 @@ module obb_checker (
       if (!block_has_entry) begin
         opens_block[current_beat] = 1'b1;
         block_has_entry = 1;
+        check_run(current_beat);
       end
       if (word[20]) begin
         crossings++;

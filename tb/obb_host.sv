@@ -45,6 +45,22 @@ module obb_host (
   int bad_gap = 200;
   int forced_tag = -1;
   bit bad_paused = 0;
+  bit ready_off = 0;
+  bit complete_at_once = 0;
+  int held_data_slot = -1;
+  int held_descriptor_slot = -1;
+
+  // a completion in the cycle in which one chosen beat transfers
+  localparam int AIM_NONE = 0;
+  localparam int AIM_FIRST_BEAT = 1;
+  localparam int AIM_LAST_DATA_BEAT = 2;
+
+  int          aim = AIM_NONE;
+  int          aim_kind = DATA;
+  int          aim_tag = -1;
+  bit          aim_fired = 0;
+  bit          aim_met = 0;
+  logic [4:0]  aim_sent_tag = 0;
 
   // ring configuration as programmed by software
   logic [63:0] data_base = 0;
@@ -64,6 +80,7 @@ module obb_host (
   logic [12:0] slots_issued = 0;
   int          page_data_beats = 0;
   int          last_data_cycle = 0;
+  int          last_descriptor_tag = -1;
   bit          aborting = 0;
   int          abort_cycle = 0;
   int          abort_grace = 12;
@@ -240,6 +257,29 @@ module obb_host (
     if (slot == late_slot) begin
       tag_due[tag] = tag_due[tag] + late_cycles;
     end
+    if (complete_at_once) begin
+      tag_due[tag] = cycle;
+    end
+  endfunction
+
+  // a completion that the test sends for a tag that is not in flight
+  function automatic void send_unknown(input int tag);
+    forced_tag = tag;
+    bad_sent++;
+    bad_total++;
+  endfunction
+
+  function automatic bit held(input int tag);
+    return (tag_kind[tag] == DATA && int'(tag_slot[tag]) == held_data_slot) ||
+           (tag_kind[tag] == DESCRIPTOR && int'(tag_slot[tag]) == held_descriptor_slot);
+  endfunction
+
+  function automatic bit aim_next();
+    case (aim)
+      AIM_FIRST_BEAT: return !in_request && (expect_descriptor ? DESCRIPTOR : DATA) == aim_kind;
+      AIM_LAST_DATA_BEAT: return in_request && request_kind == DATA && request_beat == request_beats - 1;
+      default: return 0;
+    endcase
   endfunction
 
   function automatic void complete(input logic [4:0] tag);
@@ -354,6 +394,7 @@ module obb_host (
         fail($sformatf("slot %0d: descriptor length %0d", slots_issued, dma_len));
       end
       request_beats = 1;
+      last_descriptor_tag = dma_tag;
     end
   endfunction
 
@@ -420,6 +461,8 @@ module obb_host (
     int chosen;
     int best_due;
     int spare;
+    bit aim_fire;
+    bit aim_hold;
     cycle++;
     spare = (bad_to_send > 0 && cycle >= next_bad_cycle) ? spare_tag() : -1;
 
@@ -443,7 +486,25 @@ module obb_host (
     last_first = !in_request;
 
     if (armed && dma_tvalid && dma_tready) begin
+      if (aim_fired && aim_next()) begin
+        aim_met = dma_cpl_valid && dma_cpl_tag == aim_sent_tag;
+        aim = AIM_NONE;
+        aim_fired = 0;
+      end
       take_beat();
+    end
+
+    // hold the aimed beat on the port, then release it together with the completion
+    aim_fire = 0;
+    aim_hold = 0;
+    if (armed && aim != AIM_NONE && !aim_fired && aim_next()) begin
+      if (dma_tvalid && !dma_tready) begin
+        aim_fire = 1;
+        aim_fired = 1;
+        aim_sent_tag = (aim_tag >= 0) ? 5'(aim_tag) : dma_tag;
+      end else begin
+        aim_hold = 1;
+      end
     end
     if (armed && dma_tvalid && !dma_tready && hold_descriptor && !in_request && expect_descriptor) begin
       descriptor_held = 1;
@@ -454,7 +515,7 @@ module obb_host (
     best_due = 0;
     if (armed) begin
       for (int i = 0; i < 32; i++) begin
-        if (tag_busy[i] && tag_due[i] >= 0 && tag_due[i] <= cycle) begin
+        if (tag_busy[i] && tag_due[i] >= 0 && tag_due[i] <= cycle && !held(i)) begin
           if (chosen < 0 || tag_due[i] < best_due ||
               (complete_policy != COMPLETE_WINDOW && tag_due[i] == best_due && next_random() % 2 == 0)) begin
             chosen = i;
@@ -466,6 +527,11 @@ module obb_host (
     if (chaos) begin
       dma_cpl_valid <= next_random() % 4 == 0;
       dma_cpl_tag <= 5'(next_random());
+    end else if (aim_fire) begin
+      dma_cpl_valid <= 1;
+      dma_cpl_tag <= aim_sent_tag;
+      bad_sent++;
+      bad_total++;
     end else if (chosen >= 0) begin
       complete(5'(chosen));
       dma_cpl_valid <= 1;
@@ -490,7 +556,9 @@ module obb_host (
     // ready for the next cycle
     if (chaos) begin
       dma_tready <= next_random() % 2 == 0;
-    end else if (hold_descriptor && expect_descriptor && !in_request) begin
+    end else if (aim_fire) begin
+      dma_tready <= 1;
+    end else if (aim_hold || ready_off || (hold_descriptor && expect_descriptor && !in_request)) begin
       dma_tready <= 0;
     end else begin
       case (ready_policy)

@@ -24,6 +24,10 @@ module obb_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int KIND_DATA = 0;
+  localparam int KIND_DESCRIPTOR = 1;
+  localparam int AIM_NONE = 0;
+  localparam int AIM_FIRST_BEAT = 1;
+  localparam int AIM_LAST_DATA_BEAT = 2;
 
   localparam int STATUS_IDLE = 0;
   localparam int STATUS_ABORT = 1;
@@ -307,6 +311,9 @@ module obb_tb;
           if (new_enable != enable_written) begin
             enable_written = new_enable;
             enable_change_time = $realtime;
+            if (new_enable) begin
+              u_checker.note_enable($realtime);
+            end
           end
           if (new_enable) begin
             enable_forced_off = 0;
@@ -315,7 +322,7 @@ module obb_tb;
       end
       REG_RUN: begin
         shadow_run = (shadow_run & ~mask) | (data & mask);
-        u_checker.expected_run = shadow_run;
+        u_checker.note_run(shadow_run, $realtime);
       end
       REG_RING: begin
         if (strb[0]) begin
@@ -357,7 +364,7 @@ module obb_tb;
     shadow_data_base = 0;
     shadow_desc_base = 0;
     shadow_cons = 0;
-    u_checker.expected_run = 0;
+    u_checker.note_run(0, $realtime);
   endfunction
 
   // apb master
@@ -1159,8 +1166,12 @@ module obb_tb;
       reg_expect(REG_RUN, shadow_run, "RUN with byte strobes");
       reg_write(REG_DATA_BASE_HI, next_random(), strobes[i]);
       reg_expect(REG_DATA_BASE_HI, shadow_data_base[63:32], "DATA_BASE_HI with byte strobes");
+      reg_write(REG_DATA_BASE_LO, next_random(), strobes[i]);
+      reg_expect(REG_DATA_BASE_LO, shadow_data_base[31:0], "DATA_BASE_LO with byte strobes");
       reg_write(REG_DESC_BASE_LO, next_random(), strobes[i]);
       reg_expect(REG_DESC_BASE_LO, shadow_desc_base[31:0], "DESC_BASE_LO with byte strobes");
+      reg_write(REG_DESC_BASE_HI, next_random(), strobes[i]);
+      reg_expect(REG_DESC_BASE_HI, shadow_desc_base[63:32], "DESC_BASE_HI with byte strobes");
       reg_write(REG_CONS_IDX, next_random(), strobes[i]);
       reg_expect(REG_CONS_IDX, {19'd0, shadow_cons}, "CONS_IDX with byte strobes");
     end
@@ -1498,6 +1509,393 @@ module obb_tb;
     end
   endtask
 
+  // rst_n alone, so that tags and slots start again from 0
+  task automatic restart_core();
+    assert_resets(1, 0);
+    #(100.0);
+    rst_n = 1;
+    wait_cycles(4);
+    u_host.armed = 1;
+    u_checker.armed = 1;
+    u_host.ready_off = 0;
+    u_host.hold_descriptor = 0;
+    u_host.held_data_slot = -1;
+    u_host.held_descriptor_slot = -1;
+    u_host.aim = AIM_NONE;
+    u_host.aim_fired = 0;
+  endtask
+
+  task automatic wait_dma_valid(input real limit_ns, input string what);
+    real start;
+    start = $realtime;
+    while (!dma_tvalid && $realtime < start + limit_ns) begin
+      @(posedge clk);
+    end
+    if (!dma_tvalid) begin
+      fail($sformatf("%s: dma_tvalid still low after %0.0f ns", what, limit_ns));
+    end
+  endtask
+
+  task automatic wait_aim(input real limit_ns, input string what);
+    real start;
+    start = $realtime;
+    while (u_host.aim != AIM_NONE && $realtime < start + limit_ns) begin
+      @(posedge clk);
+    end
+    if (u_host.aim != AIM_NONE) begin
+      fail($sformatf("%s: the aimed beat never reached the port", what));
+      u_host.aim = AIM_NONE;
+      u_host.aim_fired = 0;
+    end else if (!u_host.aim_met) begin
+      fail($sformatf("%s: completion not in the cycle of the aimed beat", what));
+    end
+  endtask
+
+  // until only the held tags are in flight and the port has been idle for 300 cycles
+  task automatic wait_settled(input int held_tags, input real limit_ns, input string what);
+    real start;
+    int calm;
+    start = $realtime;
+    calm = 0;
+    while (calm < 300) begin
+      @(posedge clk);
+      if (u_host.in_flight == held_tags && !u_host.in_request && !dma_tvalid) begin
+        calm++;
+      end else begin
+        calm = 0;
+      end
+      if ($realtime > start + limit_ns) begin
+        fail($sformatf("%s: %0d tags in flight after %0.0f ns, expected %0d", what, u_host.in_flight, limit_ns,
+                       held_tags));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_source(input real limit_ns, input string what);
+    real start;
+    start = $realtime;
+    while ((source_offered < source_limit || agg_tvalid) && $realtime < start + limit_ns) begin
+      @(posedge clk);
+    end
+    if (source_offered < source_limit || agg_tvalid) begin
+      fail($sformatf("%s: aggregator stalled, %0d of %0d beats offered", what, source_offered, source_limit));
+    end
+  endtask
+
+  task automatic test_scenarios();
+    logic [31:0] value;
+    int first;
+    int accepted;
+    int checked;
+    int exact;
+    watchdog_ns = 150000.0;
+    power_up();
+    program_ring(12, random_data_base(), random_desc_base(), 32'h0000_5C01);
+    u_host.complete_policy = COMPLETE_RANDOM;
+    u_host.delay_min = 1;
+    u_host.delay_max = 20;
+    source_setup(0, 100, 1, 1, 0);
+
+    // completion for tag 0 while its page waits for dma_tready
+    u_host.ready_off = 1;
+    u_host.held_data_slot = 0;
+    u_host.held_descriptor_slot = 0;
+    set_enable(1);
+    run_beats(20, 2000.0);
+    flush_block();
+    wait_dma_valid(2000.0, "early data completion");
+    if (dma_tag != 0 || u_host.slots_issued != 0) begin
+      fail($sformatf("early data completion: first data request carries tag %0d, expected 0", dma_tag));
+    end
+    u_host.send_unknown(0);
+    #(200.0);
+    reg_expect(REG_BAD_CPL_COUNT, 32'd1, "early data completion: completion before the first beat");
+    u_host.ready_off = 0;
+    wait_slots(1, 2000);
+    start_software();
+
+    // enough pages for the free list to come round while tags 0 and 1 stay out
+    run_beats(1100, 20000.0);
+    wait_settled(2, 10000.0, "early data completion");
+    if (u_host.slots_issued < 17) begin
+      fail($sformatf("early data completion: only %0d pages, too few to reuse every tag", u_host.slots_issued));
+    end
+    reg_expect(REG_PAGE_COUNT, 32'(u_host.pages_freed), "early data completion: both completions of page 0 held");
+    reg_expect(REG_PROD_IDX, 32'd0, "early data completion: descriptor of slot 0 held");
+    u_host.held_data_slot = -1;
+    #(300.0);
+    reg_expect(REG_PAGE_COUNT, 32'(u_host.pages_freed), "early data completion: data completion of page 0 returned");
+    u_host.held_descriptor_slot = -1;
+    #(300.0);
+    reg_expect(REG_PAGE_COUNT, 32'(u_host.pages_freed), "early data completion: both completions of page 0 returned");
+    drain(20000.0);
+    check_counters();
+    stop_software();
+
+    // descriptor's tag completed with the last data beat
+    restart_core();
+    u_host.held_descriptor_slot = 0;
+    u_host.hold_descriptor = 1;
+    u_host.aim_met = 0;
+    u_host.aim_tag = 1;
+    u_host.aim = AIM_LAST_DATA_BEAT;
+    set_enable(1);
+    run_beats(20, 2000.0);
+    flush_block();
+    wait_aim(3000.0, "early descriptor completion");
+    while (!u_host.descriptor_held) begin
+      @(posedge clk);
+    end
+    #(200.0);
+    reg_expect(REG_BAD_CPL_COUNT, 32'd1, "early descriptor completion: completion before the descriptor's first beat");
+    reg_expect(REG_PROD_IDX, 32'd0, "early descriptor completion: descriptor waiting for dma_tready");
+    u_host.hold_descriptor = 0;
+    wait_slots(1, 2000);
+    if (u_host.last_descriptor_tag != 1) begin
+      fail($sformatf("early descriptor completion: descriptor of slot 0 carries tag %0d, expected 1",
+                     u_host.last_descriptor_tag));
+    end
+    #(300.0);
+    reg_expect(REG_PROD_IDX, 32'd0, "early descriptor completion: descriptor sent, its completion held");
+    reg_expect(REG_PAGE_COUNT, 32'd0, "early descriptor completion: descriptor sent, its completion held");
+    u_host.held_descriptor_slot = -1;
+    #(300.0);
+    reg_expect(REG_PROD_IDX, 32'd1, "early descriptor completion: descriptor completed");
+    reg_expect(REG_PAGE_COUNT, 32'd1, "early descriptor completion: descriptor completed");
+
+    // completion with its request's first beat, and in the cycle after
+    start_software();
+    set_enable(1);
+    source_limit = source_offered + 600;
+    source_on = 1;
+    wait_slots(3, 3000);
+    u_host.aim_met = 0;
+    u_host.aim_tag = -1;
+    u_host.aim_kind = KIND_DATA;
+    u_host.aim = AIM_FIRST_BEAT;
+    wait_aim(3000.0, "first-beat completion of a data write");
+    u_host.aim_met = 0;
+    u_host.aim_kind = KIND_DESCRIPTOR;
+    u_host.aim = AIM_FIRST_BEAT;
+    wait_aim(3000.0, "first-beat completion of a descriptor");
+    u_host.complete_at_once = 1;
+    wait_slots(int'(u_host.slots_issued) + 3, 3000);
+    u_host.complete_at_once = 0;
+    wait_source(5000.0, "first-beat completion");
+    drain(20000.0);
+    check_counters();
+    stop_software();
+    if (u_host.bad_sent != 3) begin
+      fail($sformatf("%0d completions sent for tags not in flight, expected 3", u_host.bad_sent));
+    end
+
+    // PROD_IDX during a stalled data write
+    restart_core();
+    set_enable(1);
+    source_limit = source_offered + 100;
+    source_on = 1;
+    while (!(u_host.in_request && u_host.request_kind == KIND_DATA && u_host.request_beat >= 20)) begin
+      @(posedge clk);
+    end
+    u_host.ready_off = 1;
+    for (int k = 0; k < 8; k++) begin
+      reg_read(REG_PROD_IDX, value);
+      if (value != 0) begin
+        fail($sformatf("stalled data write: PROD_IDX reads %0d during the data write of slot 0", value));
+      end
+    end
+    u_host.ready_off = 0;
+    start_software();
+    drain(20000.0);
+    check_counters();
+    stop_software();
+
+    // block of three pages behind a stalled port
+    restart_core();
+    u_host.ready_off = 1;
+    set_enable(1);
+    run_beats(113, 3000.0);
+    flush_block();
+    #(400.0);
+    if (u_host.slots_issued != 0 || u_host.in_request) begin
+      fail("stalled block: a request transferred while dma_tready was low");
+    end
+    first = u_host.page_start.size();
+    u_host.ready_off = 0;
+    start_software();
+    wait_slots(3, 3000);
+    if (u_host.page_start.size() != first + 3) begin
+      fail($sformatf("stalled block: %0d data writes, expected 3", u_host.page_start.size() - first));
+    end else begin
+      if (u_host.page_beats[first] != 64 || u_host.page_beats[first + 1] != 64 ||
+          u_host.page_beats[first + 2] != 2) begin
+        fail($sformatf("stalled block: pages of %0d, %0d and %0d beats, expected 64, 64 and 2",
+                       u_host.page_beats[first], u_host.page_beats[first + 1], u_host.page_beats[first + 2]));
+      end
+      if (u_host.page_flags[first] != 1 || u_host.page_flags[first + 1] != 0 || u_host.page_flags[first + 2] != 2) begin
+        fail($sformatf("stalled block: page flags %0d, %0d and %0d, expected 1, 0 and 2", u_host.page_flags[first],
+                       u_host.page_flags[first + 1], u_host.page_flags[first + 2]));
+      end
+      for (int k = 1; k < 3; k++) begin
+        if (u_host.page_start[first + k] - u_host.page_start[first + k - 1] != 65.0 * clk_period) begin
+          fail($sformatf("stalled block: page %0d starts %0.1f cycles after page %0d, expected 65", k,
+                         (u_host.page_start[first + k] - u_host.page_start[first + k - 1]) / clk_period, k - 1));
+        end
+      end
+    end
+    drain(20000.0);
+    check_counters();
+    stop_software();
+
+    // ring of 2 with no consumer write
+    restart_core();
+    reg_write(REG_RING, 32'd1);
+    set_enable(1);
+    run_beats(113, 3000.0);
+    flush_block();
+    wait_slots(2, 3000);
+    #(1500.0);
+    if (u_host.slots_issued != 2 || u_host.in_request) begin
+      fail($sformatf("ring of 2: %0d pages written with CONS_IDX at 0", u_host.slots_issued));
+    end
+    reg_expect(REG_PROD_IDX, 32'd2, "ring of 2: both slots written");
+    consume_slot(software_next);
+    software_next++;
+    reg_write(REG_CONS_IDX, 32'd1);
+    wait_slots(3, 3000);
+    start_software();
+    drain(20000.0);
+    check_counters();
+    stop_software();
+    reg_write(REG_RING, 32'd12);
+
+    // descriptor of slot 2 held in a ring of 8
+    restart_core();
+    reg_write(REG_RING, 32'd3);
+    u_host.held_descriptor_slot = 2;
+    source_setup(0, 100, 1, 3, 60);
+    start_software();
+    set_enable(1);
+    source_limit = source_offered + 900;
+    source_on = 1;
+    wait_slots(10, 10000);
+    wait_settled(1, 10000.0, "held descriptor");
+    if (u_host.slots_issued != 10) begin
+      fail($sformatf("held descriptor: %0d slots written with slot 2 unpublished, expected 10",
+                     u_host.slots_issued));
+    end
+    reg_expect(REG_PAGE_COUNT, 32'(u_host.pages_freed), "held descriptor: descriptor completion of slot 2 held");
+    reg_expect(REG_PROD_IDX, 32'd2, "held descriptor: descriptor completion of slot 2 held");
+    u_host.held_descriptor_slot = -1;
+    #(300.0);
+    reg_expect(REG_PAGE_COUNT, 32'(u_host.pages_freed), "held descriptor: descriptor completion of slot 2 returned");
+    wait_source(20000.0, "held descriptor");
+    drain(20000.0);
+    check_counters();
+    stop_software();
+
+    // descriptor of slot 0 held in a ring of 4
+    restart_core();
+    reg_write(REG_RING, 32'd2);
+    u_host.held_descriptor_slot = 0;
+    source_setup(0, 100, 1, 1, 0);
+    set_enable(1);
+    source_limit = source_offered + 700;
+    source_on = 1;
+    wait_slots(4, 5000);
+    wait_settled(1, 10000.0, "ring of 4");
+    while (agg_tready) begin
+      @(posedge clk);
+    end
+    wait_cycles(300);
+    accepted = u_checker.accepted_data.size();
+    if (u_host.slots_issued != 4 || u_host.pages_freed != 3) begin
+      fail($sformatf("ring of 4: %0d slots written and %0d pages freed, expected 4 and 3", u_host.slots_issued,
+                     u_host.pages_freed));
+    end
+
+    // more than six pages of input means that freed pages were filled again
+    $display("ring of 4: %0d input beats accepted with slot 0 unpublished", accepted);
+    if (accepted < 400) begin
+      fail($sformatf("ring of 4: only %0d input beats accepted before the store filled", accepted));
+    end
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(REG_PROD_IDX, 32'd0, "ring of 4: descriptor completion of slot 0 held");
+    end
+    u_host.held_descriptor_slot = -1;
+    #(200.0);
+    reg_expect(REG_PROD_IDX, 32'd4, "ring of 4: descriptor completion of slot 0 returned");
+    start_software();
+    wait_source(20000.0, "ring of 4");
+    drain(20000.0);
+    check_counters();
+    stop_software();
+    reg_write(REG_RING, 32'd12);
+
+    // RUN written while ENABLE is clear and the core idle
+    checked = u_checker.runs_checked;
+    exact = u_checker.runs_exact;
+    source_setup(0, 90, 1, 3, 15);
+    start_software();
+    for (int k = 0; k < 3; k++) begin
+      reg_write(REG_RUN, 32'h5C00_0010 + 32'(k));
+      set_enable(1);
+      run_beats(200, 3000.0);
+      drain(20000.0);
+      check_counters();
+    end
+    if (u_checker.runs_exact - exact != u_checker.runs_checked - checked || u_checker.runs_checked - checked < 6) begin
+      fail($sformatf("RUN while idle: %0d blocks checked, %0d of them exactly", u_checker.runs_checked - checked,
+                     u_checker.runs_exact - exact));
+    end
+
+    // RUN changed while a block waits for its close behind a full page store. Five pages go first,
+    // so that the block's second page finds none free and the framer stops near the block's end.
+    source_setup(0, 100, 1, 1, 0);
+    for (int beats = 56; beats <= 62; beats++) begin
+      u_host.ready_off = 1;
+      reg_write(REG_RUN, 32'h5C00_0200 + 32'(2 * beats));
+      set_enable(1);
+      run_beats(282, 3000.0);
+      current_orbit = current_orbit + 1;
+      run_beats(beats, 3000.0);
+      reg_write(REG_RUN, 32'h5C00_0201 + 32'(2 * beats));
+      #(200.0);
+      current_orbit = current_orbit + 1;
+      source_limit = source_offered + 8;
+      source_on = 1;
+      #(300.0);
+      u_host.ready_off = 0;
+      wait_source(3000.0, "RUN behind a full store");
+      drain(20000.0);
+      check_counters();
+    end
+
+    // RUN written while blocks follow each other behind a slow port
+    checked = u_checker.runs_checked;
+    exact = u_checker.runs_exact;
+    u_host.ready_policy = READY_RANDOM;
+    u_host.ready_percent = 50;
+    source_setup(0, 100, 1, 2, 12);
+    set_enable(1);
+    fork
+      run_beats(3000, 20000.0);
+      for (int k = 0; k < 12; k++) begin
+        #(random_range(200, 400));
+        reg_write(REG_RUN, 32'h5C00_0100 + 32'(k));
+      end
+    join
+    drain(20000.0);
+    check_counters();
+    stop_software();
+    $display("RUN checked in %0d headers while enabled, %0d of them outside the crossing's latency",
+             u_checker.runs_checked - checked, u_checker.runs_exact - exact);
+    if (u_checker.runs_exact - exact < 20) begin
+      fail("RUN while enabled: too few blocks opened away from a RUN write");
+    end
+  endtask
+
   initial begin
     #0.01;
     case (test_name)
@@ -1511,6 +1909,7 @@ module obb_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "scenarios": test_scenarios();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
