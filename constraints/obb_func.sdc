@@ -15,6 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # operating mode
 # test_mode is low in operation, so u_pclk_mux passes pclk to the apb domain
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is low in operation. the unconditioned SI checks of the scan flops stay
+# active, so the flow still repairs hold on the shift paths.
+set_case_analysis 0 [get_ports scan_en]
 
 # boundary drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -58,12 +61,21 @@ set_output_delay {*}$apb_reference -max 4000 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # scan ports
-# scan_en stays free in operation as well, so the flow repairs hold on the shift paths
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_reference -max 500 $scan_inputs
-set_input_delay {*}$core_reference -min 0 $scan_inputs
-set_output_delay {*}$core_reference -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
+# the flow stitches the apb registers into chain 15, so its ports follow pclk
+set core_scan_ports {}
+for {set index 0} {$index < 15} {incr index} {
+    lappend core_scan_ports "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set core_scan_inputs [get_ports -filter "direction == input" $core_scan_ports]
+set core_scan_outputs [get_ports -filter "direction == output" $core_scan_ports]
+set_input_delay {*}$core_reference -max 500 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max 500 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_input_delay {*}$apb_reference -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_reference -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_reference -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[15]}]
 
 # clock domain crossings
 # clk and pclk meet only in the toggle handshake and its held words. Each word must

@@ -9,7 +9,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # test mode
 # test_mode is high throughout a scan test, so u_pclk_mux clocks the apb domain from clk
-# and every clock gate is open; scan_en is left free to time shift and capture alike
+# and every clock gate is open. scan_en is left free to time shift and capture alike.
 set_case_analysis 1 [get_ports test_mode]
 
 # boundary drivers and loads

@@ -14,9 +14,16 @@ sdc = ["constraints/obb_func.sdc"]
 name = "shift"
 sdc = ["constraints/obb_shift.sdc"]
 
-# functional ports during scan capture, timed against the test clock
+# scan ports in operation, against the core clock
 [[timing.port]]
-name = ["agg_*", "dma_*", "apb_*"]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# every clocked port during shift and capture, against the test clock
+[[timing.port]]
+name = ["agg_*", "dma_*", "apb_*", "scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]

@@ -1,0 +1,61 @@
+source flow/load.tcl
+read_db build/flow/2_scan.odb
+source flow/settings.tcl
+read_sdc constraints/obb_func.sdc
+
+# global placement
+remove_buffers
+global_placement -density 0.60
+
+# scan chains
+# chains follow placement, so they are stitched once the registers have places
+source flow/scan_chains.tcl
+
+# port buffers
+# buffer_ports skips test_mode because the functional mode holds it by case analysis
+buffer_ports
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# electrical repair
+# a first pass on wire-load estimates builds the large fanout trees, because with
+# placement parasitics every buffer on a net of thousands of pins re-estimates the
+# whole net. scan_en is released from its case analysis for that pass, or its 14,000
+# scan enables would get no tree at all.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+
+# setup repair
+repair_timing -setup
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout}
+
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "cells %d, slvt %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+write_db build/flow/3_place.odb
