@@ -73,8 +73,9 @@ $(FLOW)/3_place.odb: $(FLOW)/place.hash
 	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # floorplan and scan check
-check-floorplan: $(FLOW)/3_place.odb
-	CHECK_DB=$(FLOW)/3_place.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
+FLOORPLAN_CHECK_DB ?= $(FLOW)/3_place.odb
+check-floorplan: $(FLOORPLAN_CHECK_DB)
+	CHECK_DB=$(FLOORPLAN_CHECK_DB) $(RUN_OPENROAD) scripts/check_floorplan.tcl
 
 # expected to fail: the first R0 macro is turned to MY in place, so its pins face away
 # from its channel
@@ -98,3 +99,138 @@ check-floorplan-fault: $(FLOW)/3_place.odb
 	$(file >$(FLOW)/fault_rotate.tcl,$(rotate_macro))
 	$(RUN_OPENROAD) $(FLOW)/fault_rotate.tcl
 	CHECK_DB=$(FLOW)/fault_rotated.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+# stages after placement
+cts_inputs := $(FLOW)/3_place.odb flow/load.tcl flow/settings.tcl flow/cts.tcl constraints/obb_func.sdc constraints/obb_shift.sdc
+route_inputs := $(FLOW)/4_cts.odb flow/load.tcl flow/settings.tcl flow/route.tcl constraints/obb_func.sdc
+finish_inputs := $(FLOW)/5_route.odb flow/load.tcl flow/finish.tcl
+
+$(FLOW)/cts.hash: $(FLOW)/3_place.odb
+$(FLOW)/route.hash: $(FLOW)/4_cts.odb
+$(FLOW)/finish.hash: $(FLOW)/5_route.odb
+
+.PHONY: cts route finish views eco
+cts: $(FLOW)/4_cts.odb
+route: $(FLOW)/5_route.odb
+finish: $(FLOW)/6_final.odb
+
+# the tree is built in the functional session, and the shift session repairs hold
+# with the other sdc on the same tree
+$(FLOW)/4_cts.odb: $(FLOW)/cts.hash
+	$(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW)/4_cts_func.log; test $${PIPESTATUS[0]} -eq 0
+	CTS_MODE=shift $(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW)/4_cts_shift.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW)/5_route.odb: $(FLOW)/route.hash
+	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/5_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW)/6_final.odb: $(FLOW)/finish.hash
+	$(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/6_finish.log; test $${PIPESTATUS[0]} -eq 0
+
+views: $(FLOW)/6_final.odb
+	$(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/views.log; test $${PIPESTATUS[0]} -eq 0
+
+eco: $(FLOW)/6_final.odb
+	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# own sign-off checks
+CHECKS := build/checks
+CHECK_THREADS ?= 4
+CHECK_DB ?= $(FLOW)/6_final.odb
+CHECK_GDS ?= $(FLOW)/6_final.gds
+FLOORPLAN_DB ?= $(FLOW)/2_floorplan.odb
+SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
+RUN_CHECK = $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit
+
+.PHONY: checks check-m7 check-vt check-util sim-xprop sim-scan
+.PHONY: check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault
+
+checks: check-m7 check-vt check-util sim-xprop sim-scan
+
+check-m7:
+	CHECK_DB=$(CHECK_DB) CHECK_GDS=$(CHECK_GDS) $(RUN_CHECK) scripts/check_m7_reserved.tcl
+
+check-vt:
+	CHECK_DB=$(CHECK_DB) $(RUN_CHECK) scripts/check_vt_share.tcl
+
+check-util:
+	CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) CHECK_DB=$(CHECK_DB) $(RUN_CHECK) scripts/check_utilization.tcl
+
+sim-xprop:
+	XPROP_DESIGN=$(DESIGN_JSON) XPROP_OUT=$(CHECKS)/xprop tclsh scripts/xprop.tcl
+
+sim-scan:
+	SCAN_DB=$(CHECK_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS)/scan SCAN_JOBS=$(CHECK_THREADS) \
+		$(RUN_CHECK) scripts/scan_shift_sim.tcl
+
+# expected to fail: each plants a fault in a copy under build/checks and runs the check on it
+check-m7-fault:
+	mkdir -p $(CHECKS)
+	FAULT_SOURCE=$(CHECK_DB) FAULT_DB=$(CHECKS)/fault_m7.odb FAULT_GDS=$(CHECKS)/fault_m7.gds \
+		$(RUN_CHECK) scripts/faults/m7_shapes.tcl
+	CHECK_DB=$(CHECKS)/fault_m7.odb CHECK_GDS=$(CHECKS)/fault_m7.gds $(RUN_CHECK) scripts/check_m7_reserved.tcl
+
+check-vt-fault:
+	mkdir -p $(CHECKS)
+	FAULT_SOURCE=$(CHECK_DB) FAULT_DB=$(CHECKS)/fault_slvt.odb $(RUN_CHECK) scripts/faults/slvt_swap.tcl
+	CHECK_DB=$(CHECKS)/fault_slvt.odb $(RUN_CHECK) scripts/check_vt_share.tcl
+
+check-util-fault:
+	mkdir -p $(CHECKS)
+	FAULT_SOURCE=$(CHECK_DB) FAULT_DB=$(CHECKS)/fault_core.odb $(RUN_CHECK) scripts/faults/core_shrink.tcl
+	CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) CHECK_DB=$(CHECKS)/fault_core.odb $(RUN_CHECK) scripts/check_utilization.tcl
+
+sim-xprop-fault:
+	XPROP_DESIGN=$(DESIGN_JSON) XPROP_OUT=$(CHECKS)/xprop_fault XPROP_ARGS=+fault=core_reset tclsh scripts/xprop.tcl
+
+sim-scan-fault:
+	mkdir -p $(CHECKS)
+	FAULT_SOURCE=$(CHECK_DB) FAULT_DB=$(CHECKS)/fault_scan.odb FAULT_CHAINS=$(SCAN_CHAINS) \
+		$(RUN_CHECK) scripts/faults/scan_bypass.tcl
+	SCAN_DB=$(CHECKS)/fault_scan.odb SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS)/scan_fault SCAN_JOBS=$(CHECK_THREADS) \
+		$(RUN_CHECK) scripts/scan_shift_sim.tcl
+
+# a fault target passes when its check fails
+.PHONY: faults
+faults:
+	@for target in check-floorplan-fault check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault; do \
+		if $(MAKE) --no-print-directory $$target > $(CHECKS)/$$target.log 2>&1; then \
+			echo "FAIL $$target: the check passed on a bad input"; exit 1; \
+		else echo "PASS $$target: the check failed on its bad input"; fi; \
+	done
+
+# models, outside ci
+.PHONY: model model-test
+model:
+	$(MAKE) -C model
+
+model-test:
+	$(MAKE) -C model test
+
+# sign-off
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-run ir-maps ci ci-function ci-flow
+
+signoff-run: $(FLOW)/6_final.odb
+	signoff run signoff/obb.toml -j $(SIGNOFF_JOBS)
+
+ir-maps:
+	IR_ODB=$(FLOW)/6_final.odb IR_DIR=build/ir $(RUN_OPENROAD) flow/ir.tcl
+
+signoff: $(FLOW)/6_final.odb views
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory checks CHECK_DB=$(FLOW)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(FLOW)/6_final.odb
+	$(MAKE) --no-print-directory ir-maps
+
+# continuous integration: function checks, then the flow through placement
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run signoff/obb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory sim-xprop
+
+ci-flow: $(FLOW)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-vt check-util CHECK_DB=$(FLOW)/3_place.odb
+	signoff run signoff/obb.toml --early $(FLOW)/3_place.odb -j $(SIGNOFF_JOBS)

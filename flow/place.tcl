@@ -58,4 +58,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "cells %d, slvt %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
+# supplies of the buffers added here
+global_connect
+
 write_db build/flow/3_place.odb

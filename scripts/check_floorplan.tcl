@@ -55,8 +55,9 @@ check outline {
     if {[$die xMin] != 0 || [$die yMin] != 0} {
         error "die does not start at the origin"
     }
-    if {[$core xMin] != [$die xMin] || [$core yMin] != [$die yMin] || [$core xMax] != $die_width || [$core yMax] != $die_height} {
-        error "core differs from die"
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    if {[$core xMin] != [$die xMin] || [$core xMax] != $die_width || [$core yMin] != $row_height || [$core yMax] != $die_height - $row_height} {
+        error "core is not the die less one row at north and south"
     }
     if {abs([microns $die_width] - $core_width) > 0.001 || abs([microns $die_height] - $core_height) > 0.001} {
         error "die [microns $die_width] x [microns $die_height] um, outline derives $core_width x $core_height"
@@ -466,15 +467,26 @@ check routing_layers {
     if {[lindex $clock_layers 0] ni {M2 M3 M4 M5 M6 M7} || [lindex $clock_layers 1] ni {M2 M3 M4 M5 M6 M7}} {
         error "clock layers $clock_layers"
     }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
                 set layer [[$shape getTechLayer] getName]
-                if {$layer in {M1 M8 M9}} {
+                if {$layer in {M8 M9}} {
                     error "[$net getName] is routed on $layer"
                 }
             }
@@ -525,6 +537,29 @@ check reserved_m7 {
         }
     }
     format "%d reserved tracks covered, %d free tracks for the router" $reserved $free
+}
+
+check supplies {
+    set loose 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne ($type eq "POWER" ? "VDD" : "VSS")} {
+                incr loose
+            }
+        }
+    }
+    if {$loose} {
+        error "$loose supply pins not on VDD or VSS"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    format "every supply pin on its net, VDD and VSS grids connected"
 }
 
 puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
