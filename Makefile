@@ -103,11 +103,15 @@ check-floorplan-fault: $(FLOW)/3_place.odb
 # stages after placement
 cts_inputs := $(FLOW)/3_place.odb flow/load.tcl flow/settings.tcl flow/cts.tcl constraints/obb_func.sdc constraints/obb_shift.sdc
 route_inputs := $(FLOW)/4_cts.odb flow/load.tcl flow/settings.tcl flow/route.tcl constraints/obb_func.sdc
-finish_inputs := $(FLOW)/5_route.odb flow/load.tcl flow/finish.tcl
+finish_inputs := $(FLOW)/5_route.odb flow/load.tcl flow/settings.tcl flow/finish.tcl constraints/obb_func.sdc
+views_inputs := $(FLOW)/6_final.odb flow/views.tcl constraints/obb_func.sdc
+eco_inputs := $(FLOW)/6_final.odb flow/load.tcl flow/settings.tcl flow/eco.tcl constraints/obb_func.sdc
 
 $(FLOW)/cts.hash: $(FLOW)/3_place.odb
 $(FLOW)/route.hash: $(FLOW)/4_cts.odb
 $(FLOW)/finish.hash: $(FLOW)/5_route.odb
+$(FLOW)/views.hash: $(FLOW)/6_final.odb
+$(FLOW)/eco.hash: $(FLOW)/6_final.odb
 
 .PHONY: cts route finish views eco
 cts: $(FLOW)/4_cts.odb
@@ -120,16 +124,23 @@ $(FLOW)/4_cts.odb: $(FLOW)/cts.hash
 	$(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW)/4_cts_func.log; test $${PIPESTATUS[0]} -eq 0
 	CTS_MODE=shift $(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW)/4_cts_shift.log; test $${PIPESTATUS[0]} -eq 0
 
+# one detailed route takes about 30 GB, so only one runs at a time on this machine
 $(FLOW)/5_route.odb: $(FLOW)/route.hash
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW)/5_route.log; test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW)/6_final.odb: $(FLOW)/finish.hash
 	$(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/6_finish.log; test $${PIPESTATUS[0]} -eq 0
 
-views: $(FLOW)/6_final.odb
-	$(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/views.log; test $${PIPESTATUS[0]} -eq 0
+# hand-off views, one session a corner, so that no corner's view takes another's delays
+VIEWS := build/views
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/obb_$(corner).lib)
 
-eco: $(FLOW)/6_final.odb
+$(VIEWS)/obb_%.lib: $(FLOW)/views.hash
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/obb_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+eco: $(FLOW)/eco.hash views
 	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # own sign-off checks
