@@ -8,18 +8,18 @@ Views
 
 ``make views`` builds the hand-off views from the final database into ``build/views``.
 
-==============  ============================  ==============================================
-View            File                          Notes
-==============  ============================  ==============================================
-Layout          ``obb.gds``                   Streamed with the platform's layer map, cells kept as instances
-Abstract        ``obb.lef``                   Pins, obstructions, and the reserved M7 tracks left open
-Timing          ``obb_SS.lib``, ``obb_TT.lib``, ``obb_FF.lib``   One session per corner, from a constraint set without driving cells
-Netlist         ``obb.v``                     Final netlist with scan chains
-Parasitics      ``obb_SS.spef`` and others    Extracted with the platform's rules
-Constraints     ``obb_func.sdc``, ``obb_shift.sdc``   As used for sign-off
-Bump map        ``flow/bumps.csv``            Bump name, net, centre and pad size in um, block origin at the die's south-west corner
-IR maps         ``VDD.png``, ``VSS.png``      Static drop per rail at 1.25 times the peak workload's power
-==============  ============================  ==============================================
+==========  ==========================================  ==================================================================
+View        File                                        Notes
+==========  ==========================================  ==================================================================
+Layout      ``obb.gds``                                 Streamed with the platform's layer map, cells kept as instances
+Abstract    ``obb.lef``                                 Pins, obstructions, and the reserved M7 tracks left open
+Timing      ``obb_slow.lib``, ``obb_typical.lib``,      One session per corner, from a constraint set without driving cells
+            ``obb_fast.lib``
+Netlist     ``obb.v``                                   Final netlist with scan chains
+Parasitics  ``obb_slow.spef`` and the other corners     Extracted with the platform's rules
+Bump map    ``flow/bumps.csv``                          Bump name, net, centre and pad size in um, block origin at the die's south-west corner
+IR maps     ``VDD.png``, ``VSS.png``                    Static drop per rail at 1.25 times the peak workload's power
+==========  ==========================================  ==================================================================
 
 Outline and pins
 ----------------

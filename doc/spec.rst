@@ -8,22 +8,22 @@ Units
 
 Data enters on the west edge and leaves on the east edge. Every unit registers its outputs.
 
-=====================  =================  =========================================================================
-Unit                   Module             Function
-=====================  =================  =========================================================================
-Ingress                ``obb_ingress``    Registers the aggregator port, with a skid buffer. Turns FLUSH and ENABLE falling into close markers.
-Crossing compactor     ``obb_compactor``  Finds orbit changes, and emits a crossing word and the valid objects of each beat, packed into 512-bit words.
-Orbit framer           ``obb_framer``     Adds the header and trailer beats and computes the CRC-32.
+=====================  ===================  =========================================================================
+Unit                   Module               Function
+=====================  ===================  =========================================================================
+Ingress                ``obb_ingress``      Registers the aggregator port, with a skid buffer. Turns FLUSH and ENABLE falling into close markers.
+Crossing compactor     ``obb_compactor``    Finds orbit changes, and emits a crossing word and the valid objects of each beat, packed into 512-bit words.
+Orbit framer           ``obb_framer``       Adds the header and trailer beats and computes the CRC-32.
 Page writer            ``obb_page_writer``  Write register, page and beat address, per-macro write enables and gated write data.
-Page store             ``obb_page_store`` Twelve macros behind ``obb_sram``, with one clock gate a page.
+Page store             ``obb_page_store``   Twelve macros behind ``obb_sram``, with one clock gate a page.
 Page reader            ``obb_page_reader``  Reads the draining page, per-macro read registers, AND-OR tree, output register.
-Allocator and tracker  ``obb_allocator``  Free page mask, next page, full-page queue, page table, tag table, tag free list.
-DMA writer             ``obb_dma_writer`` Ring credit, commit, request sideband, descriptor beat, producer index.
-Egress                 ``obb_egress``     Registers the DMA port, with a skid buffer, and the completion inputs.
-APB register block     ``obb_apb_regs``   Registers of the Interface chapter, on ``pclk``.
-Crossing               ``obb_cdc_word``   Held word with request and acknowledge toggles, one in each direction.
-Reset control          ``obb_reset_ctrl`` Reset synchronizers and the abort sequence of the core.
-=====================  =================  =========================================================================
+Allocator and tracker  ``obb_allocator``    Free page mask, next page, full-page queue, page table, tag table, tag free list.
+DMA writer             ``obb_dma_writer``   Ring credit, commit, request sideband, descriptor beat, producer index.
+Egress                 ``obb_egress``       Registers the DMA port, with a skid buffer, and the completion inputs.
+APB register block     ``obb_apb_regs``     Registers of the Interface chapter, on ``pclk``.
+Crossing               ``obb_cdc_word``     Held word with request and acknowledge toggles, one in each direction.
+Reset control          ``obb_reset_ctrl``   Reset synchronizers and the abort sequence of the core.
+=====================  ===================  =========================================================================
 
 The core's units are grouped in ``obb_front`` (ingress, compactor, framer) and ``obb_back`` (page writer, store, reader, allocator, DMA writer, egress). ``obb_control`` holds the register block, the crossings and the reset control. The top ``obb`` joins the three with the test clock mux.
 
@@ -175,11 +175,402 @@ The core takes no configuration word during an abort, so the request in progress
 Modes
 -----
 
-=========  ========================  =============================================================
-Mode       Clocks                    Conditions
-=========  ========================  =============================================================
-func       ``clk`` 1.0 GHz, ``pclk`` 100 MHz   ``test_mode`` low
-shift      ``clk`` 100 MHz           ``test_mode`` high, ``scan_en`` free: shift and capture are both timed
-=========  ========================  =============================================================
+=========  =================================  =====================================================
+Mode       Clocks                             Conditions
+=========  =================================  =====================================================
+func       ``clk`` 1.0 GHz, ``pclk`` 100 MHz  ``test_mode`` low
+shift      ``clk`` 100 MHz                    ``test_mode`` high, ``scan_en`` free, so shift and capture are both timed
+=========  =================================  =====================================================
 
 In test mode the clock mux feeds the APB domain from ``clk``, so every flip-flop shifts and captures on the core clock pin. The mux is selected by ``test_mode`` alone, never by ``scan_en``. Every flip-flop is a scan flip-flop on a synchronous reset. The 16 chains never mix the two functional domains, and none ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The block is a rectangle of 297.216 by 185.76 um. ``flow/outline.tcl`` derives it from the first synthesis after the timing fixes, and the floorplan check compares the die with that derivation. The outline has been fixed since RTL freeze.
+
+=========================  ======================================  =============
+Quantity                   Derivation                              Value
+=========================  ======================================  =============
+Cell area                  Synthesis after the timing fixes        7,649.11 um2
+Flip-flops                 Synthesis after the timing fixes        13,993
+Scan growth a flip-flop    SDFHx1 0.3645 less DFFHQNx1 0.2916 um2  0.0729 um2
+Cell area with scan        7,649.11 + 13,993 x 0.0729              8,669.2 um2
+Macro area                 12 x 33.25 x 46.8                       18,673.2 um2
+Core area                  (8,669.2 + 18,673.2) / 0.50             54,684.8 um2
+Height for 1.6 to 1        sqrt(54,684.8 / 1.6)                    184.87 um
+Height on a 2.16 um step   86 x 2.16                               185.76 um
+Width                      1.6 x 185.76                            297.216 um
+Starting utilization       27,342.4 / (297.216 x 185.76)           49.5%
+=========================  ======================================  =============
+
+The height step of 2.16 um is 45 M4 pitches of 48 nm and eight rows of 0.27 um, so both macro rows can lie flush with their edges with every pin on an M4 track, and the height is a whole number of rows. The width is 5,504 sites of 54 nm.
+
+The standard-cell rows stop one row short of the north and south edges. A rail on the die edge lost its vias to the straps in the channels between the flush macros, so the edge rows are left out.
+
+Macros
+~~~~~~
+
+The twelve macros stand in two rows of six, flush with the north and south edges. Page p is column p of both rows, with the north macro holding bits 255:0 and the south macro bits 511:256. The columns form three facing pairs, each centred on a third of the width (99.072 um). The west macro of a pair is mirrored (MY) and the east one is not (R0), so that both pin edges open into a shared channel. The script sets each origin 15 um from the pair's centre line and rounds it away from the channel to the 54 nm site grid, so the channels come out at 30.04 to 30.09 um.
+
+====  ===========  =============  ===================
+Page  Orientation  Origin x (um)  Channel (um)
+====  ===========  =============  ===================
+0     MY           1.242          30.092 (pages 0, 1)
+1     R0           64.584
+2     MY           100.332        30.038 (pages 2, 3)
+3     R0           163.620
+4     MY           199.422        30.038 (pages 4, 5)
+5     R0           262.710
+====  ===========  =============  ===================
+
+The south row's origin is at y = 0 and the north row's at 138.96 um, which is 2,895 M4 pitches. The macro's pins lie on the 48 nm M4 grid, so every pin of every macro is centred on an M4 track. The two macros of a pair stand at the same height, so facing pins share their M4 tracks. They cannot be offset, because the macro has a pin on every 48 nm track of its pin edge. A shift of less than a pitch would take its pins off the grid, and a whole pitch would leave every pin facing another.
+
+Middle band and units
+~~~~~~~~~~~~~~~~~~~~~
+
+Between the macro rows lies a band of 185.76 - 2 x 46.8 = 92.16 um over the full width. It carries the pipeline from the aggregator pins on the west edge to the controller pins on the east edge. No unit is fenced or grouped. Global placement, without timing and at a target density of 0.60, places each unit between the pins and the macro channels that it connects to.
+
+Pins
+~~~~
+
+``flow/floorplan.tcl`` places the pins in rows at a pitch of 96 nm, each row centred on its place.
+
+=====================================================  =====  =====  ==================================
+Pins                                                   Edge   Layer  Centre
+=====================================================  =====  =====  ==================================
+``agg_*``                                              West   M4     Middle of the band, on an M4 track
+``dma_*``                                              East   M4     Middle of the band, on an M4 track
+``pclk``, ``presetn``, ``apb_*``                       North  M5     Channel of pages 0 and 1
+``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  North  M5     Channel of pages 2 and 3
+``clk``, ``rst_n``                                     South  M5     Channel of pages 2 and 3
+=====================================================  =====  =====  ==================================
+
+The aggregator and controller rows start with the handshake pins (``tvalid``, ``tready``, ``tlast``), and every row keeps the order in which the script lists its pins. The east edge has the longest row, 667 pins over 64 um of the 92.16 um band. The west edge has 567 pins over 54.4 um. The 90 APB pins take 8.6 um of their 30 um channel.
+
+Keep-outs and taps
+~~~~~~~~~~~~~~~~~~
+
+A hard placement blockage extends 2 um around each macro, clipped to the die. It keeps global placement out of the strips without rows that the taps leave beside the macros. No row runs under a macro. Taps (TAPCELL_ASAP7_75t_L, also used as end caps) are placed every 25 um along each row, with a halo of 2 um around the macros. The floorplan check requires every cell to lie within 30 um of a tap along both of its wells.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+The M7 tracks lie at x = 0.016 + 0.064 k um from the die's west edge. Those with k divisible by 3 belong to the aggregator's monitor bus and carry nothing of the block over the full height. The width gives 297.216 / 0.064 = 4,644 tracks, of which 1,548 are reserved and 3,096 are free. The floorplan check counts the same on the placed database.
+
+The floorplan replaces the M7 track grid by two patterns at a pitch of 192 nm, starting at 80 and 144 nm, which hold only the free tracks. Each reserved track is also covered by a minimum-width (32 nm) M7 obstruction over the full height. The power grid stage lifts these obstructions while pdngen runs and puts them back unchanged, because pdngen treats an obstruction as wide metal and drops every supply wire 32 nm from it. The abstract leaves the reserved tracks open.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signal nets are routed on M2 to M7 and clock nets on M4 to M7, with clock wire estimates taken on M5. M1 carries only cell pins and rails, and M8 and M9 carry only the supply.
+
+Power grid
+----------
+
+Stack
+~~~~~
+
+``flow/pdn.tcl`` builds one grid over the core and a second one over the macros. Widths and pitches are per net, with the two nets alternating.
+
+=====  ===========================  =======  ==========  =====================================================
+Layer  Shapes                       Width    Pitch       Connection
+=====  ===========================  =======  ==========  =====================================================
+M1     Rails along the cell rows    18 nm    0.54 um     To M2
+M2     Rails over the M1 rails      18 nm    0.54 um     Via stacks to M5
+M5     Vertical straps              120 nm   5.376 um    To M6, and over the macros to their M4 supply stripes
+M6     Horizontal straps            288 nm   5.76 um     To M7 in the supply columns
+M7     Single wires on free tracks  32 nm    30 columns  Staggered single V6 and V7 cuts
+M8     Horizontal straps over M6    1.88 um  5.76 um     To M9
+M9     Vertical straps              1.88 um  5.76 um     Feed points under the bumps
+=====  ===========================  =======  ==========  =====================================================
+
+M6 stays 288 nm wide although M6 tracks are scarce. The deck wants every V5 as wide as the M6 strap above it, and the kit's LEF generates such a V5 for 288 nm only.
+
+M7 allows 32 nm spacing only between wires of the minimum width, and the monitor wires on the reserved tracks are 32 nm from the free ones. Each supply column is therefore one corridor between two reserved tracks, with VDD and VSS as single 32 nm wires on its two free tracks, never merged. The columns are 52 corridors (9.984 um) apart and centred on the core. Thirty columns take 60 of the 3,096 free tracks (1.9%), and every other free track runs unbroken from north to south. After pdngen the script stops with an error if any supply wire or via on M7 is off the free tracks or not 32 nm wide.
+
+Each M8 strap lies directly over the M6 strap of its own net, so V6 and V7 stack inside the columns. The deck caps M8 and M9 at 2.0 um wide and asks for 1.0 um between long straps. Two straps of 1.88 um and two spaces of 1.0 um fill the 5.76 um pitch exactly, which gives each rail the most metal on both layers. At this pitch every 20 um bump pad spans at least three M9 straps of its own net.
+
+The grid takes this share of each signal layer's routing resource, counted on the final sizing grid:
+
+=====  =====  =======================================
+Layer  Share  Taken by
+=====  =====  =======================================
+M2     8.8%   Rails
+M3     0.2%   Via stacks from M2 to M5
+M4     0.6%   Via stacks from M2 to M5
+M5     8.1%   Straps
+M6     15.4%  Straps
+M7     1.9%   Supply columns, 60 of 3,096 free tracks
+=====  =====  =======================================
+
+Bumps
+~~~~~
+
+``flow/bumps.tcl`` writes the bump map ``flow/bumps.csv`` from the outline. The package's array is staggered at 50 um, with VDD and VSS alternating along each row and 20 um pads. Neighbouring rows are offset by half a pitch, so the bumps of the block lie on a lattice of 25 um columns. The block holds four rows of six bumps (rows at y = 17.88, 67.88, 117.88 and 167.88 um, lattice columns from x = 11.108 um), 12 of VDD and 12 of VSS. The lattice is centred on the die, and the rows start so that the westmost column holds a VSS bump and the next two hold VDD. Both rails then have bumps in the outer columns, and no point of the die is more than 69 um from a bump of either rail.
+
+Which positions of the package's rows carry VDD is not known yet, so this phasing is an assumption. If the package phases its rows the other way, the map must be generated again and the IR runs repeated.
+
+Each rail is fed only at the V8 vias of its own net that lie inside its pads (M8 to M9), and nowhere else. ``flow/ir.tcl`` finds these points and writes them for the sign-off configuration. The final grid has 117 feed points for VDD and 114 for VSS.
+
+Drop budget
+~~~~~~~~~~~
+
+The limit is 3% of 0.7 V at 1.25 times the peak workload's power, which is 21 mV. At the workload's own power this is 21 / 1.25 = 16.8 mV, or 2.4%. Macros are carried at the larger of their Liberty figure and their budget, which is 4 mW in a cycle with an access and 0.3 mW in an idle one.
+
+The grid was sized on a quick placement at an assumed load of 70 mW. The logic was estimated at about 40 mW. Two pages are accessed at once (one filling, one draining), which puts four macros at 4 mW and eight at 0.3 mW, 18.4 mW in all. The sum of 58.4 mW was rounded up to 70 mW for margin. The sizing runs used ``flow/ir.tcl`` with its load spread over the logic by cell area, and with the ohms per square and per cut that sign-off uses. They are estimates, not the sign-off run.
+
+===================================  ========  ========
+Grid, at 70 mW and 1.0 times         VDD (mV)  VSS (mV)
+===================================  ========  ========
+Limit                                16.8      16.8
+Final grid, worst of accessed pages  6.6       8.2
+===================================  ========  ========
+
+The worst VDD drop occurs with pages 0 and 1 accessed and the worst VSS drop with pages 2 and 3. The sizing went in three steps, each judged on the same load.
+
+=================  =========================  ============================
+Step               Trial                      Worst drop at 1.0 times (mV)
+=================  =========================  ============================
+Bump map           12 VDD and 10 VSS bumps    VSS 14.8
+Bump map           12 VDD and 12 VSS bumps    VSS 10.5
+M7 supply columns  10, 20, 30, 40 columns     VDD 10.7, 7.4, 6.6, 6.0
+M8 and M9 straps   1.6 um, then 1.88 um wide  Not recorded
+=================  =========================  ============================
+
+The drop falls steeply up to about 20 columns and slowly beyond. Thirty columns were chosen, which keeps the M7 share under 2%. The sign-off figure at 1.25 times comes from the power and IR checks of the sign-off run, and ``make ir-maps`` draws the per-rail maps from its power table.
+
+Clocking and scan
+-----------------
+
+Clock trees
+~~~~~~~~~~~
+
+``flow/cts.tcl`` builds one tree for ``clk`` and one below ``u_pclk_mux``, whose output ``pclk_int`` clocks the APB domain. The root buffer is a BUFx16f_ASAP7_75t_L and the tree uses BUFx12f_ASAP7_75t_L alone, with sink clustering and repair of the clock nets. Leaves of BUFx8 in the page channels gave up to 100 ps of clock-pin slew at the slow corner, so that size is not offered. Clock nets are routed on M4 to M7. Skew, latency and clock slew are reported in the run records.
+
+Once the tree exists, the port budgets are read again, because the SDC refers them to the mean clock arrival at the registers and can only find it with propagated clocks. Hold is then repaired at both corners with a margin of 5 ps. The HB delay cells fall under the exclusion of the xp cells but are the cheapest hold fix, so they are released for hold repair only.
+
+The shift mode gets a session of its own on the same tree, because the port delays of the first session are tied to reference pins and OpenSTA can neither replace nor remove them. In that session the ``clk`` input of ``u_pclk_mux`` is moved to the root buffer's output and the branch that the tree builder padded with delay buffers is removed. That branch clocked the APB domain about 600 ps after the core in test mode, and the functional mode never times this input. ``test_mode`` is held at the mux pins instead of the port. Held at the port, it also holds the test pin of every RTL clock gate high, and OpenSTA passes no rising edge through such a gate, so the registers behind it would go untimed.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ICGx1_ASAP7_75t_R. The RTL instantiates ``obb_clock_gate`` at every wide register bank, with ``test_mode`` on the test pin. Yosys ``clockgate`` adds gates at synthesis for nets of at least four flip-flops whose enable also covers their synchronous reset. Their test pin is tied low at synthesis, and ``flow/scan.tcl`` connects it to ``scan_en`` so that their registers shift.
+
+=====================  =====  ============================================================================
+Unit                   Gates  Banks
+=====================  =====  ============================================================================
+Ingress                2      Main and skid registers
+Crossing compactor     19     Ranked, skid and group registers, eight low and eight high accumulator words
+Orbit framer           4      Skid, sequenced, staged and output registers
+Page writer            1      Write register
+Page store             6      One a page, shared by its two macros
+Page reader            7      Read registers of each page, output register
+Allocator and tracker  6      Page table, one a page
+DMA writer             2      Lookup and request registers
+Egress                 2      Port and skid registers
+APB register block     6      Read data, RUN, the two halves of each base
+Crossings              4      Held word and capture register, in each direction
+RTL total              59
+Inferred by Yosys      76
+Total                  135
+=====================  =====  ============================================================================
+
+The counts are those of the synthesized netlist of the RTL of commit 5700264, with six pages.
+
+Scan chains
+~~~~~~~~~~~
+
+``flow/scan.tcl`` replaces every DFFHQN by the SDFH of the same drive and threshold flavour, under the same name, 14,153 flip-flops in the placement run of commit 5700264. ``flow/scan_chains.tcl`` stitches 16 chains by location after global placement. Each domain gets chains in proportion to its flip-flops. A chain takes a vertical slice of its domain, runs south along the slice's west half and back north along its east half, so that it starts and ends near the scan pins on the north edge.
+
+=======  ============  =====================================
+Chains   Domain        Flip-flops
+=======  ============  =====================================
+0 to 14  ``clk``       912, or 913 in chains 3, 7, 11 and 14
+15       ``pclk_int``  469
+=======  ============  =====================================
+
+No chain mixes ``clk`` and ``pclk_int`` flip-flops. The stages of each synchronizer stay together and in order, so no chain ends on a synchronizer's first stage. SDFH has only the output QN, so a chain inverts at each flip-flop, and a chain of odd length delivers its pattern inverted.
+
+The functional mode holds ``scan_en`` at 0. The shift mode holds ``test_mode`` at 1, so the APB domain runs on ``clk`` and every RTL gate is open, and leaves ``scan_en`` free so that shift and capture are both timed at 100 MHz. ``scan_en`` reaches every scan enable through its own buffer tree, built at placement by a first electrical repair with its case analysis lifted.
+
+Constraints
+-----------
+
+Each mode has one SDC file, in ps and fF, arranged by clock and interface. Port delays are referred to the mean clock arrival at the registers, through the sign-off command's SDC procedure ``at_mean_arrival``. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or interface
+     - ``obb_func.sdc``
+     - ``obb_shift.sdc``
+   * - ``clk``
+     - 1,000 ps, uncertainty 30 ps setup and 8 ps hold
+     - 10,000 ps, same uncertainty
+   * - ``pclk``
+     - 10,000 ps, same uncertainty
+     - Not defined, ``u_pclk_mux`` passes ``clk``
+   * - Mode pins
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``test_mode`` 1, ``scan_en`` free
+   * - Aggregator
+     - 400 ps in, 400 ps out on ``agg_tready``, ``clk``
+     - 2,000 ps both ways, ``clk``
+   * - Controller
+     - 500 ps both ways, ``clk``
+     - 2,000 ps both ways, ``clk``
+   * - APB
+     - 4,000 ps both ways, ``pclk``
+     - 2,000 ps both ways, ``clk``
+   * - Scan ports
+     - 500 ps, chains 0 to 14 on ``clk``, 15 on ``pclk``
+     - ``scan_en``, ``scan_in``, ``scan_out`` 2,000 ps
+   * - Boundary
+     - BUFx2_ASAP7_75t_L driver, 5 fF load
+     - Same
+   * - Variation
+     - 5% on cells and nets, 10% on the macros
+     - Same
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - Maximum delay of 1,000 ps between ``clk`` and ``pclk``, without clock latency, both ways
+     - func
+     - The held word must settle within one core period before its request toggle is synchronized.
+   * - No hold check between ``clk`` and ``pclk``
+     - func
+     - A hold check between asynchronous clocks has no meaning.
+   * - Maximum delay of 1,000 ps from ``rst_n`` and ``presetn``
+     - both
+     - The reset pins enter only through synchronizers, and their wires are bounded at one core period.
+   * - No hold check from ``rst_n`` and ``presetn``
+     - both
+     - The pins have no clock.
+   * - Derate of 0.90 and 1.10 on fakeram7_64x256
+     - both
+     - The macro has a typical view only.
+
+``scan_en`` is held at 0 by case analysis in operation. The SI checks of the scan flip-flops take no condition and stay active, so the flow still repairs hold on the shift paths in the functional mode. The flow lifts two case analyses for one step each, which are given under Clock trees and Scan chains.
+
+Verification
+------------
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench (``tb/obb_tb.sv`` with the host model ``tb/obb_host.sv`` and the checker ``tb/obb_checker.sv``) was written from this specification and the chapter Interface. The host model acts as the controller and as software. The checker decodes every consumed slot against the accepted beats and the register writes, with the header, trailer, CRC-32, descriptor and block boundaries. Sign-off runs it once for each entry of ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it does
+   * - ``+test=workload``
+     - Peak workload. A beat every cycle with all eight lanes valid and random payload in one orbit, the output always ready, completions at the edge of their 250-cycle window. Prints ``FIGURE data_beats_per_cycle`` over the whole pages of the block from the ninth page on, and fails under 0.9696.
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random ring sizes, lane masks, crossing lengths, orbit lengths, gaps, back-pressure, completion delays, unknown completions, FLUSH and ENABLE, in three phases. Seed 2 puts the descriptor ring 256 bytes below a 4 GB boundary.
+   * - ``+test=completions``
+     - Out-of-order completions, 20 unknown ones, and slot 10's descriptor completion held for 3,000 cycles while later pages complete.
+   * - ``+test=ring``
+     - Rings of 2 and 4 slots with the consumer stalled and then slow. Exactly a ring of pages is written while it is stalled.
+   * - ``+test=control``
+     - FLUSH and ENABLE near orbit changes and inside long crossings, back-to-back APB writes at the fastest rate, and closing requests with no block open.
+   * - ``+test=status``
+     - One-crossing orbits while software polls PROD_IDX at least 200 times.
+   * - ``+test=registers``
+     - Reset values, unlisted addresses, read-only registers, unused bits, byte strobes, ring limits, CTRL pending, RESET_SEEN and the counters.
+   * - ``+test=reset_core``
+     - ``rst_n`` alone during a data write, with an APB read and a completion inside the reset, and at a random point with an APB access in the first cycle after it.
+   * - ``+test=reset_apb``
+     - ``presetn`` alone during a data write and during a descriptor write held by the controller, each followed by an access in the first cycle after it.
+   * - ``+test=reset_both``
+     - Both resets at their minimum length from a random start, then the reset edge swept across a configuration word's crossing, both resets at every core cycle and each alone at every second.
+   * - ``+test=scenarios``
+     - Directed cases from the protocol models, such as a completion with its request's first beat, the tag free list wrapping while two tags stay out, held descriptors in rings of 4 and 8, and RUN written behind a full page store.
+
+``signoff run --only bench`` at commit a705cbd gave 0.9846 data beats per cycle, 1,792 data beats in 1,820 cycles over 28 pages of one block. This is 64/65, the rate at which the port carries full pages when completions return within the window. The same commit reached 100% of lines and branches in coverage, and the benches caught 30 of 30 mutants drawn over all modules and 20 of 20 in control logic.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The page, tag and credit protocol was model-checked in Murphi with Rumur before its RTL was written (``make model``, outside CI). The document Models, sections Protocol model and Allocator model, describes both models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Scope
+     - Size
+     - States
+     - Time
+   * - protocol
+     - Messages without timing, including the APB reset's abort
+     - 3 pages, 6 tags, ring of 2
+     - 595,616
+     - 156 s
+   * - allocator
+     - Allocator, tracker and DMA writer, cycle by cycle
+     - 2 pages, 4 tags, ring of 2
+     - 317,432
+     - 88 s
+
+Both check that a page is reused only after both of its writes have completed, that no tag is issued while in flight, that pages reach the host in fill order with consistent flags, that no slot is written before the host has consumed it, and that the producer index never moves back or passes an outstanding descriptor. Both also check that the ring can always drain. Neither finds an error. The allocator model was cut to two pages, because with three it passed 810,000 states in 330 s without finishing. It leaves out a second full page waiting in the queue while a third fills, which the protocol model covers without timing, and the APB reset, which only the protocol model has.
+
+The reference model ``model/obb_model.py`` turns aggregator beats, register writes and completions into the DMA requests and the host memory image, following the chapter Interface. ``make model-test`` runs its unit tests in CI.
+
+Own checks
+~~~~~~~~~~
+
+The Makefile runs the checks that the sign-off command does not make. Each check fails when it cannot run, and ``make faults`` passes only when every fault target makes its check fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Fault target
+   * - ``check-floorplan``
+     - Outline, utilization, macros, channels, pins on M4 tracks, rows, halos, taps, pin sides and layers, chains, ``scan_en``, routing layers, reserved M7 tracks, supply pins
+     - ``check-floorplan-fault``, one R0 macro turned to MY
+   * - ``check-m7``
+     - No wire, via, patch, pin, cell shape or fill of the block on or too near a reserved M7 track, in the database and the GDS
+     - ``check-m7-fault``, planted shapes of each kind
+   * - ``check-vt``
+     - SLVT at most 28% of the logic cells
+     - ``check-vt-fault``, every third cell made SLVT
+   * - ``check-util``
+     - Utilization of the floorplan and of the final database at most 75%
+     - ``check-util-fault``, core cut to its west 60%
+   * - ``sim-xprop``
+     - Four-state simulation in Icarus, in which no control output is unknown after both resets at minimum length from an unknown start
+     - ``sim-xprop-fault``, ``rst_n`` never asserted
+   * - ``sim-scan``
+     - Shift through every chain of the netlist, with each chain's length and inversion
+     - ``sim-scan-fault``, one flip-flop bypassed in chain 5
+   * - ``ir-maps``
+     - Per-rail drop maps at 1.25 times the workload's power from the sign-off power table
+     - None
+
+Size
+----
+
+=========================================  ======  =============================================
+Count                                      Cells   Source
+=========================================  ======  =============================================
+Planned size                               48,000  Requirements
+First synthesis, macros included           49,980  Run record First synthesis of the full design
+Synthesis after the timing fixes           51,932  Synthesis that fixed the outline
+After placement, macros and taps excluded  50,576  Placement run of commit 5700264
+Locked ceiling                             96,000  Sign-off limits
+=========================================  ======  =============================================
+
+The page count is six. Twelve macros make six pages of two, and the round trip of 388 cycles needs six pages of 66 cycles (396) to sustain 64 data beats in 66 cycles with completions at the edge of their window. Five pages cover only 330 cycles, and gave 0.835 data beats per cycle in the back's unit bench. Nothing was added to the design or removed from it to reach a size.

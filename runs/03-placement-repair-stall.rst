@@ -13,11 +13,11 @@ A stack sample showed it rebuilding Steiner trees inside ``repairNet`` again and
 
 The placement stage now runs global placement without timing, a first ``repair_design`` on wire-load estimates with the case analysis on ``scan_en`` lifted, which builds the large fan-out trees, then placement parasitics, a second ``repair_design`` and ``repair_timing``. Its supplies are connected at the end, which the floorplan check's new supply item found missing (10,376 pins of the added buffers).
 
-================================  ==========  ===========  ==========
-Placement stage                   Run time    Worst slack  TNS
-================================  ==========  ===========  ==========
-Repair on placement parasitics    stopped     none         none
-Two-pass repair (5700264)         about 3 min +1.6 ps      0
-================================  ==========  ===========  ==========
+================================  ============  ===========  ==========
+Placement stage                   Run time      Worst slack  TNS
+================================  ============  ===========  ==========
+Repair on placement parasitics    stopped       none         none
+Two-pass repair (5700264)         about 3 min   +1.6 ps      0
+================================  ============  ===========  ==========
 
 Hold after placement is +0.28 ps at SS with ideal clocks. Placement is not timing-driven, which is a weakness while the margin is this small.

@@ -1,0 +1,14 @@
+Runs
+====
+
+Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Area is standard cells without macros.
+
+====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
+Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    Cells       Record
+====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
+01    0d13966   synthesis     none        none       none      none      none   49,980      01-first-synthesis
+02    02a5c45   placement     -286.9 ps   -102.7 ns  +0.3 ps   none      none   48,103      02-first-placement
+03    eeabefe   placement     +0.6 ps     0          +0.5 ps   none      none   47,917      02-first-placement
+04    5700264   placement     +1.6 ps     0          +0.3 ps   none      none   50,576      03-placement-repair-stall
+05    5700264   clock tree    -42.9 ps    -68.9 ps   +2.7 ps   none      none   none        04-first-full-pass
+====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
