@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 
 THREADS ?= 8
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
 OPENROAD ?= openroad
 PYTHON ?= python3
 DESIGN_JSON ?= design.json
