@@ -246,3 +246,10 @@ ci-flow: $(FLOW)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-vt check-util CHECK_DB=$(FLOW)/3_place.odb
 	signoff run signoff/obb.toml --early $(FLOW)/3_place.odb -j $(SIGNOFF_JOBS)
+
+# layout picture: registers coloured by unit on the given database
+PICTURE_DB ?= $(FLOW)/6_final.odb
+.PHONY: picture
+picture:
+	MAP_DB=$(PICTURE_DB) MAP_OUT=build/map/instances.txt $(RUN_OPENROAD) scripts/unit_map.tcl
+	$(PYTHON_EXE) scripts/unit_map.py build/map/instances.txt doc/layout.png
