@@ -34,4 +34,23 @@ Setup on global-route parasitics was -441 ps before repair and -35.0 ps after it
 Detailed route
 --------------
 
-The first pass of detailed routing left 29,018 violations, nearly all on M2 to M4 (end-of-line keep-out 7,000, shorts 4,900, spacing 3,700), and used 35 to 39 GB of memory. Its outcome is recorded in the run table once the stage ends.
+The first pass of detailed routing took 25 minutes on 8 threads and left 29,018 violations, nearly all on M2 to M4, and the router used 35 to 39 GB of memory::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing      253    745      0   1815      0    826      0     66      0     19      0      1
+    Short                0   2662     92    826     28    983     35    148      7     95      0      0
+    eolKeepOut           0   5553      0   1359      0   1855      0    199      0     33      0      3
+
+The optimization iterations then brought the count down slowly, at about 20 minutes an iteration:
+
+==========  ==========
+Iteration   Violations
+==========  ==========
+initial     29,018
+1           5,334
+2           4,397
+==========  ==========
+
+At that rate the route would not end within the session, so the stage was left running and no routed database, GDS or sign-off run came of this pass.
+
+The picture of the placed design (``doc/layout.png``) shows the cause. Global placement at a target density of 0.60 packed the ingress, compactor and framer, about half of all cells, into the west third of the middle band, and left its east half sparse. The 512-bit buses between those units then meet on M2 to M4 in one small area, while M7, with a third of its tracks reserved and the rest reduced by the obstructions' spacing, offers a quarter of M5's capacity and carried 0.5% of the wire length. The next pass will spread the placement (a lower target density, or routability-driven placement, with the west units given the band's width), raise the global-route adjustments of M2 to M4 so that the router moves long nets up to M5 and M6 before detailed routing, and check how the obstructions over the reserved tracks reduce M7's capacity in global routing.
