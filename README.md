@@ -8,24 +8,26 @@ The picture is the placed design of commit 5700264, drawn by `make picture PICTU
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models, constraints and the flow through placement are complete, and the placed design meets setup at the slow corner with ideal clocks. The clock tree, routing and a whole `signoff run` are the open work; the items that fail stand in `signoff/pending` with their figures.
+The design is **not signed off**, and no whole `signoff run` has been made. The RTL, testbench, models, constraints and the flow through global routing are complete and run from a clean checkout. The placed design meets setup at the slow corner with ideal clocks, and global routing ends without overflow. The first detailed route (run 07) did not converge within its session: it left 4,397 violations after two optimization iterations, at about 20 minutes an iteration, because placement packed the west units into a third of the band (see `runs/04-first-full-pass.rst`). There is therefore no routed database, GDS or hand-off view yet, and every check that needs them stands in `signoff/pending`. The RTL is not frozen: the outline is derived, but the routed timing has not yet said whether the RTL must change.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained throughput within an orbit block | at least 64 in 66 beats a cycle (0.9696) | 0.9846 | bench `test=workload`, commit a705cbd | met |
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 | +1.6 ps placed, ideal clocks | placement run, commit 5700264 | open after routing |
-| Setup after the clock tree | slack at least 0 | -42.9 ps (3 clock-gate enables) | clock-tree run, commit 5700264 | open |
-| Hold at SS and FF, both modes | slack at least 0 | +2.7 ps func, +4.5 ps shift, after the tree | clock-tree run, commit 5700264 | open after routing |
-| Cells | about 48,000 planned, at most 96,000 | 50,576 placed | placement run, commit 5700264 | met |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 | +1.6 ps | placement, ideal clocks, run 04, commit 5700264 | open |
+| | | -42.9 ps (3 clock-gate enables) | after the clock tree, run 05 | open |
+| | | -35.0 ps, TNS -143 ps | global route, run 06 | open |
+| Hold at SS and FF, both modes | slack at least 0 | +2.7 ps func, +4.5 ps shift | after the clock tree, run 05 | open |
+| | | -16.2 ps func | global route, run 06 | open |
+| Cells | about 48,000 planned, at most 96,000 | 49,562 synthesized, 50,576 placed, 59,957 after hold repair | runs 04 and 05 | met |
 | Starting utilization | 50% | 49.5% | floorplan check, commit 5700264 | met |
-| SLVT share | at most 28% of cells | 1.6% | placement run, commit 5700264 | met |
-| Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.2% VDD, 1.3% VSS (estimate at an assumed 70 mW, quick placement) | power-grid sizing run, commit f64d167 | open until sign-off |
-| Reserved M7 tracks | nothing of the block on them | clear after placement | `make check-m7`, `make check-floorplan`, commit 5700264 | open until routing |
+| SLVT share | at most 28% of cells | 1.6% | `make check-vt` on the placed database | met at placement |
+| Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.2% VDD, 1.3% VSS (estimate at an assumed 70 mW, quick placement) | grid sizing runs, commit f64d167 | open until sign-off |
+| Reserved M7 tracks | nothing of the block on them | clear on the placed database | `make check-m7`, `make check-floorplan` | open until routing |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit a705cbd | met |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, commit a705cbd | met |
-| DRC, LVS, antennas, power, drop | signoff | not run | | open |
+| Routing, DRC, LVS, power, drop, clocks, electrical | signoff | not run | | open |
 
-Timing figures at placement rest on typical-only SRAM timing with a 10% derate and are estimates.
+Figures that rest on the SRAM's typical-only timing with a 10% derate are estimates. Run numbers refer to `runs/runs.rst`.
 
 ## Building
 
