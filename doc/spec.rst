@@ -384,7 +384,7 @@ The counts are those of the synthesized netlist of the RTL of commit 5700264, wi
 Scan chains
 ~~~~~~~~~~~
 
-``flow/scan.tcl`` replaces every DFFHQN by the SDFH of the same drive and threshold flavour, under the same name, 14,153 flip-flops in the placement run of commit 5700264. ``flow/scan_chains.tcl`` stitches 16 chains by location after global placement. Each domain gets chains in proportion to its flip-flops. A chain takes a vertical slice of its domain, runs south along the slice's west half and back north along its east half, so that it starts and ends near the scan pins on the north edge.
+``flow/scan.tcl`` replaces every DFFHQN by the SDFH of the same drive and threshold flavour, under the same name, 14,153 flip-flops in the placement run of commit d97ef54. ``flow/scan_chains.tcl`` stitches 16 chains by location after global placement. Each domain gets chains in proportion to its flip-flops. A chain takes a vertical slice of its domain, runs south along the slice's west half and back north along its east half, so that it starts and ends near the scan pins on the north edge.
 
 =======  ============  =====================================
 Chains   Domain        Flip-flops
@@ -569,7 +569,7 @@ Count                                      Cells   Source
 Planned size                               48,000  Requirements
 First synthesis, macros included           49,980  Run record First synthesis of the full design
 Synthesis after the timing fixes           51,932  Synthesis that fixed the outline
-After placement, macros and taps excluded  50,576  Placement run of commit 5700264
+After placement, macros and taps excluded  50,576  Placement run of commit d97ef54
 Locked ceiling                             96,000  Sign-off limits
 =========================================  ======  =============================================
 

@@ -17,7 +17,7 @@ The placement stage now runs global placement without timing, a first ``repair_d
 Placement stage                   Run time      Worst slack  TNS
 ================================  ============  ===========  ==========
 Repair on placement parasitics    stopped       none         none
-Two-pass repair (5700264)         about 3 min   +1.6 ps      0
+Two-pass repair (d97ef54)         about 3 min   +1.6 ps      0
 ================================  ============  ===========  ==========
 
 Hold after placement is +0.28 ps at SS with ideal clocks. Placement is not timing-driven, which is a weakness while the margin is this small.

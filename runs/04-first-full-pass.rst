@@ -1,7 +1,7 @@
 First pass after placement: clock tree and global route
 =======================================================
 
-The placed database of commit 5700264 went through the clock-tree and route stages of the same commit (``make finish``, 8 threads).
+The placed database of commit d97ef54 went through the clock-tree and route stages of the same commit (``make finish``, 8 threads).
 
 Clock tree
 ----------

@@ -9,8 +9,8 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 01    0d13966   synthesis     none        none       none      none      none   49,980      01-first-synthesis
 02    02a5c45   placement     -286.9 ps   -102.7 ns  +0.3 ps   none      none   48,103      02-first-placement
 03    eeabefe   placement     +0.6 ps     0          +0.5 ps   none      none   47,917      02-first-placement
-04    5700264   placement     +1.6 ps     0          +0.3 ps   none      none   50,576      03-placement-repair-stall
-05    5700264   clock tree    -42.9 ps    -68.9 ps   +2.7 ps   none      none   59,957      04-first-full-pass
-06    5700264   global route  -35.0 ps    -143 ps    -16.2 ps  0         none   none        04-first-full-pass
-07    5700264   detail route  none        none       none      0         4,397  none        04-first-full-pass
+04    d97ef54   placement     +1.6 ps     0          +0.3 ps   none      none   50,576      03-placement-repair-stall
+05    d97ef54   clock tree    -42.9 ps    -68.9 ps   +2.7 ps   none      none   59,957      04-first-full-pass
+06    d97ef54   global route  -35.0 ps    -143 ps    -16.2 ps  0         none   none        04-first-full-pass
+07    d97ef54   detail route  none        none       none      0         4,397  none        04-first-full-pass
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================

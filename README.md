@@ -4,7 +4,7 @@
 
 ![layout](doc/layout.png)
 
-The picture is the placed design of commit 5700264, drawn by `make picture PICTURE_DB=build/flow/3_place.odb` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey.
+The picture is the placed design of commit d97ef54, drawn by `make picture PICTURE_DB=build/flow/3_place.odb` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey.
 
 ## Status
 
@@ -13,13 +13,13 @@ The design is **not signed off**, and no whole `signoff run` has been made. The 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained throughput within an orbit block | at least 64 in 66 beats a cycle (0.9696) | 0.9846 | bench `test=workload`, commit a705cbd | met |
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 | +1.6 ps | placement, ideal clocks, run 04, commit 5700264 | open |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 | +1.6 ps | placement, ideal clocks, run 04, commit d97ef54 | open |
 | | | -42.9 ps (3 clock-gate enables) | after the clock tree, run 05 | open |
 | | | -35.0 ps, TNS -143 ps | global route, run 06 | open |
 | Hold at SS and FF, both modes | slack at least 0 | +2.7 ps func, +4.5 ps shift | after the clock tree, run 05 | open |
 | | | -16.2 ps func | global route, run 06 | open |
 | Cells | about 48,000 planned, at most 96,000 | 49,562 synthesized, 50,576 placed, 59,957 after hold repair | runs 04 and 05 | met |
-| Starting utilization | 50% | 49.5% | floorplan check, commit 5700264 | met |
+| Starting utilization | 50% | 49.5% | floorplan check, commit d97ef54 | met |
 | SLVT share | at most 28% of cells | 1.6% | `make check-vt` on the placed database | met at placement |
 | Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.2% VDD, 1.3% VSS (estimate at an assumed 70 mW, quick placement) | grid sizing runs, commit f64d167 | open until sign-off |
 | Reserved M7 tracks | nothing of the block on them | clear on the placed database | `make check-m7`, `make check-floorplan` | open until routing |
