@@ -102,29 +102,10 @@ if {$markers > 0 || ![design_is_routed -verbose]} {
 write_db build/flow/7_eco.odb
 write_def build/flow/7_eco.def
 
-# gds, streamed beside the def as in the final stage
-set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
-set gds_files {}
-foreach vt {L R SL} {
-    lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
-}
-lappend lef_files $platform_dir/lef/fakeram7_64x256.lef
-exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-    --template $platform_dir/KLayout/asap7.lyt \
-    --output build/flow/klayout.lyt \
-    --lef-files {*}$lef_files \
-    --reference-dir build/flow >@ stdout 2>@ stderr
-set ::env(GDS_ALLOW_EMPTY) {fakeram7_64x256}
-exec klayout -zz \
-    -rd design_name=obb \
-    -rd in_def=build/flow/7_eco.def \
-    -rd in_files=[join $gds_files] \
-    -rd seal_file= \
-    -rd out_file=build/flow/7_eco.gds \
-    -rd tech_file=build/flow/klayout.lyt \
-    -rd layer_map= \
-    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+# gds
+set stream_def build/flow/7_eco.def
+set stream_gds build/flow/7_eco.gds
+source flow/stream.tcl
 
 # timing after the round
 define_process_corner -ext_model_index 0 X
