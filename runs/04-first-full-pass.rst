@@ -41,7 +41,7 @@ The first pass of detailed routing took 25 minutes on 8 threads and left 29,018 
     Short                0   2662     92    826     28    983     35    148      7     95      0      0
     eolKeepOut           0   5553      0   1359      0   1855      0    199      0     33      0      3
 
-The optimization iterations then brought the count down slowly, at about 20 minutes an iteration:
+The optimization iterations then brought the count down, slowly at first:
 
 ==========  ==========
 Iteration   Violations
@@ -49,8 +49,12 @@ Iteration   Violations
 initial     29,018
 1           5,334
 2           4,397
+3           78
+4           9
+5           9
+6           0
 ==========  ==========
 
-At that rate the route would not end within the session, so the stage was left running and no routed database, GDS or sign-off run came of this pass.
+The detailed route took 1 hour 57 minutes on 8 threads (14 hours of processor time) with a peak of 40.3 GB, and ended with no marker (``route: 0 drc markers``). Fill and the GDS followed in ``make finish``.
 
-The picture of the placed design (``doc/layout.png``) shows the cause. Global placement at a target density of 0.60 packed the ingress, compactor and framer, about half of all cells, into the west third of the middle band, and left its east half sparse. The 512-bit buses between those units then meet on M2 to M4 in one small area, while M7, with a third of its tracks reserved and the rest reduced by the obstructions' spacing, offers a quarter of M5's capacity and carried 0.5% of the wire length. The next pass will spread the placement (a lower target density, or routability-driven placement, with the west units given the band's width), raise the global-route adjustments of M2 to M4 so that the router moves long nets up to M5 and M6 before detailed routing, and check how the obstructions over the reserved tracks reduce M7's capacity in global routing.
+The slow start has a cause that the picture of the placed design shows. Global placement at a target density of 0.60 packed the ingress, compactor and framer, about half of all cells, into the west third of the middle band, and left its east half sparse. The 512-bit buses between those units then meet on M2 to M4 in one small area, while M7, with a third of its tracks reserved and the rest reduced by the obstructions' spacing, offers a quarter of M5's capacity and carried 0.5% of the wire length. The next pass will spread the placement (a lower target density, or routability-driven placement, with the west units given the band's width), raise the global-route adjustments of M2 to M4 so that the router moves long nets up to M5 and M6 before detailed routing, and check how the obstructions over the reserved tracks reduce M7's capacity in global routing.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. The detailed route of run 07 did not finish; its DRC figure is the count after its second optimization iteration.
+Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill.
 
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
 Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    Cells       Record
@@ -12,5 +12,5 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 04    d97ef54   placement     +1.6 ps     0          +0.3 ps   none      none   50,576      03-placement-repair-stall
 05    d97ef54   clock tree    -42.9 ps    -68.9 ps   +2.7 ps   none      none   59,957      04-first-full-pass
 06    d97ef54   global route  -35.0 ps    -143 ps    -16.2 ps  0         none   none        04-first-full-pass
-07    d97ef54   detail route  none        none       none      0         4,397  none        04-first-full-pass
+07    d97ef54   detail route  none        none       none      0         0      none        04-first-full-pass
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================

@@ -4,7 +4,7 @@
 
 ![layout](doc/layout.png)
 
-The picture is the placed design of commit d97ef54, drawn by `make picture PICTURE_DB=build/flow/3_place.odb` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey.
+The picture is the routed design of commit d97ef54, drawn by `make picture` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey.
 
 ## Status
 
