@@ -40,7 +40,10 @@ foreach net [$block getNets] {
 }
 
 # repair
+# slew and load first: the first routed database had 2,856 pins over the slew limit
+# at the slow corner, on nets that placement repaired on wire-load estimates
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
@@ -58,7 +61,16 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+# a new buffer that finds no free site among the locked cells is placed with every
+# cell free to move, at the cost of rerouting the nets of the cells that move
+if {[catch {detailed_placement} message]} {
+    puts "eco: $message, placing again with every cell free"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement -max_displacement {2000 400}
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

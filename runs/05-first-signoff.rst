@@ -1,0 +1,39 @@
+First sign-off of the routed design
+===================================
+
+The routed database and GDS of run 07 (commit d97ef54) were judged by ``signoff`` in five parts run side by side, each with its own output folder: ``--only timing``, ``--only layout``, ``--only decks``, ``--only logic`` and ``--only gatesim``, with the configuration of the pending list of the time. The function checks (lock, design, bench, coverage, mutants) had passed on the same RTL in the CI run. No single whole run has been made yet, so ``record`` is open.
+
+The pending list then still held rows for every check that needed a routed database, and each check that passed failed only on its row (``nothing fails under the pending row obb:grid: remove the row``). Those rows are gone. The checks that pass on the routed design:
+
+=============  ==================================================================================
+Check          Result
+=============  ==================================================================================
+gatesim        every bench run on the synthesized and the final netlist, from random and all-ones starts
+equiv, rtl     final netlist against the synthesized netlist and against the RTL (136 of 46,387 points of ``rtl`` rest on random cycles)
+structure      with the listed constant outputs and unread input
+crossings      8 items, the synchronizers, the qualified held words and the resets
+size           49,550 synthesized cells
+placement      61,128 placed cells, 10,764 um2, utilization 53.7%
+macros         12, on the grid and with their supply pins reached
+grid           both rails
+routing        no router violation, 1,027 mm of wire, 829,686 vias
+power          77.8 mW over the workload's measuring window (macros 31.1 mW, clock 10.5 mW, leakage 1.6 mW)
+ir             1.58% (11.0 mV) at 1.0 times, against 2.4%
+lvs            metal and vias traced to every pin, the SRAM as its LEF
+parasitics     every loaded net annotated
+corners        SS, TT and FF
+=============  ==================================================================================
+
+The macro power includes each macro's budget share (1.53 mW) added on top of its Liberty figure, so it is above the larger of the two. At 1.25 times the workload's power the drop is 13.8 mV, 1.97% of 0.7 V, against the specification's 3%.
+
+The checks that fail:
+
+``slack``: setup at SS misses by 92.4 ps on 67 endpoints (1.33 ns in all), from the page reader's page selects into the AND-OR tree's output register::
+
+    fail setup/func/SS: -0.09237 ns (at least 0), u_back.u_page_reader.capture_select[5]$_SDFFE_PN0P_/QN to u_back.output_data[439]$_DFF_P_/D; 67 of 31608 endpoints miss
+
+Hold misses by up to 24.8 ps at SS, 14.6 ps at TT and 19.0 ps at FF, on ``dma_tready`` into the issue flop and on ``agg_tdata`` into the ingress skid buffer at FF (77 endpoints), in both modes. The port inputs have no hold margin because their input delay's minimum is 0 and the port registers sit near the edge.
+
+``electrical``: 2,856 pins over the 320 ps slew limit at SS (worst 897 ps) and 9 outputs over their capacitance limit (36.3 fF against 23.0 fF), at every corner and in both modes. The placement stage repaired slew on wire-load estimates only, and neither the clock-tree nor the route stage ran ``repair_design`` on real parasitics.
+
+The ECO stage (``make eco``) reads the extracted parasitics, runs ``repair_design`` and then setup and hold repair. Its first run found 1,104 slew and 11 capacitance violations on the extracted parasitics, inserted 1,070 buffers and 371 hold buffers, and stopped when 11 of the new buffers found no free site among the locked cells (``DPL-0036``); the stage now places again with every cell free when that happens.
