@@ -13,4 +13,5 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 05    d97ef54   clock tree    -42.9 ps    -68.9 ps   +2.7 ps   none      none   59,957      04-first-full-pass
 06    d97ef54   global route  -35.0 ps    -143 ps    -16.2 ps  0         none   none        04-first-full-pass
 07    d97ef54   detail route  none        none       none      0         0      none        04-first-full-pass
+08    d97ef54   sign-off      -92.4 ps    -1.33 ns   -24.8 ps  0         open   61,128      05-first-signoff
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================

@@ -8,26 +8,26 @@ The picture is the routed design of commit d97ef54, drawn by `make picture` (scr
 
 ## Status
 
-The design is **not signed off**, and no whole `signoff run` has been made. The RTL, testbench, models, constraints and the flow through global routing are complete and run from a clean checkout. The placed design meets setup at the slow corner with ideal clocks, and global routing ends without overflow. The first detailed route (run 07) did not converge within its session: it left 4,397 violations after two optimization iterations, at about 20 minutes an iteration, because placement packed the west units into a third of the band (see `runs/04-first-full-pass.rst`). There is therefore no routed database, GDS or hand-off view yet, and every check that needs them stands in `signoff/pending`. The RTL is not frozen: the outline is derived, but the routed timing has not yet said whether the RTL must change.
+The design is **not signed off**. The RTL, testbench, models, constraints and the whole flow to GDS run from a clean checkout, and the first routed design (run 07, commit d97ef54) has been judged by `signoff` in five parts (run 08). Function, equivalence, structure, crossings, placement, routing, grid, power, IR drop and LVS pass on it. Setup misses by 92 ps, hold by up to 25 ps, 2,856 pins break the slew limit and 5 clock pins the clock-slew limit; those and the DRC deck, which had not finished, stand in `signoff/pending` with their figures. The ECO stage that repairs them has not yet completed a run. The RTL is not frozen.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained throughput within an orbit block | at least 64 in 66 beats a cycle (0.9696) | 0.9846 | bench `test=workload`, commit a705cbd | met |
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 | +1.6 ps | placement, ideal clocks, run 04, commit d97ef54 | open |
-| | | -42.9 ps (3 clock-gate enables) | after the clock tree, run 05 | open |
-| | | -35.0 ps, TNS -143 ps | global route, run 06 | open |
-| Hold at SS and FF, both modes | slack at least 0 | +2.7 ps func, +4.5 ps shift | after the clock tree, run 05 | open |
-| | | -16.2 ps func | global route, run 06 | open |
-| Cells | about 48,000 planned, at most 96,000 | 49,562 synthesized, 50,576 placed, 59,957 after hold repair | runs 04 and 05 | met |
-| Starting utilization | 50% | 49.5% | floorplan check, commit d97ef54 | met |
-| SLVT share | at most 28% of cells | 1.6% | `make check-vt` on the placed database | met at placement |
-| Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.2% VDD, 1.3% VSS (estimate at an assumed 70 mW, quick placement) | grid sizing runs, commit f64d167 | open until sign-off |
-| Reserved M7 tracks | nothing of the block on them | clear on the placed database | `make check-m7`, `make check-floorplan` | open until routing |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 | -92.4 ps, 67 endpoints | signoff timing, run 08 | open |
+| Hold at SS and FF, both modes | slack at least 0 | -24.8 ps SS, -19.0 ps FF | signoff timing, run 08 | open |
+| Slew, capacitance | Liberty and SDC limits | 2,856 slew and 9 capacitance misses | signoff electrical, run 08 | open |
+| Clock-pin slew at TT | at most 60 ps | 137.6 ps on 5 of 14,153 pins | signoff clocks, run 08 | open |
+| Cells | about 48,000 planned, at most 96,000 | 49,550 synthesized, 61,128 placed after hold repair | signoff size and placement, run 08 | met |
+| Starting utilization | 50% | 49.5% (53.7% routed) | floorplan check, run 04; signoff placement, run 08 | met |
+| SLVT share | at most 28% of cells | 1.6% | `make check-vt`, run 04 | met at placement |
+| Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.90% VDD, 1.88% VSS (77.8 mW workload) | `make ir-maps` on run 08's power table; signoff ir 1.58% at 1.0 times | met |
+| Reserved M7 tracks | nothing of the block on them | clear on the placed database and in a stream of it | `make check-m7`, run 04 | open until run on the routed GDS |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit a705cbd | met |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, commit a705cbd | met |
-| Routing, DRC, LVS, power, drop, clocks, electrical | signoff | not run | | open |
+| Equivalence, gate-level runs, LVS, routing | signoff | pass | run 08 | met |
+| DRC | signoff | not finished | run 08 | open |
 
-Figures that rest on the SRAM's typical-only timing with a 10% derate are estimates. Run numbers refer to `runs/runs.rst`.
+Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. The static drop maps at 1.25 times load are `doc/ir_vdd.png` and `doc/ir_vss.png`.
 
 ## Building
 
