@@ -46,6 +46,8 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } elseif {[string match TAPCELL* [$master getName]]} {
         lappend taps $inst
+    } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
     } else {
         lappend cells $inst
     }

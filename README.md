@@ -19,9 +19,9 @@ The design is **not signed off**. The RTL, testbench, models, constraints and th
 | Clock-pin slew at TT | at most 60 ps | 137.6 ps on 5 of 14,153 pins | signoff clocks, run 08 | open |
 | Cells | about 48,000 planned, at most 96,000 | 49,550 synthesized, 61,128 placed after hold repair | signoff size and placement, run 08 | met |
 | Starting utilization | 50% | 49.5% (53.7% routed) | floorplan check, run 04; signoff placement, run 08 | met |
-| SLVT share | at most 28% of cells | 1.6% | `make check-vt`, run 04 | met at placement |
+| SLVT share | at most 28% of cells | 2.3% | `make check-vt` on run 07's database | met |
 | Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.90% VDD, 1.88% VSS (77.8 mW workload) | `make ir-maps` on run 08's power table; signoff ir 1.58% at 1.0 times | met |
-| Reserved M7 tracks | nothing of the block on them | clear on the placed database and in a stream of it | `make check-m7`, run 04 | open until run on the routed GDS |
+| Reserved M7 tracks | nothing of the block on them | clear: 4,409 signal and 57,660 supply shapes on M7, V6 and V7 and 940 GDS polygons, none in the 1,548 reserved windows | `make check-m7` on run 07's database and GDS | met |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit a705cbd | met |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, commit a705cbd | met |
 | Equivalence, gate-level runs, LVS, routing | signoff | pass | run 08 | met |
