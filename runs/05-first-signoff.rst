@@ -37,3 +37,16 @@ Hold misses by up to 24.8 ps at SS, 14.6 ps at TT and 19.0 ps at FF, on ``dma_tr
 ``electrical``: 2,856 pins over the 320 ps slew limit at SS (worst 897 ps) and 9 outputs over their capacitance limit (36.3 fF against 23.0 fF), at every corner and in both modes. The placement stage repaired slew on wire-load estimates only, and neither the clock-tree nor the route stage ran ``repair_design`` on real parasitics.
 
 The ECO stage (``make eco``) reads the extracted parasitics, runs ``repair_design`` and then setup and hold repair. Its first run found 1,104 slew and 11 capacitance violations on the extracted parasitics, inserted 1,070 buffers and 371 hold buffers, and stopped when 11 of the new buffers found no free site among the locked cells (``DPL-0036``); the stage now places again with every cell free when that happens.
+
+The project's own checks on the same database and GDS:
+
+==========================  =====================================================================================
+Check                       Result
+==========================  =====================================================================================
+``make check-m7``           4,409 signal and 57,660 supply shapes on M7, V6 and V7, 940 M7 polygons in the GDS, none in the 1,548 reserved windows
+``make check-vt``           2.30% SLVT (LVT 18,183, RVT 41,539, SLVT 1,406)
+``make check-util``         48.0% at the floorplan before scan, 53.75% routed (fill and decap left out)
+``make check-floorplan``    every item passes, once the check left fill and decap out of utilization (it read 94.9% with them)
+``make sim-scan``           all 16 chains shift a 48-bit pattern through intact, with the lengths and inversions of the chain list
+``make ir-maps``            worst drop 13.3 mV on VDD (1.90%) and 13.1 mV on VSS (1.88%) at 1.25 times the workload's power
+==========================  =====================================================================================
