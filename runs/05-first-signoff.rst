@@ -20,6 +20,7 @@ routing        no router violation, 1,027 mm of wire, 829,686 vias
 power          77.8 mW over the workload's measuring window (macros 31.1 mW, clock 10.5 mW, leakage 1.6 mW)
 ir             1.58% (11.0 mV) at 1.0 times, against 2.4%
 lvs            metal and vias traced to every pin, the SRAM as its LEF
+drc            the flow's deck on 114 of the die's 570 windows, no rule beyond those that stock blocks break (67,640 such markers, not judged)
 parasitics     every loaded net annotated
 corners        SS, TT and FF
 =============  ==================================================================================
