@@ -51,3 +51,5 @@ Check                       Result
 ``make sim-scan``           all 16 chains shift a 48-bit pattern through intact, with the lengths and inversions of the chain list
 ``make ir-maps``            worst drop 13.3 mV on VDD (1.90%) and 13.1 mV on VSS (1.88%) at 1.25 times the workload's power
 ==========================  =====================================================================================
+
+``make faults`` then planted each own check's fault in a copy of this database (a turned macro, M7 shapes on reserved tracks, a third of the cells swapped to SLVT, a shrunk core, a reset held high in the four-state run, a flip-flop taken out of chain 5), and every check failed on its bad input.
