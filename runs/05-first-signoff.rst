@@ -37,7 +37,7 @@ Hold misses by up to 24.8 ps at SS, 14.6 ps at TT and 19.0 ps at FF, on ``dma_tr
 
 ``electrical``: 2,856 pins over the 320 ps slew limit at SS (worst 897 ps) and 9 outputs over their capacitance limit (36.3 fF against 23.0 fF), at every corner and in both modes. The placement stage repaired slew on wire-load estimates only, and neither the clock-tree nor the route stage ran ``repair_design`` on real parasitics.
 
-The ECO stage (``make eco``) reads the extracted parasitics, runs ``repair_design`` and then setup and hold repair. Its first run found 1,104 slew and 11 capacitance violations on the extracted parasitics, inserted 1,070 buffers and 371 hold buffers, and stopped when 11 of the new buffers found no free site among the locked cells (``DPL-0036``); the stage now places again with every cell free when that happens.
+The ECO stage (``make eco``) reads the extracted parasitics, runs ``repair_design`` and then setup and hold repair. Its first run found 1,104 slew and 11 capacitance violations on the extracted parasitics, inserted 1,070 buffers and 371 hold buffers, and stopped when 11 of the new buffers found no free site among the locked cells (``DPL-0036``). The stage now places again with every cell free, and with a larger displacement limit, when that happens. Its third run got through legalization, removed the wires of 2,269 changed nets, and then stayed in ``global_route -end_incremental`` for over 30 minutes of processor time without a result, after which it was stopped. The ECO is therefore still open. The next attempt should repair fewer nets at once (slew on the worst nets first) or keep the wires of nets whose pins only moved, and should try the incremental global route on a copy with its congestion report left out.
 
 The project's own checks on the same database and GDS:
 
