@@ -488,7 +488,7 @@ check routing_layers {
                     continue
                 }
                 set layer [[$shape getTechLayer] getName]
-                if {$layer in {M8 M9}} {
+                if {$layer in {M1 M8 M9}} {
                     error "[$net getName] is routed on $layer"
                 }
             }
