@@ -141,14 +141,31 @@ $(VIEWS)/obb_%.lib: $(FLOW)/views.hash
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/obb_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-eco: $(FLOW)/eco.hash views
+# the eco stage reads the slow and fast views' parasitics of the final database
+# (order-only, since they follow from 6_final.odb, which the stamp covers)
+eco: $(FLOW)/7_eco.odb
+$(FLOW)/7_eco.odb: $(FLOW)/eco.hash | $(VIEWS)/obb_slow.lib $(VIEWS)/obb_fast.lib
 	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# the design handed over and signed off: the eco stage's database and gds
+FINAL_DB := $(FLOW)/7_eco.odb
+FINAL_GDS := $(FLOW)/7_eco.gds
+
+# hand-off views of the eco stage's database, one session a corner
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/obb_$(corner).lib)
+
+$(HANDOFF)/obb_%.lib: $(FINAL_DB) flow/views.tcl
+	@mkdir -p $(HANDOFF)
+	VIEW_CORNER=$* VIEW_DB=$(FINAL_DB) VIEW_DIR=$(HANDOFF) $(RUN_OPENROAD) flow/views.tcl 2>&1 | \
+		tee $(HANDOFF)/obb_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # own sign-off checks
 CHECKS := build/checks
 CHECK_THREADS ?= 4
-CHECK_DB ?= $(FLOW)/6_final.odb
-CHECK_GDS ?= $(FLOW)/6_final.gds
+CHECK_DB ?= $(FINAL_DB)
+CHECK_GDS ?= $(FINAL_GDS)
 FLOORPLAN_DB ?= $(FLOW)/2_floorplan.odb
 SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
 RUN_CHECK = $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit
@@ -222,16 +239,17 @@ model-test:
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-run ir-maps ci ci-function ci-flow
 
-signoff-run: $(FLOW)/6_final.odb
+signoff-run: $(FINAL_DB)
 	signoff run signoff/obb.toml -j $(SIGNOFF_JOBS)
 
-ir-maps:
-	IR_ODB=$(FLOW)/6_final.odb IR_DIR=build/ir $(RUN_OPENROAD) flow/ir.tcl
+ir-maps: $(FINAL_DB)
+	IR_ODB=$(FINAL_DB) IR_DIR=build/ir $(RUN_OPENROAD) flow/ir.tcl
 
-signoff: $(FLOW)/6_final.odb views
+signoff: $(FINAL_DB)
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory checks CHECK_DB=$(FLOW)/6_final.odb
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(FLOW)/6_final.odb
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(FINAL_DB)
 	$(MAKE) --no-print-directory ir-maps
 
 # continuous integration: function checks, then the flow through placement
@@ -247,8 +265,13 @@ ci-flow: $(FLOW)/3_place.odb
 	$(MAKE) --no-print-directory check-vt check-util CHECK_DB=$(FLOW)/3_place.odb
 	signoff run signoff/obb.toml --early $(FLOW)/3_place.odb -j $(SIGNOFF_JOBS)
 
+# congestion picture at global route, from the route stage's guides
+.PHONY: congestion
+congestion: $(FLOW)/5_route.odb
+	CONGESTION_DB=$(FLOW)/5_grt.odb CONGESTION_PNG=doc/congestion.png $(RUN_OPENROAD) scripts/congestion_map.tcl
+
 # layout picture: registers coloured by unit on the given database
-PICTURE_DB ?= $(FLOW)/6_final.odb
+PICTURE_DB ?= $(FINAL_DB)
 .PHONY: picture
 picture:
 	MAP_DB=$(PICTURE_DB) MAP_OUT=build/map/instances.txt $(RUN_OPENROAD) scripts/unit_map.tcl

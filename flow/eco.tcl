@@ -14,6 +14,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# progress stamps, so that the log shows where the time goes
+proc stamp {what} {
+    puts "eco: [clock format [clock seconds] -format %H:%M:%S -gmt 1] $what"
+}
+stamp "parasitics read"
+
 # cell and pin snapshot
 # a net keeps its wires only if it joins the same pins of the same cells, in the same
 # places, after the repair
@@ -39,19 +45,105 @@ foreach net [$block getNets] {
     }
 }
 
+# clock leaves with a far sink
+# a leaf net that reaches one far register or clock gate gives its pins up to 154 ps of
+# slew at the slow corner, against the specification's 60 ps at the typical one (the
+# two corners differ little on such wire-bound slews). the farthest sink over the
+# limit, with the sinks within 20 um of it, moves to a clone of the leaf buffer placed
+# among them and fed from the same parent net, so that they keep their tree level.
+set clock_slew_limit 55
+set clock_cluster [ord::microns_to_dbu 20]
+proc clock_sinks_over {limit} {
+    set over [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict lappend over [[$iterm getNet] getName] [list $iterm $slew]
+        }
+    }
+    return $over
+}
+proc distance {a b} {
+    lassign [[$a getInst] getLocation] ax ay
+    lassign [[$b getInst] getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set clones 0
+dict for {net_name sinks} [clock_sinks_over $clock_slew_limit] {
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        puts "eco: clock net $net_name has no buffer driver, left as it is"
+        continue
+    }
+    set far ""
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        if {$far eq "" || [distance $iterm $driver] > [distance $far $driver]} {
+            set far $iterm
+        }
+    }
+    set moved {}
+    foreach iterm $loads {
+        if {[distance $iterm $far] <= $clock_cluster} {
+            lappend moved $iterm
+        }
+    }
+    if {[llength $moved] == [llength $loads]} {
+        set moved [list $far]
+    }
+    set source [$driver getInst]
+    set parent [[$source findITerm A] getNet]
+    set clone [odb::dbInst_create $block [$source getMaster] eco_clock_clone_$clones]
+    set output [odb::dbNet_create $block eco_clock_clone_${clones}_net]
+    $output setSigType CLOCK
+    [$clone findITerm A] connect $parent
+    [$clone findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach iterm $moved {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set names [lmap iterm $moved {[$iterm getInst] getName}]
+    puts "eco: [llength $moved] of [llength $loads] sinks of $net_name moved to [$clone getName]: $names"
+    $clone setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+}
+global_connect
+stamp "$clones clock leaf buffers cloned"
+
 # repair
 # slew and load first: the first routed database had 2,856 pins over the slew limit
-# at the slow corner, on nets that placement repaired on wire-load estimates
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
+# at the slow corner, on nets that placement repaired on wire-load estimates. the
+# margins cover the new nets, which have only estimates until they are routed.
+repair_design -slew_margin 10 -cap_margin 10
+stamp "repair_design"
+repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 5
+stamp "setup repair"
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_dont_use $delay_cells
+stamp "hold repair"
 
 # legalization of new and resized cells
-# every other cell is locked for the legalizer and released after it
+# every other cell is locked for the legalizer and released after it. a buffer that
+# repair_design put on a long wire over a macro finds no site within the default
+# reach, so the reach grows before any other cell is freed.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -61,10 +153,18 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# a new buffer that finds no free site among the locked cells is placed with every
-# cell free to move, at the cost of rerouting the nets of the cells that move
-if {[catch {detailed_placement} message]} {
-    puts "eco: $message, placing again with every cell free"
+set placed 0
+foreach reach {{500 100} {3000 500}} {
+    if {![catch {detailed_placement -max_displacement $reach} message]} {
+        set placed 1
+        break
+    }
+    puts "eco: $message with a reach of $reach sites and rows"
+}
+# last resort: every cell free to move, at the cost of rerouting the nets of the
+# cells that move
+if {!$placed} {
+    puts "eco: placing again with every cell free"
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -74,21 +174,36 @@ if {[catch {detailed_placement} message]} {
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+stamp "legalization"
 
-# wires of changed nets
+# wires and guides
+# the incremental global route of the changed nets stalled in its maze passes, single-
+# threaded: over 30 minutes in one run, and two more were stopped after 5 and 8
+# minutes with no iteration reported. the router counts the kept wires of the
+# other nets as no demand at all (a global route of the routed database read
+# 'Routed nets: 0' and no usage), so its guides for the changed nets ignore them. the
+# round therefore routes the whole design again from its placement, as the route
+# stage does, with the same layer adjustments.
 set changed 0
+set cleared 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
     set name [$net getName]
     if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
-        odb::dbWire_destroy [$net getWire]
         incr changed
     }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
 }
-puts "eco: wires removed from $changed nets"
-global_route -end_incremental -congestion_report_file build/flow/7_congestion.rpt
+puts "eco: $changed nets changed; wires removed from all $cleared routed nets"
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-M7 0.20
+global_route -congestion_iterations 100 \
+    -congestion_report_file build/flow/7_congestion.rpt \
+    -verbose
+stamp "global route"
 
 # filler, ahead of the router
 set fillers {}
@@ -106,7 +221,7 @@ detailed_route \
     -output_drc build/flow/7_route_drc.rpt \
     -verbose 1
 set markers [drt::detailed_route_num_drvs]
-puts "eco: $markers drc markers"
+stamp "detailed route, $markers drc markers"
 if {$markers > 0 || ![design_is_routed -verbose]} {
     write_db build/flow/7_eco_failed.odb
     error "eco: $markers drc markers or unrouted nets left"
@@ -129,3 +244,9 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set over 0
+dict for {net_name sinks} [clock_sinks_over $clock_slew_limit] {
+    incr over [llength $sinks]
+}
+report_check_types -max_slew -max_capacitance -violators
+stamp "done: $over clock pins over $clock_slew_limit ps at the slow corner"
