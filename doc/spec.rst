@@ -397,6 +397,21 @@ No chain mixes ``clk`` and ``pclk_int`` flip-flops. The stages of each synchroni
 
 The functional mode holds ``scan_en`` at 0. The shift mode holds ``test_mode`` at 1, so the APB domain runs on ``clk`` and every RTL gate is open, and leaves ``scan_en`` free so that shift and capture are both timed at 100 MHz. ``scan_en`` reaches every scan enable through its own buffer tree, built at placement by a first electrical repair with its case analysis lifted.
 
+Repair after routing
+--------------------
+
+Placement repairs slew and load on estimated wires, and the route stage repairs only timing on global-route parasitics, so the routed design of the finish stage still breaks the slew limit and the timing (run record First sign-off of the routed design). Two ECO rounds follow it, each a scripted stage of ``make eco`` on a routed database and its extracted parasitics.
+
+The first round (``flow/eco.tcl``) reads the finish stage's database with the parasitics of its hand-off views. It then:
+
+- moves far clock sinks to a clone of their leaf buffer. Every clock pin of a register or clock gate over 55 ps at the slow corner is found. On each such leaf net, the farthest of them and the sinks within 20 um of it move to a copy of the net's buffer, placed at their centre and fed from the same parent net, so that they keep their level in the tree;
+- runs ``repair_design`` with 10% margins on slew and capacitance, setup repair with a 5 ps margin, and hold repair at both corners with a 10 ps margin, the HB delay cells released for it alone;
+- legalizes the new and resized cells with every other cell locked;
+- removes the wires of every net and routes the whole design again, global and detailed, with the route stage's layer adjustments. The incremental global route of the changed nets alone stalled in its maze passes in three runs, so it is not used;
+- streams the GDS and extracts the result for its own report.
+
+The second round (``flow/eco2.tcl``) starts from the first round's database and extraction and does the same repairs, but keeps the wires of every net whose pins did not change. A global route of a routed database routes only the nets without wires, so a plain global route gives the guides of the changed nets, and the detailed router routes them among the kept wires. Its database and GDS are the design that is signed off and handed over.
+
 Constraints
 -----------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill.
+Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, whose script variants were not committed.
 
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
 Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    Cells       Record
@@ -14,4 +14,6 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 06    d97ef54   global route  -35.0 ps    -143 ps    -16.2 ps  0         none   none        04-first-full-pass
 07    d97ef54   detail route  none        none       none      0         0      none        04-first-full-pass
 08    d97ef54   sign-off      -92.4 ps    -1.33 ns   -24.8 ps  0         open   61,128      05-first-signoff
+09    none      ECO attempts  none        none       none      stalled   none   none        06-eco-rounds
+10    4edbca8   ECO round 1   -315.4 ps   -5.90 ns   -70.1 ps  0         0      64,376      06-eco-rounds
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================

@@ -8,7 +8,7 @@ The picture is the routed design of commit d97ef54, drawn by `make picture` (scr
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models, constraints and the whole flow to GDS run from a clean checkout, and the first routed design (run 07, commit d97ef54) has been judged by `signoff` in five parts (run 08). Function, equivalence, structure, crossings, placement, routing, grid, power, IR drop, DRC and LVS pass on it. Setup misses by 92 ps, hold by up to 25 ps, 2,856 pins break the slew limit and 5 clock pins the clock-slew limit; those stand in `signoff/pending` with their figures. The ECO stage that repairs them has not yet completed a run. The RTL is not frozen.
+The design is **not signed off**. The RTL, testbench, models, constraints and the whole flow to GDS run from a clean checkout, and the first routed design (run 07, commit d97ef54) has been judged by `signoff` in five parts (run 08). Function, equivalence, structure, crossings, placement, routing, grid, power, IR drop, DRC and LVS pass on it. Setup misses by 92 ps, hold by up to 25 ps, 2,856 pins break the slew limit and 5 clock pins the clock-slew limit; those stand in `signoff/pending` with their figures. The ECO stage now runs in two rounds (`make eco`, record `runs/06-eco-rounds.rst`): the first (run 10) repaired on the routed parasitics but routed the whole design again, which undid its timing repairs (setup -315 ps); the second repairs on the first round's wires and reroutes only the changed nets, and is the design that `make signoff` judges. The RTL is not frozen.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
