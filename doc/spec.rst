@@ -190,7 +190,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The block is a rectangle of 297.216 by 185.76 um. ``flow/outline.tcl`` derives it from the first synthesis after the timing fixes, and the floorplan check compares the die with that derivation. The outline has been fixed since RTL freeze.
+The block is a rectangle of 297.216 by 185.76 um. ``flow/outline.tcl`` derives it from the first synthesis after the timing fixes, and the floorplan check compares the die with that derivation. The outline has not changed since that synthesis. RTL freeze is not declared yet (see Repair after routing).
 
 =========================  ======================================  =============
 Quantity                   Derivation                              Value
@@ -411,6 +411,8 @@ The first round (``flow/eco.tcl``) reads the finish stage's database with the pa
 - streams the GDS and extracts the result for its own report.
 
 The second round (``flow/eco2.tcl``) starts from the first round's database and extraction and does the same repairs, but keeps the wires of every net whose pins did not change. A global route of a routed database routes only the nets without wires, so a plain global route gives the guides of the changed nets, and the detailed router routes them among the kept wires. Its database and GDS are the design that is signed off and handed over.
+
+Three routed versions of the page reader's AND-OR tree missed setup by 92, 315 and 116 ps (finish stage, first and second round): its 512 bits gather the read registers of six pages in the channels of both macro rows into one output register, so each path crosses the band twice on long wires. The next RTL change is a register stage inside the tree, one per macro row beside its pages, which adds a cycle to the reader's pipeline. RTL freeze waits for it: until then the RTL, the page count and the outline may still change, and each change names the report, review finding or failing test that calls for it.
 
 Constraints
 -----------

@@ -99,3 +99,30 @@ The wires of the 1,756 changed nets were removed and a plain global route gave g
     [ERROR DRT-1231] Pin u_back.u_page_reader.capture_data\[1442\]$_DFF_P_/D does not have access point
 
 The register was not changed by the round. The stage now removes the wires of every net within 2 um of that pin's cell (145 nets) before the global route, and, should the router stop again on another pin, reads the pin from the log, does the same for it and routes again, three times at most.
+
+Its second run routed in 1 h 18 min on 10 threads (peak 42.4 GB), with no further stop::
+
+    eco: wires of 145 nets near u_back.u_page_reader.capture_data\[1442\]$_DFF_P_/D removed
+    Number of violations = 18516, 1572, 1256, 104, 10, 10, 0
+    eco: 04:50:23 detailed route, 0 drc markers
+    worst slack max -116.46
+    worst slack min -16.29
+    tns max -920.67
+    eco: 04:52:31 done: 0 clock pins over 55 ps at the slow corner
+
+1,047,186 um of wire and 849,957 vias, 65,795 standard cells, utilization 54.54%, SLVT 2.63%. The kept wires held most of the repair: setup went from -315.4 ps to -116.5 ps, hold from -70.1 ps to -16.3 ps, and no clock pin is over 55 ps at the slow corner any more. The design of this round was then judged by a whole sign-off run (record Sign-off of the second ECO round).
+
+Where it stands
+---------------
+
+Setup still misses on the page reader's AND-OR tree, whose 512 bits gather the read registers of six pages, which sit in the macro channels of both macro rows, into one output register. The worst path crosses the band twice on long wires, each driven by a repair buffer::
+
+    0.5103 ^ capture_data[891]/CLK (SDFHx2_ASAP7_75t_R)
+    0.6177 v capture_data[891]/QN
+    0.7074 v wire16850/Y (BUFx2_ASAP7_75t_L)   47.9 fF
+    0.9510 ^ _57882_/Y (OAI22x1_ASAP7_75t_SL)
+    1.0670 ^ wire16665/Y (BUFx2_ASAP7_75t_L)   48.7 fF
+    1.4271 ^ _57885_/Y (OR3x1_ASAP7_75t_R)     15.9 fF, 360 ps
+    1.4595 data arrival, required 1.3430: -116.5 ps
+
+Three routed versions of this path (runs 08, 10 and 11) missed by 92, 315 and 116 ps, each with a different repair. Another ECO round would trade one wire for another; the path calls for an RTL change: a register stage inside the tree, one per macro row beside its pages, so that each cycle crosses the band only once. That adds a cycle to the reader's pipeline. It has not been made, so RTL freeze is not declared.
