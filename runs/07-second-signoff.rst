@@ -48,4 +48,4 @@ Check                       Result
 ``make handoff``            abstract, netlist, SDC and one Liberty and SPEF per corner of the signed-off database
 ==========================  =====================================================================================
 
-``make faults`` was not run again on this database; its last run was on run 07's (record First sign-off of the routed design).
+``make faults`` then planted each own check's fault, in copies of this database where the check reads one, and each of the six checks failed on its bad input.
