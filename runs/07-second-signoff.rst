@@ -48,4 +48,4 @@ Check                       Result
 ``make handoff``            abstract, netlist, SDC and one Liberty and SPEF per corner of the signed-off database
 ==========================  =====================================================================================
 
-``make faults`` then planted each own check's fault, in copies of this database where the check reads one, and each of the six checks failed on its bad input.
+``make faults`` then planted each own check's fault in a copy of this database (the floorplan check's in a copy of the placed one), and each of the six checks failed on its bad input.
