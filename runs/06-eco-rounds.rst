@@ -6,14 +6,14 @@ The routed database of run 07 (``6_final.odb``, commit d97ef54) failed sign-off 
 Incremental global route
 ------------------------
 
-Three runs of the stage added the repair buffers and then called ``global_route -end_incremental`` for the changed nets (2,269 nets in the previous session's run, 3,993 nets in two runs of this one). None finished: one ran for over 30 minutes of processor time, and the two later ones were stopped after 5 and 9 minutes of a single busy thread with nothing in the log after::
+Three runs of the stage added the repair buffers and then called ``global_route -end_incremental`` for the changed nets (2,269 nets in the first, 3,993 in the two later ones). None finished: the first ran for over 30 minutes of processor time, and the two later ones were stopped after about 6 and 9 minutes of a single busy thread with nothing in the log after::
 
     eco: wires removed from 3993 nets
     [INFO GRT-0009] rerouting 6527 nets.
     [INFO GRT-0001] Minimum degree: 2
     [INFO GRT-0002] Maximum degree: 37
 
-A stack sample of the second one showed the router in its maze passes::
+A stack sample of the second one, taken 5 minutes in, showed the router in its maze passes::
 
     grt::FastRouteCore::mazeRouteMSMD(...)
     grt::FastRouteCore::run()
@@ -92,7 +92,7 @@ Hold repair, 10 ps margin   1,200 endpoints, -70.07 ps to +3.88 ps (``RSZ-0064``
 Legalization                every new cell placed with the others locked
 ==========================  ====================================================
 
-The wires of the 1,756 changed nets were removed and a plain global route gave guides to the 3,175 nets without wires, with no overflow (86,843 um). The first run of this round stopped in the third pass of the detailed router, 50 minutes in::
+The wires of the 1,756 changed nets were removed and a plain global route gave guides to the 3,175 nets without wires, with no overflow (86,843 um). The first run of this round (run 11, a script variant without the handling below) stopped in the third pass of the detailed router, 50 minutes in::
 
     [INFO DRT-0199]   Number of violations = 17670.
     [INFO DRT-0199]   Number of violations = 1507.
@@ -125,4 +125,4 @@ Setup still misses on the page reader's AND-OR tree, whose 512 bits gather the r
     1.4271 ^ _57885_/Y (OR3x1_ASAP7_75t_R)     15.9 fF, 360 ps
     1.4595 data arrival, required 1.3430: -116.5 ps
 
-Three routed versions of this path (runs 08, 10 and 11) missed by 92, 315 and 116 ps, each with a different repair. Another ECO round would trade one wire for another; the path calls for an RTL change: a register stage inside the tree, one per macro row beside its pages, so that each cycle crosses the band only once. That adds a cycle to the reader's pipeline. It has not been made, so RTL freeze is not declared.
+Three routed versions of this path (runs 08, 10 and 12) missed by 92, 315 and 116 ps, each with a different repair. Another ECO round would trade one wire for another; the path calls for an RTL change: a register stage inside the tree, one per macro row beside its pages, so that each cycle crosses the band only once. That adds a cycle to the reader's pipeline. It has not been made, so RTL freeze is not declared.

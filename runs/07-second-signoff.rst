@@ -1,20 +1,20 @@
 Sign-off of the second ECO round
 ================================
 
-The database and GDS of run 11 (``8_eco.odb``, ``8_eco.gds``; flow of commit 4f2288d) were judged by two whole runs, ``signoff run signoff/obb.toml -j 15``, both modes at SS, TT and FF, with the bump feed points as ``power.sources``. Each took 18 minutes.
+The database and GDS of run 12 (``8_eco.odb``, ``8_eco.gds``; flow of commit 4f2288d) were judged by two whole runs, ``signoff run signoff/obb.toml -j 15``, both modes at SS, TT and FF, with the bump feed points as ``power.sources``. Each took 18 minutes.
 
-Run 12 (``--record``) wrote ``runs/signoff.csv`` and ended::
+Run 13 (``--record``) wrote ``runs/signoff.csv`` and ended::
 
     SIGNOFF FAIL obb (not signed off): 25 passed; failed: clocks, record; open: slack, electrical
 
-Both failures were pending rows whose checks had passed (``nothing fails under the pending row obb:clocks: remove the row``, and the same for record). The rows were removed, the slack and electrical rows given this run's figures, and run 13 (commit 311dfe4) ended::
+Both failures were pending rows whose checks had passed (``nothing fails under the pending row obb:clocks: remove the row``, and the same for record). The rows were removed, the slack and electrical rows given this run's figures, and run 14 (commit 311dfe4) ended::
 
     SIGNOFF OPEN obb (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with every recorded figure within its band (``setup_slack_ns -0.11646, recorded as -0.11646``).
 
 ==============  ===================================================================================
-Check           Result (run 13)
+Check           Result (run 14)
 ==============  ===================================================================================
 bench           12 of 12 runs pass, 0.9846 data beats a cycle
 coverage        100% of 875 lines and 449 branches
@@ -30,7 +30,7 @@ slack           open: setup -116.5 ps at SS on 20 endpoints (0.84 ns in all); ho
 electrical      open: 487 slew pins at SS (299 TT, 254 FF), worst 1,048 ps; capacitance met
 ==============  ===================================================================================
 
-The worst setup and hold path of each mode and corner are in ``runs/paths.txt`` (``scripts/path_excerpts.py`` on run 12's reports; run 13's are the same design). The setup paths are those of the page reader's tree (record ECO rounds on the routed design). The fast-corner hold misses are on the macros' write-data pins of page 0, which the second round's hold repair met only on its estimates (+3.9 ps at a 10 ps margin); the slow- and typical-corner misses are one scan input and two scan paths.
+The worst setup and hold path of each mode and corner are in ``runs/paths.txt`` (``scripts/path_excerpts.py`` on run 13's reports; run 14's are the same design). The setup paths are those of the page reader's tree (record ECO rounds on the routed design). The fast-corner hold misses are on the macros' write-data pins of page 0, which the second round's hold repair met only on its estimates (+3.9 ps at a 10 ps margin); the slow- and typical-corner misses are one scan input and two scan paths.
 
 The clock-pin slew that failed run 08 (137.6 ps) is met after the leaf clones of both rounds. The port-register skew at FF, 47.9 ps against 50 ps, has 2 ps to spare: a later change to the tree must keep it.
 

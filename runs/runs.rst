@@ -1,7 +1,7 @@
 Runs
 ====
 
-Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, whose script variants were not committed.
+Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, and run 11 for the first run of the second round, which the detailed router stopped with DRT-1231; neither script variant was committed.
 
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
 Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    Cells       Record
@@ -16,7 +16,8 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 08    d97ef54   sign-off      -92.4 ps    -1.33 ns   -24.8 ps  0         open   61,128      05-first-signoff
 09    none      ECO attempts  none        none       none      stalled   none   none        06-eco-rounds
 10    4edbca8   ECO round 1   -315.4 ps   -5.90 ns   -70.1 ps  0         0      64,376      06-eco-rounds
-11    4f2288d   ECO round 2   -116.5 ps   -0.92 ns   -16.3 ps  0         0      65,795      06-eco-rounds
-12    4f2288d   sign-off      -116.5 ps   -0.84 ns   -16.3 ps  0         pass   65,795      07-second-signoff
-13    311dfe4   sign-off      -116.5 ps   -0.84 ns   -16.3 ps  0         pass   65,795      07-second-signoff
+11    none      ECO round 2   none        none       none      0         stop   none        06-eco-rounds
+12    4f2288d   ECO round 2   -116.5 ps   -0.92 ns   -16.3 ps  0         0      65,795      06-eco-rounds
+13    4f2288d   sign-off      -116.5 ps   -0.84 ns   -16.3 ps  0         pass   65,795      07-second-signoff
+14    311dfe4   sign-off      -116.5 ps   -0.84 ns   -16.3 ps  0         pass   65,795      07-second-signoff
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
