@@ -30,7 +30,7 @@ slack           open: setup -116.5 ps at SS on 20 endpoints (0.84 ns in all); ho
 electrical      open: 487 slew pins at SS (299 TT, 254 FF), worst 1,048 ps; capacitance met
 ==============  ===================================================================================
 
-The worst setup and hold path of each mode and corner are in ``runs/paths.txt`` (``scripts/path_excerpts.py`` on run 13's reports; run 14's are the same design). The setup paths are those of the page reader's tree (record ECO rounds on the routed design). The fast-corner hold misses are on the macros' write-data pins of page 0, which the second round's hold repair met only on its estimates (+3.9 ps at a 10 ps margin); the slow- and typical-corner misses are one scan input and two scan paths.
+The worst setup and hold path of each mode and corner are in ``runs/paths.txt`` (``scripts/path_excerpts.py`` on run 14's reports; the same paths as run 13's). The setup paths are those of the page reader's tree (record ECO rounds on the routed design). The fast-corner hold misses are on the macros' write-data pins of page 0, which the second round's hold repair met only on its estimates (+3.9 ps at a 10 ps margin); the slow- and typical-corner misses are one scan input and two scan paths.
 
 The clock-pin slew that failed run 08 (137.6 ps) is met after the leaf clones of both rounds. The port-register skew at FF, 47.9 ps against 50 ps, has 2 ps to spare: a later change to the tree must keep it.
 

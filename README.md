@@ -4,7 +4,7 @@
 
 ![layout](doc/layout.png)
 
-The picture is the routed design of the second ECO round (run 12, flow of commit 4f2288d), drawn by `make picture` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey. `doc/congestion.png` shows the track use per tile at global route (run 06), and `runs/paths.txt` the worst setup and hold path of each mode and corner of run 13.
+The picture is the routed design of the second ECO round (run 12, flow of commit 4f2288d), drawn by `make picture` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey. `doc/congestion.png` shows the track use per tile at global route (run 06), and `runs/paths.txt` the worst setup and hold path of each mode and corner of run 14.
 
 ## Status
 
