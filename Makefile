@@ -106,8 +106,8 @@ cts_inputs := $(FLOW)/3_place.odb flow/load.tcl flow/settings.tcl flow/cts.tcl c
 route_inputs := $(FLOW)/4_cts.odb flow/load.tcl flow/settings.tcl flow/route.tcl constraints/obb_func.sdc
 finish_inputs := $(FLOW)/5_route.odb flow/load.tcl flow/settings.tcl flow/finish.tcl flow/stream.tcl constraints/obb_func.sdc
 views_inputs := $(FLOW)/6_final.odb flow/views.tcl constraints/obb_func.sdc
-eco_inputs := $(FLOW)/6_final.odb flow/load.tcl flow/settings.tcl flow/eco.tcl flow/stream.tcl constraints/obb_func.sdc
-eco2_inputs := $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/load.tcl flow/settings.tcl flow/eco2.tcl flow/stream.tcl constraints/obb_func.sdc
+eco_inputs := $(FLOW)/6_final.odb flow/load.tcl flow/settings.tcl flow/eco.tcl flow/eco_steps.tcl flow/stream.tcl constraints/obb_func.sdc
+eco2_inputs := $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/load.tcl flow/settings.tcl flow/eco2.tcl flow/eco_steps.tcl flow/stream.tcl constraints/obb_func.sdc
 
 $(FLOW)/cts.hash: $(FLOW)/3_place.odb
 $(FLOW)/route.hash: $(FLOW)/4_cts.odb

@@ -402,7 +402,7 @@ Repair after routing
 
 Placement repairs slew and load on estimated wires, and the route stage repairs only timing on global-route parasitics, so the routed design of the finish stage still breaks the slew limit and the timing (run record First sign-off of the routed design). Two ECO rounds follow it, each a scripted stage of ``make eco`` on a routed database and its extracted parasitics.
 
-The first round (``flow/eco.tcl``) reads the finish stage's database with the parasitics of its hand-off views. It then:
+The first round (``flow/eco.tcl`` with the steps of ``flow/eco_steps.tcl``) reads the finish stage's database with the parasitics of its hand-off views. It then:
 
 - moves far clock sinks to a clone of their leaf buffer. Every clock pin of a register or clock gate over 55 ps at the slow corner is found. On each such leaf net, the farthest of them and the sinks within 20 um of it move to a copy of the net's buffer, placed at their centre and fed from the same parent net, so that they keep their level in the tree;
 - runs ``repair_design`` with 10% margins on slew and capacitance, setup repair with a 5 ps margin, and hold repair at both corners with a 10 ps margin, the HB delay cells released for it alone;
