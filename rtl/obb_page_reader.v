@@ -23,32 +23,39 @@ module obb_page_reader #(
   output reg  [2:0]           capture_page,
   input  wire [95:0]          descriptor_data,
   output reg                  output_valid,
-  output reg  [511:0]         output_data,
+  output wire [511:0]         output_data,
   output reg                  output_first,
   output reg                  output_last,
   output reg                  output_descriptor,
   output wire                 busy
 );
 
-  genvar p;
+  // the two pages of a channel face each other across it: page 2c on its west side
+  // and page 2c + 1 on its east side
+  localparam integer CHANNELS = (PAGES + 1) / 2;
 
-  reg             address_valid;
-  reg             address_descriptor;
-  reg [2:0]       address_page;
-  reg [PAGES-1:0] address_read;
-  reg [5:0]       address_beat;
-  reg [5:0]       address_last_beat;
-  reg             macro_last;
-  reg [PAGES-1:0] macro_read;
-  reg             capture_last;
-  reg [PAGES-1:0] capture_select;
+  genvar c;
 
-  reg  [PAGES-1:0]     commit_onehot;
-  reg  [511:0]         page_mux;
-  wire [PAGES*512-1:0] capture_data;
-  wire                 address_free;
-  wire                 address_end;
-  wire                 output_clk;
+  reg                address_valid;
+  reg                address_descriptor;
+  reg [2:0]          address_page;
+  reg [PAGES-1:0]    address_read;
+  reg [5:0]          address_beat;
+  reg [5:0]          address_last_beat;
+  reg                macro_last;
+  reg [PAGES-1:0]    macro_read;
+  reg                capture_last;
+  reg [CHANNELS-1:0] capture_select;
+  reg [511:0]        output_west;
+  reg [511:0]        output_east;
+
+  reg  [PAGES-1:0]        commit_onehot;
+  reg  [511:0]            west_mux;
+  wire [CHANNELS-1:0]     macro_channel;
+  wire [CHANNELS*512-1:0] capture_data;
+  wire                    address_free;
+  wire                    address_end;
+  wire                    output_clk;
 
   always @* begin : commit_decode
     integer i;
@@ -101,13 +108,13 @@ module obb_page_reader #(
       macro_valid <= 1'b0;
       macro_read <= {PAGES{1'b0}};
       capture_valid <= 1'b0;
-      capture_select <= {PAGES{1'b0}};
+      capture_select <= {CHANNELS{1'b0}};
       output_valid <= 1'b0;
     end else if (advance) begin
       macro_valid <= address_valid;
       macro_read <= address_read;
       capture_valid <= macro_valid;
-      capture_select <= macro_read;
+      capture_select <= macro_channel;
       output_valid <= capture_valid;
     end
   end
@@ -125,34 +132,48 @@ module obb_page_reader #(
     end
   end
 
-  // read registers beside the macros
+  // read registers, one for each channel, between the pins of its two pages. the
+  // page that was read is chosen ahead of the register, beside the pins.
   generate
-    for (p = 0; p < PAGES; p = p + 1) begin : g_page
+    for (c = 0; c < CHANNELS; c = c + 1) begin : g_channel
       wire        capture_clk;
+      wire        east_read;
       reg [511:0] capture_word;
+
+      if (2 * c + 1 < PAGES) begin : g_pair
+        assign east_read = macro_read[2*c+1];
+      end else begin : g_single
+        assign east_read = 1'b0;
+      end
+
+      assign macro_channel[c] = macro_read[2*c] | east_read;
 
       obb_clock_gate u_capture_gate (
         .clk(clk),
-        .enable((advance & macro_read[p]) | rst),
+        .enable((advance & macro_channel[c]) | rst),
         .test_enable(test_mode),
         .gated_clk(capture_clk)
       );
 
       always @(posedge capture_clk) begin
-        capture_word <= read_data[p*512 +: 512];
+        capture_word <= east_read ? read_data[(2*c+1)*512 +: 512] : read_data[2*c*512 +: 512];
       end
 
-      assign capture_data[p*512 +: 512] = capture_word;
+      assign capture_data[c*512 +: 512] = capture_word;
     end
   endgenerate
 
-  // and-or tree across pages; the empty slot takes the descriptor
-  always @* begin : page_tree
+  // output registers in two halves: the west one gathers every channel but the last
+  // on its way east, and the east one takes the last channel and, in the empty slot,
+  // the descriptor. a channel that holds no beat of this slot gives zeros. the two
+  // halves meet in one OR ahead of the egress registers, so that no path crosses
+  // more than part of the block between two registers.
+  always @* begin : west_tree
     integer i;
 
-    page_mux = {416'd0, descriptor_data & {96{capture_descriptor}}};
-    for (i = 0; i < PAGES; i = i + 1) begin
-      page_mux = page_mux | (capture_data[i*512 +: 512] & {512{capture_select[i]}});
+    west_mux = 512'd0;
+    for (i = 0; i < CHANNELS - 1; i = i + 1) begin
+      west_mux = west_mux | (capture_data[i*512 +: 512] & {512{capture_select[i]}});
     end
   end
 
@@ -164,11 +185,15 @@ module obb_page_reader #(
   );
 
   always @(posedge output_clk) begin
-    output_data <= page_mux;
+    output_west <= west_mux;
+    output_east <= (capture_data[(CHANNELS-1)*512 +: 512] & {512{capture_select[CHANNELS-1]}})
+                 | {416'd0, descriptor_data & {96{capture_descriptor}}};
     output_first <= capture_first | capture_descriptor;
     output_last <= capture_last | capture_descriptor;
     output_descriptor <= capture_descriptor;
   end
+
+  assign output_data = output_west | output_east;
 
   assign busy = address_valid | macro_valid | capture_valid | output_valid;
 
