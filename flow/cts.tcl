@@ -22,7 +22,7 @@ if {$mode eq "func"} {
         -sink_clustering_enable \
         -repair_clock_nets
     set_placement_padding -global -left 0 -right 0
-    detailed_placement
+    legalize
 
     # port budgets against the built tree
     # the sdc anchors each port delay to a register at the mean arrival, which it can
@@ -41,7 +41,7 @@ if {$mode eq "func"} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 5 -max_buffer_percent 40
     set_dont_use $delay_cells
-    detailed_placement
+    legalize
 
     estimate_parasitics -placement
     report_worst_slack -max
@@ -150,7 +150,7 @@ if {$mode eq "func"} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 5 -max_buffer_percent 40
     set_dont_use $delay_cells
-    detailed_placement
+    legalize
     check_placement -verbose
 
     estimate_parasitics -placement

@@ -30,8 +30,8 @@ repair_design
 # setup repair
 repair_timing -setup
 
-# detailed placement
-detailed_placement
+# detailed placement (legalize: flow/settings.tcl)
+legalize
 optimize_mirroring
 check_placement -verbose
 

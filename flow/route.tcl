@@ -21,13 +21,15 @@ report_worst_slack -min
 # slew and load were repaired at placement and after the tree. repair_design on
 # global-route parasitics ran for over ten minutes without a result, so only timing
 # is repaired here.
+# the margins cover what extraction adds after detailed routing: hold on the port
+# registers read 25 ps worse extracted than at a hold margin of 5 ps here (runs/04)
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 5
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 set_dont_use $delay_cells
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file build/flow/5_congestion_repair.rpt
 
 estimate_parasitics -global_routing
