@@ -42,7 +42,7 @@ synth_inputs := $(DESIGN_JSON) $(VERILOG_FILES) flow/config.mk flow/synth.tcl
 floorplan_inputs := $(FLOW)/1_synth.odb flow/load.tcl flow/outline.tcl flow/floorplan.tcl
 pdn_inputs := $(FLOW)/2_floorplan.odb flow/load.tcl $(PDN_SCRIPT) $(wildcard flow/bumps*)
 scan_inputs := $(FLOW)/2_pdn.odb flow/scan.tcl
-place_inputs := $(FLOW)/2_scan.odb flow/load.tcl flow/scan_chains.tcl flow/place.tcl constraints/obb_func.sdc
+place_inputs := $(FLOW)/2_scan.odb flow/load.tcl flow/settings.tcl flow/scan_chains.tcl flow/place.tcl constraints/obb_func.sdc
 
 $(FLOW)/%.hash: FORCE
 	@mkdir -p $(FLOW)
@@ -107,14 +107,12 @@ route_inputs := $(FLOW)/4_cts.odb flow/load.tcl flow/settings.tcl flow/route.tcl
 finish_inputs := $(FLOW)/5_route.odb flow/load.tcl flow/settings.tcl flow/finish.tcl flow/stream.tcl constraints/obb_func.sdc
 views_inputs := $(FLOW)/6_final.odb flow/views.tcl constraints/obb_func.sdc
 eco_inputs := $(FLOW)/6_final.odb flow/load.tcl flow/settings.tcl flow/eco.tcl flow/eco_steps.tcl flow/stream.tcl constraints/obb_func.sdc
-eco2_inputs := $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/load.tcl flow/settings.tcl flow/eco2.tcl flow/eco_steps.tcl flow/stream.tcl constraints/obb_func.sdc
 
 $(FLOW)/cts.hash: $(FLOW)/3_place.odb
 $(FLOW)/route.hash: $(FLOW)/4_cts.odb
 $(FLOW)/finish.hash: $(FLOW)/5_route.odb
 $(FLOW)/views.hash: $(FLOW)/6_final.odb
 $(FLOW)/eco.hash: $(FLOW)/6_final.odb
-$(FLOW)/eco2.hash: $(FLOW)/7_eco.odb
 
 .PHONY: cts route finish views eco
 cts: $(FLOW)/4_cts.odb
@@ -145,17 +143,13 @@ $(VIEWS)/obb_%.lib: $(FLOW)/views.hash
 
 # the eco stage reads the slow and fast views' parasitics of the final database
 # (order-only, since they follow from 6_final.odb, which the stamp covers)
-eco: $(FLOW)/8_eco.odb
+eco: $(FLOW)/7_eco.odb
 $(FLOW)/7_eco.odb: $(FLOW)/eco.hash | $(VIEWS)/obb_slow.lib $(VIEWS)/obb_fast.lib
 	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
 
-# second round, on the first round's routing and extraction, rerouting changed nets only
-$(FLOW)/8_eco.odb: $(FLOW)/eco2.hash
-	$(RUN_OPENROAD) flow/eco2.tcl 2>&1 | tee $(FLOW)/8_eco.log; test $${PIPESTATUS[0]} -eq 0
-
-# the design handed over and signed off: the second eco round's database and gds
-FINAL_DB := $(FLOW)/8_eco.odb
-FINAL_GDS := $(FLOW)/8_eco.gds
+# the design handed over and signed off: the eco stage's database and gds
+FINAL_DB := $(FLOW)/7_eco.odb
+FINAL_GDS := $(FLOW)/7_eco.gds
 
 # hand-off views of the eco stage's database, one session a corner
 HANDOFF := build/handoff

@@ -1,5 +1,5 @@
-# steps shared by both eco rounds (flow/eco.tcl, flow/eco2.tcl). a round reads its
-# database, constraints and extracted parasitics, sets eco_name (its output name),
+# steps of an eco round (flow/eco.tcl). the round reads its database, constraints
+# and extracted parasitics, sets eco_name (its output name),
 # eco_clone_prefix and eco_setup_options, and sources this file twice: with
 # eco_part "repair" for the snapshot, the clock-leaf clones, the repair and the
 # legalization, and with eco_part "route", once it has removed wires and run the
@@ -121,7 +121,7 @@ stamp "$clones clock leaf buffers cloned"
 
 # repair
 # slew and load first, with margins for the new nets, which have only estimates until
-# they are routed. each round gives its own setup repair options in eco_setup_options.
+# they are routed. the round gives its setup repair options in eco_setup_options.
 repair_design -slew_margin 10 -cap_margin 10
 stamp "repair_design"
 repair_timing -setup -setup_margin 5 {*}$eco_setup_options
@@ -211,7 +211,7 @@ check_placement -verbose
 global_connect
 
 # detailed route
-# the first run of the second round stopped 50 minutes in, in the router's third pass:
+# an earlier second round stopped 50 minutes in, in the router's third pass:
 #   [ERROR DRT-1231] Pin u_back.u_page_reader.capture_data\[1442\]$_DFF_P_/D does not
 #   have access point
 # on a pin of a register that the round left in place. the error names the pin only
