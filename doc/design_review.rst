@@ -65,7 +65,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - R11
      - A north row flush with a 183 um edge put every macro pin half a pitch off its M4 track, and mirrored pairs put facing pins on common tracks.
      - Moderate
-     - The outline's height is a multiple of 2.16 um, so both row origins (0 and 138.96 um) are multiples of the 48 nm pitch and every macro pin lies on an M4 track. Offsetting the facing pins is not done. The macro has a pin on every 48 nm track of its pin edge, so a shift of less than a pitch takes its pins off the grid and a whole pitch leaves every pin facing another. Facing pins share their M4 tracks across each channel.
+     - The outline's height is a multiple of 2.16 um, so both row origins (0 and 136.8 um) are multiples of the 48 nm pitch and every macro pin lies on an M4 track. Offsetting the facing pins is not done. The macro has a pin on every 48 nm track of its pin edge, so a shift of less than a pitch takes its pins off the grid and a whole pitch leaves every pin facing another. Facing pins share their M4 tracks across each channel.
      - Floorplan check in CI (pins on M4 tracks) and global-route congestion in the channels
    * - R12
      - The locked ceiling of 96,000 cells lets synthesis reach twice the planned size.

@@ -16,7 +16,7 @@ Crossing compactor     ``obb_compactor``    Finds orbit changes, and emits a cro
 Orbit framer           ``obb_framer``       Adds the header and trailer beats and computes the CRC-32.
 Page writer            ``obb_page_writer``  Write register, page and beat address, per-macro write enables and gated write data.
 Page store             ``obb_page_store``   Twelve macros behind ``obb_sram``, with one clock gate a page.
-Page reader            ``obb_page_reader``  Reads the draining page, per-macro read registers, AND-OR tree, output register.
+Page reader            ``obb_page_reader``  Reads the draining page, one read register a channel, output register in a west and an east half.
 Allocator and tracker  ``obb_allocator``    Free page mask, next page, full-page queue, page table, tag table, tag free list.
 DMA writer             ``obb_dma_writer``   Ring credit, commit, request sideband, descriptor beat, producer index.
 Egress                 ``obb_egress``       Registers the DMA port, with a skid buffer, and the completion inputs.
@@ -131,7 +131,7 @@ DMA writer and reader
 
 The DMA writer takes the head of the full-page queue when the ring has credit and ``abort`` is clear, commits it to the next slot and takes a tag for its data write. The commit of the next page is decided while the current one is still streaming, so that pages follow each other without a gap. The reader then issues one read a cycle to the page's macros, 64 reads for a full page, and leaves one read slot empty after the last. At the end of the read pipeline the empty slot is filled with the descriptor beat, which takes its tag there. A page thus occupies the port for its beat count plus one cycles.
 
-The read pipeline has four stages after the read address register: the macro's read (its output holds until the next read), the per-macro read registers in the channel, the AND-OR tree across pages into the output register near the east edge, and the egress register that drives the port. The whole pipeline advances only while the egress skid buffer has room, signalled from a flip-flop, and a stall holds the macro's output because no new read is issued.
+The read pipeline has four stages after the read address register: the macro's read (its output holds until the next read), the read registers, the output register, and the egress register that drives the port. Each channel has one read register of 512 bits between the pins of its two pages, and the page that was read is chosen ahead of it, beside the pins. The output register has two halves. The west half takes the AND-OR of the first two channels' read registers, so it gathers them on their way east; the east half takes the last channel's read register and, in the empty slot, the descriptor. A half that holds no beat of the slot is zero, and the two halves meet in one OR ahead of the egress registers, so no path between two registers crosses more than part of the block. The whole pipeline advances only while the egress skid buffer has room, signalled from a flip-flop, and a stall holds the macro's output because no new read is issued.
 
 Page round trip
 ~~~~~~~~~~~~~~~
@@ -143,7 +143,7 @@ Step                                                       Cycles
 =========================================================  =======
 Filling, one beat a cycle                                  64
 Close, full-page queue, commit                             2
-Read address, macro read, read register, AND-OR, egress    5
+Read address, macro read, read register, output, egress    5
 Data beats on the port after the first                     63
 Later completion after the last data beat                  250
 Completion register, tag table, free mask                  3
@@ -190,49 +190,49 @@ Floorplan
 Outline
 ~~~~~~~
 
-The block is a rectangle of 297.216 by 185.76 um. ``flow/outline.tcl`` derives it from the first synthesis after the timing fixes, and the floorplan check compares the die with that derivation. The outline has not changed since that synthesis. RTL freeze is not declared yet (see Repair after routing).
+The block is a rectangle of 293.76 by 183.6 um. ``flow/outline.tcl`` derives it from the synthesis of the RTL of commit 3f330c8, which changed the page reader's registers, and the floorplan check compares the die with that derivation. The earlier RTL gave 297.216 by 185.76 um.
 
 =========================  ======================================  =============
 Quantity                   Derivation                              Value
 =========================  ======================================  =============
-Cell area                  Synthesis after the timing fixes        7,649.11 um2
-Flip-flops                 Synthesis after the timing fixes        13,993
+Cell area                  Synthesis of commit 3f330c8             7,012.12 um2
+Flip-flops                 Synthesis of commit 3f330c8             13,126
 Scan growth a flip-flop    SDFHx1 0.3645 less DFFHQNx1 0.2916 um2  0.0729 um2
-Cell area with scan        7,649.11 + 13,993 x 0.0729              8,669.2 um2
+Cell area with scan        7,012.12 + 13,126 x 0.0729              7,969.0 um2
 Macro area                 12 x 33.25 x 46.8                       18,673.2 um2
-Core area                  (8,669.2 + 18,673.2) / 0.50             54,684.8 um2
-Height for 1.6 to 1        sqrt(54,684.8 / 1.6)                    184.87 um
-Height on a 2.16 um step   86 x 2.16                               185.76 um
-Width                      1.6 x 185.76                            297.216 um
-Starting utilization       27,342.4 / (297.216 x 185.76)           49.5%
+Core area                  (7,969.0 + 18,673.2) / 0.50             53,284.4 um2
+Height for 1.6 to 1        sqrt(53,284.4 / 1.6)                    182.49 um
+Height on a 2.16 um step   85 x 2.16                               183.6 um
+Width                      1.6 x 183.6                             293.76 um
+Starting utilization       26,642.2 / (293.76 x 183.6)             49.4%
 =========================  ======================================  =============
 
-The height step of 2.16 um is 45 M4 pitches of 48 nm and eight rows of 0.27 um, so both macro rows can lie flush with their edges with every pin on an M4 track, and the height is a whole number of rows. The width is 5,504 sites of 54 nm.
+The height step of 2.16 um is 45 M4 pitches of 48 nm and eight rows of 0.27 um, so both macro rows can lie flush with their edges with every pin on an M4 track, and the height is a whole number of rows. The width is 5,440 sites of 54 nm.
 
 The standard-cell rows stop one row short of the north and south edges. A rail on the die edge lost its vias to the straps in the channels between the flush macros, so the edge rows are left out.
 
 Macros
 ~~~~~~
 
-The twelve macros stand in two rows of six, flush with the north and south edges. Page p is column p of both rows, with the north macro holding bits 255:0 and the south macro bits 511:256. The columns form three facing pairs, each centred on a third of the width (99.072 um). The west macro of a pair is mirrored (MY) and the east one is not (R0), so that both pin edges open into a shared channel. The script sets each origin 15 um from the pair's centre line and rounds it away from the channel to the 54 nm site grid, so the channels come out at 30.04 to 30.09 um.
+The twelve macros stand in two rows of six, flush with the north and south edges. Page p is column p of both rows, with the north macro holding bits 255:0 and the south macro bits 511:256. The columns form three facing pairs, each centred on a third of the width (97.92 um). The west macro of a pair is mirrored (MY) and the east one is not (R0), so that both pin edges open into a shared channel. The script sets each origin 15 um from the pair's centre line and rounds it away from the channel to the 54 nm site grid, so the channels come out at 30.04 to 30.09 um.
 
 ====  ===========  =============  ===================
 Page  Orientation  Origin x (um)  Channel (um)
 ====  ===========  =============  ===================
-0     MY           1.242          30.092 (pages 0, 1)
-1     R0           64.584
-2     MY           100.332        30.038 (pages 2, 3)
-3     R0           163.620
-4     MY           199.422        30.038 (pages 4, 5)
-5     R0           262.710
+0     MY           0.702          30.038 (pages 0, 1)
+1     R0           63.990
+2     MY           98.604         30.038 (pages 2, 3)
+3     R0           161.892
+4     MY           196.506        30.092 (pages 4, 5)
+5     R0           259.848
 ====  ===========  =============  ===================
 
-The south row's origin is at y = 0 and the north row's at 138.96 um, which is 2,895 M4 pitches. The macro's pins lie on the 48 nm M4 grid, so every pin of every macro is centred on an M4 track. The two macros of a pair stand at the same height, so facing pins share their M4 tracks. They cannot be offset, because the macro has a pin on every 48 nm track of its pin edge. A shift of less than a pitch would take its pins off the grid, and a whole pitch would leave every pin facing another.
+The south row's origin is at y = 0 and the north row's at 136.8 um, which is 2,850 M4 pitches. The macro's pins lie on the 48 nm M4 grid, so every pin of every macro is centred on an M4 track. The two macros of a pair stand at the same height, so facing pins share their M4 tracks. They cannot be offset, because the macro has a pin on every 48 nm track of its pin edge. A shift of less than a pitch would take its pins off the grid, and a whole pitch would leave every pin facing another.
 
 Middle band and units
 ~~~~~~~~~~~~~~~~~~~~~
 
-Between the macro rows lies a band of 185.76 - 2 x 46.8 = 92.16 um over the full width. It carries the pipeline from the aggregator pins on the west edge to the controller pins on the east edge. No unit is fenced or grouped. Global placement, without timing and at a target density of 0.60, places each unit between the pins and the macro channels that it connects to.
+Between the macro rows lies a band of 183.6 - 2 x 46.8 = 90.0 um over the full width. It carries the pipeline from the aggregator pins on the west edge to the controller pins on the east edge. No unit is fenced or grouped. Global placement, without timing and at a target density of 0.60, places each unit between the pins and the macro channels that it connects to.
 
 Pins
 ~~~~
@@ -249,7 +249,7 @@ Pins                                                   Edge   Layer  Centre
 ``clk``, ``rst_n``                                     South  M5     Channel of pages 2 and 3
 =====================================================  =====  =====  ==================================
 
-The aggregator and controller rows start with the handshake pins (``tvalid``, ``tready``, ``tlast``), and every row keeps the order in which the script lists its pins. The east edge has the longest row, 667 pins over 64 um of the 92.16 um band. The west edge has 567 pins over 54.4 um. The 90 APB pins take 8.6 um of their 30 um channel.
+The aggregator and controller rows start with the handshake pins (``tvalid``, ``tready``, ``tlast``), and every row keeps the order in which the script lists its pins. The east edge has the longest row, 667 pins over 64 um of the 90.0 um band. The west edge has 567 pins over 54.4 um. The 90 APB pins take 8.6 um of their 30 um channel.
 
 Keep-outs and taps
 ~~~~~~~~~~~~~~~~~~
@@ -259,7 +259,7 @@ A hard placement blockage extends 2 um around each macro, clipped to the die. It
 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
-The M7 tracks lie at x = 0.016 + 0.064 k um from the die's west edge. Those with k divisible by 3 belong to the aggregator's monitor bus and carry nothing of the block over the full height. The width gives 297.216 / 0.064 = 4,644 tracks, of which 1,548 are reserved and 3,096 are free. The floorplan check counts the same on the placed database.
+The M7 tracks lie at x = 0.016 + 0.064 k um from the die's west edge. Those with k divisible by 3 belong to the aggregator's monitor bus and carry nothing of the block over the full height. The width gives 293.76 / 0.064 = 4,590 tracks, of which 1,530 are reserved and 3,060 are free. The floorplan check counts the same on the placed database.
 
 The floorplan replaces the M7 track grid by two patterns at a pitch of 192 nm, starting at 80 and 144 nm, which hold only the free tracks. Each reserved track is also covered by a minimum-width (32 nm) M7 obstruction over the full height. The power grid stage lifts these obstructions while pdngen runs and puts them back unchanged, because pdngen treats an obstruction as wide metal and drops every supply wire 32 nm from it. The abstract leaves the reserved tracks open.
 
@@ -310,11 +310,11 @@ M7     1.9%   Supply columns, 60 of 3,096 free tracks
 Bumps
 ~~~~~
 
-``flow/bumps.tcl`` writes the bump map ``flow/bumps.csv`` from the outline. The package's array is staggered at 50 um, with VDD and VSS alternating along each row and 20 um pads. Neighbouring rows are offset by half a pitch, so the bumps of the block lie on a lattice of 25 um columns. The block holds four rows of six bumps (rows at y = 17.88, 67.88, 117.88 and 167.88 um, lattice columns from x = 11.108 um), 12 of VDD and 12 of VSS. The lattice is centred on the die, and the rows start so that the westmost column holds a VSS bump and the next two hold VDD. Both rails then have bumps in the outer columns, and no point of the die is more than 69 um from a bump of either rail.
+``flow/bumps.tcl`` writes the bump map ``flow/bumps.csv`` from the outline. The package's array is staggered at 50 um, with VDD and VSS alternating along each row and 20 um pads. Neighbouring rows are offset by half a pitch, so the bumps of the block lie on a lattice of 25 um columns. The block holds four rows at y = 16.8, 66.8, 116.8 and 166.8 um on eleven lattice columns from x = 21.88 um, five bumps in the first and third rows and six in the others, 12 of VDD and 10 of VSS. The lattice is centred on the die, and the rows start so that the westmost column holds a VSS bump and the next two hold VDD. With eleven columns the east columns hold only VDD, so no point of the die is more than 74 um from a VDD bump but some lie up to 98 um from a VSS bump; every phasing of the rows gives one rail 10 bumps and that distance. The outline of the earlier RTL was wide enough for twelve columns, with 12 bumps a rail.
 
 Which positions of the package's rows carry VDD is not known yet, so this phasing is an assumption. If the package phases its rows the other way, the map must be generated again and the IR runs repeated.
 
-Each rail is fed only at the V8 vias of its own net that lie inside its pads (M8 to M9), and nowhere else. ``flow/ir.tcl`` finds these points and writes them for the sign-off configuration. The final grid has 117 feed points for VDD and 114 for VSS.
+Each rail is fed only at the V8 vias of its own net that lie inside its pads (M8 to M9), and nowhere else. ``flow/ir.tcl`` finds these points and writes them for the sign-off configuration. The grid has 120 feed points for VDD and 96 for VSS.
 
 Drop budget
 ~~~~~~~~~~~
@@ -368,28 +368,28 @@ Crossing compactor     19     Ranked, skid and group registers, eight low and ei
 Orbit framer           4      Skid, sequenced, staged and output registers
 Page writer            1      Write register
 Page store             6      One a page, shared by its two macros
-Page reader            7      Read registers of each page, output register
+Page reader            4      Read registers of each channel, output register
 Allocator and tracker  6      Page table, one a page
 DMA writer             2      Lookup and request registers
 Egress                 2      Port and skid registers
 APB register block     6      Read data, RUN, the two halves of each base
 Crossings              4      Held word and capture register, in each direction
-RTL total              59
+RTL total              56
 Inferred by Yosys      76
-Total                  135
+Total                  132
 =====================  =====  ============================================================================
 
-The counts are those of the synthesized netlist of the RTL of commit 5700264, with six pages.
+The counts are those of the synthesized netlist of the RTL of commit 3f330c8, with six pages.
 
 Scan chains
 ~~~~~~~~~~~
 
-``flow/scan.tcl`` replaces every DFFHQN by the SDFH of the same drive and threshold flavour, under the same name, 14,153 flip-flops in the placement run of commit d97ef54. ``flow/scan_chains.tcl`` stitches 16 chains by location after global placement. Each domain gets chains in proportion to its flip-flops. A chain takes a vertical slice of its domain, runs south along the slice's west half and back north along its east half, so that it starts and ends near the scan pins on the north edge.
+``flow/scan.tcl`` replaces every DFFHQN by the SDFH of the same drive and threshold flavour, under the same name, 13,126 flip-flops in the placement run of commit dd89da5 (14,153 before the page reader's change). ``flow/scan_chains.tcl`` stitches 16 chains by location after global placement. Each domain gets chains in proportion to its flip-flops. A chain takes a vertical slice of its domain, runs south along the slice's west half and back north along its east half, so that it starts and ends near the scan pins on the north edge.
 
 =======  ============  =====================================
 Chains   Domain        Flip-flops
 =======  ============  =====================================
-0 to 14  ``clk``       912, or 913 in chains 3, 7, 11 and 14
+0 to 14  ``clk``       844, or 843 in chains 0, 5 and 10
 15       ``pclk_int``  469
 =======  ============  =====================================
 
@@ -400,19 +400,17 @@ The functional mode holds ``scan_en`` at 0. The shift mode holds ``test_mode`` a
 Repair after routing
 --------------------
 
-Placement repairs slew and load on estimated wires, and the route stage repairs only timing on global-route parasitics, so the routed design of the finish stage still breaks the slew limit and the timing (run record First sign-off of the routed design). Two ECO rounds follow it, each a scripted stage of ``make eco`` on a routed database and its extracted parasitics.
-
-The first round (``flow/eco.tcl`` with the steps of ``flow/eco_steps.tcl``) reads the finish stage's database with the parasitics of its hand-off views. It then:
+Placement repairs slew and load on estimated wires, and the route stage repairs timing on global-route parasitics, setup with a 20 ps margin and hold with a 20 ps margin, so the routed design of the finish stage can still break the slew limit and the timing. One ECO round follows it, a scripted stage of ``make eco`` (``flow/eco.tcl`` with the steps of ``flow/eco_steps.tcl``). It reads the finish stage's database with the parasitics of its hand-off views, and then:
 
 - moves far clock sinks to a clone of their leaf buffer. Every clock pin of a register or clock gate over 55 ps at the slow corner is found. On each such leaf net, the farthest of them and the sinks within 20 um of it move to a copy of the net's buffer, placed at their centre and fed from the same parent net, so that they keep their level in the tree;
 - runs ``repair_design`` with 10% margins on slew and capacitance, setup repair with a 5 ps margin, and hold repair at both corners with a 10 ps margin, the HB delay cells released for it alone;
 - legalizes the new and resized cells with every other cell locked;
-- removes the wires of every net and routes the whole design again, global and detailed, with the route stage's layer adjustments. The incremental global route of the changed nets alone stalled in its maze passes in three runs, so it is not used;
+- keeps the wires of every net whose pins did not change and removes the others. A global route of a routed database routes only the nets without wires, so a plain global route gives the guides of the changed nets, and the detailed router routes them among the kept wires. The incremental global route stalled in its maze passes in three runs, so it is not used. If the detailed router stops on a pin without an access point (DRT-1231), the nets of the cells within 2 um of it lose their wires too and it runs again;
 - streams the GDS and extracts the result for its own report.
 
-The second round (``flow/eco2.tcl``) starts from the first round's database and extraction and does the same repairs, but keeps the wires of every net whose pins did not change. A global route of a routed database routes only the nets without wires, so a plain global route gives the guides of the changed nets, and the detailed router routes them among the kept wires. Its database and GDS are the design that is signed off and handed over.
+Its database and GDS are the design that is signed off and handed over. An earlier first round removed every wire after its repair and routed the whole design again, and the new wires broke what the repair had met (setup -315.4 ps), so a second round that kept the wires was needed; the single round replaces both (run record ECO rounds).
 
-Three routed versions of the page reader's AND-OR tree missed setup by 92, 315 and 116 ps (finish stage, first and second round): its 512 bits gather the read registers of six pages in the channels of both macro rows into one output register, so each path crosses the band twice on long wires. The next RTL change is a register stage inside the tree, one per macro row beside its pages, which adds a cycle to the reader's pipeline. RTL freeze waits for it: until then the RTL, the page count and the outline may still change, and each change names the report, review finding or failing test that calls for it.
+Three routed versions of the earlier page reader missed setup by 92, 315 and 116 ps: its 512 bits gathered the read registers of six pages in the three channels into one output register near the east edge, so each path crossed most of the block's width on long wires. The read registers now stand one per channel, and the output register is split into a west and an east half that meet in one OR ahead of the egress registers (DMA writer and reader), with the pipeline's depth unchanged.
 
 Constraints
 -----------

@@ -12,10 +12,7 @@ set stagger [expr {$pitch / 2.0}]
 
 # offset against the array
 # Rows are staggered by half a pitch, so the bumps of two neighbouring rows
-# sit on one lattice of 25 um columns. The lattice is centred on the die, and
-# the rows start so that the westmost column holds a VSS bump and the next two
-# VDD. Each rail then gets 12 bumps, both have bumps in the outer columns, and
-# no point of the die is more than 69 um from a bump of either rail.
+# sit on one lattice of 25 um columns, centred on the die.
 set rows [expr {int(($die_height - $pad) / $pitch) + 1}]
 set columns [expr {int(($die_width - $pad) / $stagger) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $stagger) / 2.0}]

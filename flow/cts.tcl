@@ -101,8 +101,8 @@ if {$mode eq "func"} {
 
     # scan_en buffer tree
     # scan_en is constant in operation, so its tree is built here. repair_design alone
-    # ran for over ten minutes on the 14,000 loads, so they are first split by place
-    # among leaf buffers, and those among branch buffers.
+    # ran for over ten minutes on the 14,000 loads of an earlier netlist, so the loads
+    # are first split by place among leaf buffers, and those among branch buffers.
     proc split_loads {net master tile prefix} {
         set block [ord::get_db_block]
         set step [expr {round($tile * [$block getDbUnitsPerMicron])}]

@@ -1,5 +1,5 @@
-set synthesized_cell_area 7649.11
-set flop_count 13993
+set synthesized_cell_area 7012.12
+set flop_count 13126
 set scan_flop_growth [expr {0.3645 - 0.2916}]
 set cell_area [expr {$synthesized_cell_area + $flop_count * $scan_flop_growth}]
 

@@ -34,7 +34,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.592 -pitch 5.76 -off
 # by 3). The wires stay 32 nm wide and apart, because anything wider needs
 # 72 nm to its neighbours and the monitor wires are 32 nm away.
 # Drop falls steeply up to about 20 columns and slowly beyond. Thirty columns
-# take 60 of the 3,096 free M7 tracks.
+# take 60 of the free M7 tracks (2%).
 set column_count 30
 set corridor 0.192
 set column_pitch [expr {$corridor * round($core_width / $column_count / $corridor)}]

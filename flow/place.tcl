@@ -19,7 +19,7 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name test_mo
 # electrical repair
 # a first pass on wire-load estimates builds the large fanout trees, because with
 # placement parasitics every buffer on a net of thousands of pins re-estimates the
-# whole net. scan_en is released from its case analysis for that pass, or its 14,000
+# whole net. scan_en is released from its case analysis for that pass, or its 13,000
 # scan enables would get no tree at all.
 unset_case_analysis [get_ports scan_en]
 repair_design
