@@ -400,7 +400,7 @@ The functional mode holds ``scan_en`` at 0. The shift mode holds ``test_mode`` a
 Repair after routing
 --------------------
 
-Placement repairs slew and load on estimated wires, and the route stage repairs timing on global-route parasitics, setup with a 20 ps margin and hold with a 20 ps margin, so the routed design of the finish stage can still break the slew limit and the timing. One ECO round follows it, a scripted stage of ``make eco`` (``flow/eco.tcl`` with the steps of ``flow/eco_steps.tcl``). It reads the finish stage's database with the parasitics of its hand-off views, and then:
+Placement repairs slew and load on estimated wires. The route stage repairs setup on global-route parasitics with a 20 ps margin, and hold with a 20 ps margin on placement parasitics, after which it routes the design globally again; hold repair on global-route parasitics re-counted the whole design's overflow for every buffer and was too slow. The routed design of the finish stage can therefore still break the slew limit and the timing. One ECO round follows it, a scripted stage of ``make eco`` (``flow/eco.tcl`` with the steps of ``flow/eco_steps.tcl``). It reads the finish stage's database with the parasitics of its hand-off views, and then:
 
 - moves far clock sinks to a clone of their leaf buffer. Every clock pin of a register or clock gate over 55 ps at the slow corner is found. On each such leaf net, the farthest of them and the sinks within 20 um of it move to a copy of the net's buffer, placed at their centre and fed from the same parent net, so that they keep their level in the tree;
 - runs ``repair_design`` with 10% margins on slew and capacitance, setup repair with a 5 ps margin, and hold repair at both corners with a 10 ps margin, the HB delay cells released for it alone;

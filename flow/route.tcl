@@ -18,24 +18,47 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# setup repair
 # slew and load were repaired at placement and after the tree. repair_design on
 # global-route parasitics ran for over ten minutes without a result, so only timing
-# is repaired here.
-# the margins cover what extraction adds after detailed routing: hold on the port
-# registers read 25 ps worse extracted than at a hold margin of 5 ps here (runs/04)
+# is repaired here, with a margin for what extraction adds.
 global_route -start_incremental
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 5
+legalize
+global_route -end_incremental -congestion_report_file build/flow/5_congestion_repair.rpt
+
+# hold repair
+# inside the incremental session every hold buffer made the router count the whole
+# design's overflow again (updateDirtyRoutes, getOverflow3D), and 9,215 endpoints at
+# a 20 ps margin were not done after 40 minutes. hold is repaired on placement
+# parasitics instead, on which it read up to 39 ps better than on global-route ones,
+# and the design is routed globally again.
+estimate_parasitics -placement
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 set_dont_use $delay_cells
 legalize
-global_route -end_incremental -congestion_report_file build/flow/5_congestion_repair.rpt
+global_route -congestion_iterations 100 \
+    -congestion_report_file build/flow/5_congestion_hold.rpt \
+    -verbose
+
+# setup repair after the hold buffers
+# setup read -89.2 ps at global route after the 8,449 hold buffers
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 5
+legalize
+global_route -end_incremental -congestion_report_file build/flow/5_congestion_setup.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
 
 # filler
 # decaps and filler go in before detailed routing, so that the router sees their
