@@ -24,7 +24,7 @@ IR maps     ``VDD.png``, ``VSS.png``                    Static drop per rail at 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 293.76 by 183.6 um (1.6 to 1), derived from the synthesis of the RTL of commit 3f330c8. Pins lie on the edge of their interface.
+The outline is a rectangle of 293.76 by 183.6 um (1.6 to 1), derived from the synthesis of the RTL of commit 3f330c8. RTL freeze is declared, so the RTL, the page count of six and the outline are fixed. Pins lie on the edge of their interface.
 
 =================================  ======  =======  =====================================================
 Pins                               Edge    Layer    Place

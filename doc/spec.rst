@@ -192,6 +192,8 @@ Outline
 
 The block is a rectangle of 293.76 by 183.6 um. ``flow/outline.tcl`` derives it from the synthesis of the RTL of commit 3f330c8, which changed the page reader's registers, and the floorplan check compares the die with that derivation. The earlier RTL gave 297.216 by 185.76 um.
 
+RTL freeze is declared. The RTL of commit 3f330c8, the page count of six and this outline are fixed, and a later RTL change needs a reason from a report, a review finding or a failing test.
+
 =========================  ======================================  =============
 Quantity                   Derivation                              Value
 =========================  ======================================  =============
@@ -512,7 +514,7 @@ The self-checking testbench (``tb/obb_tb.sv`` with the host model ``tb/obb_host.
    * - ``+test=scenarios``
      - Directed cases from the protocol models, such as a completion with its request's first beat, the tag free list wrapping while two tags stay out, held descriptors in rings of 4 and 8, and RUN written behind a full page store.
 
-``signoff run --only bench`` at commit a705cbd gave 0.9846 data beats per cycle, 1,792 data beats in 1,820 cycles over 28 pages of one block. This is 64/65, the rate at which the port carries full pages when completions return within the window. The same commit reached 100% of lines and branches in coverage, and the benches caught 30 of 30 mutants drawn over all modules and 20 of 20 in control logic.
+``signoff run --only bench`` at commit a705cbd gave 0.9846 data beats per cycle, 1,792 data beats in 1,820 cycles over 28 pages of one block. This is 64/65, the rate at which the port carries full pages when completions return within the window. The same commit reached 100% of lines and branches in coverage, and the benches caught 30 of 30 mutants drawn over all modules and 20 of 20 in control logic. The RTL of commit 3f330c8 gave the same figures in sign-off run 23: 0.9846 data beats per cycle, 100% of 877 lines and 451 branches, and 30 of 30 and 20 of 20 mutants.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -583,8 +585,11 @@ Count                                      Cells   Source
 =========================================  ======  =============================================
 Planned size                               48,000  Requirements
 First synthesis, macros included           49,980  Run record First synthesis of the full design
-Synthesis after the timing fixes           51,932  Synthesis that fixed the outline
+Synthesis after the timing fixes           51,932  Synthesis that fixed the first outline
 After placement, macros and taps excluded  50,576  Placement run of commit d97ef54
+Synthesis of the frozen RTL                50,680  Synthesis of commit 3f330c8, the outline's
+After placement, macros and taps excluded  51,216  Placement run of commit 085c3ad
+Routed, macros and taps excluded           68,804  Finish stage of commit 231dd02
 Locked ceiling                             96,000  Sign-off limits
 =========================================  ======  =============================================
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, and run 11 for the first run of the second round, which the detailed router stopped with DRT-1231; neither script variant was committed.
+Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, and run 11 for the first run of the second round, which the detailed router stopped with DRT-1231; neither script variant was committed. Run 15 is a variant of the page reader that was not committed. Runs 19 and 20 were stopped in the route stage after global route. Run 21 gives the slack at global route and went on to detailed route and the finish stage, and runs 22 and 23 judged its database. Sign-off rows give the worst hold of either mode.
 
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
 Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    Cells       Record
@@ -20,4 +20,13 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 12    4f2288d   ECO round 2   -116.5 ps   -0.92 ns   -16.3 ps  0         0      65,795      06-eco-rounds
 13    4f2288d   sign-off      -116.5 ps   -0.84 ns   -16.3 ps  0         pass   65,795      07-second-signoff
 14    311dfe4   sign-off      -116.5 ps   -0.84 ns   -16.3 ps  0         pass   65,795      07-second-signoff
+15    none      bench         none        none       none      none      none   none        08-page-reader-and-outline
+16    3f330c8   bench         none        none       none      none      none   50,668      08-page-reader-and-outline
+17    dd89da5   clock tree    -25.0 ps    -45.2 ps   +3.4 ps   none      none   none        08-page-reader-and-outline
+18    085c3ad   clock tree    +1.9 ps     0          +4.7 ps   none      none   60,315      08-page-reader-and-outline
+19    085c3ad   global route  -163.6 ps   -16.6 ns   -34.0 ps  0         none   none        08-page-reader-and-outline
+20    085c3ad   global route  -89.2 ps    -670 ps    -0.7 ps   0         none   none        08-page-reader-and-outline
+21    231dd02   detail route  +3.7 ps     0          -0.7 ps   0         0      68,804      08-page-reader-and-outline
+22    231dd02   sign-off      -24.2 ps    -0.06 ns   -23.0 ps  0         pass   68,804      08-page-reader-and-outline
+23    f7869cb   sign-off      -24.2 ps    -0.06 ns   -23.0 ps  0         pass   68,804      08-page-reader-and-outline
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
