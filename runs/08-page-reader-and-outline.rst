@@ -112,12 +112,26 @@ The worst setup path is no longer inside the block's pipeline but an input port'
 
 The project's own checks on the same database: ``make check-m7`` clear (2,560 signal and 56,910 supply shapes on M7, V6 and V7, 566 GDS polygons, none in the 1,530 reserved windows), ``make check-vt`` 1.73% SLVT of 68,804 cells, ``make check-util`` 48.90% at the floorplan and 55.76% routed, ``make check-floorplan`` all 13 items, ``make sim-scan`` all 16 chains intact, and the IR maps at 1.25 times (``flow/ir.tcl`` on run 22's power table) 8.96 mV VDD (1.28%) and 9.68 mV VSS (1.38%), limit 21 mV. The map's load is 74.5 mW, 1.25 times the table's 59.6 mW; the 18.4 mW that sign-off adds for the macros' power budget (``macro_mw``) is not in the table, so the maps leave it out.
 
-Not run this session: the ECO round on this database, the hand-off views of a signed-off database (``make handoff``) and ``make faults``.
+``make faults`` on the same database: each of the six own checks failed on its planted fault. Not run to its end: the ECO round (run 24, below); not run: the hand-off views of a signed-off database (``make handoff``).
+
+ECO round (run 24, stopped)
+---------------------------
+
+``make eco`` (``flow/eco.tcl`` of commit 3c1daff, 6 threads) ran on the finish stage's database with the views' parasitics, the functional SDC only. It read setup -10.2 ps (TNS -12.5 ps) and hold -1.6 ps, then::
+
+    eco: 1 of 21 sinks of clknet_leaf_10_u_back.u_page_reader.g_channel\[2\].capture_clk moved to eco_clock_clone_0: {u_back.u_page_reader.capture_data\[1161\]$_DFF_P_}
+    [INFO RSZ-0034] Found 856 slew violations.
+    [INFO RSZ-0038] Inserted 949 buffers in 840 nets.
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 50 hold buffers.
+    eco: wires removed from 1980 changed nets
+
+The repair, legalization and global route of the changed nets took 2 minutes. Seven minutes into detailed routing the router stopped on ``[ERROR DRT-1231] Pin u_back.page_orbit\[11\]$_DFF_P_/SE does not have access point``, a register that the round left in place; the script removed the wires of the 170 nets around it and started the router again, as designed. The first attempt's first pass had advanced at about 10% in 3.5 minutes, and the second attempt had just begun its first pass when the run was stopped by hand, 25 minutes after the start, because the session had no time left for the route, the extraction and another whole sign-off run. Since the round reads only the functional SDC, its hold repair would not have reached the shift mode's ``scan_en`` misses either.
 
 Weaknesses
 ----------
 
-- ``flow/eco.tcl`` in its single-round form has not run. Its steps are those of the second round of run 12, which kept the wires of unchanged nets, but the script that reads the finish stage's database directly was written after that run.
+- ``flow/eco.tcl`` in its single-round form has run only up to its detailed route (run 24). It repairs hold in the functional mode alone, so the shift mode's hold misses on ``scan_en`` need a pass with the shift SDC.
 - The route stage's hold repair works on placement parasitics with a 20 ps margin. It added 8,449 buffers (60,315 cells after the tree, 68,804 routed) and still left the shift mode's ``scan_en`` paths short after routing, so the margin is too large for most endpoints and too small for those.
 - With eleven bump columns the map has 12 VDD and 10 VSS bumps, and parts of the die lie up to 98 um from a VSS bump. The drop still passes (1.15% at 1.0 times in run 23).
 - The own IR maps take the instance power table as it is, without the macros' budget that sign-off adds to its power figure (18.4 mW of 77.96 mW).

@@ -10,7 +10,7 @@ The picture is the routed design of the finish stage (run 21, flow of commit 231
 
 The design is **not signed off**, and **RTL freeze is declared**: the RTL, the page count of six and the outline of 293.76 by 183.6 um are fixed, and a later RTL change needs a reason from a report, a review finding or a failing test.
 
-The last RTL change (commit 3f330c8) answered the setup miss of runs 08, 12 and 14 in the page reader's AND-OR tree: the read registers now stand one per macro channel and the output register is split into a west and an east half, with the pipeline's depth and the bench's figures unchanged (`runs/08-page-reader-and-outline.rst`). The smaller netlist called for a new outline at the same 50% starting utilization (commit 085c3ad). The whole flow then ran again to the finish stage (runs 18 to 21). Its routed database and GDS went through two whole `signoff run`s in both modes at all three corners, with the configuration's `[files]` pointed at the finish stage (`6_final.odb`, `6_final.gds`): run 22 with `--record`, which wrote `runs/signoff.csv`, and run 23 after the pending list was brought up to date. Run 23 ended `SIGNOFF OPEN`: 26 checks pass, and slack, electrical and clocks are open, each in `signoff/pending` with its figures. The page reader's paths no longer appear among the worst; what is left is an input-port path of 24 ps, hold on scan paths in the shift mode, slew on estimated wires and one far clock sink. Those are what the ECO round (`make eco`, one round that keeps the wires of unchanged nets) is for, and it has not yet run on this design; the configuration names its output, `7_eco.odb`.
+The last RTL change (commit 3f330c8) answered the setup miss of runs 08, 12 and 14 in the page reader's AND-OR tree: the read registers now stand one per macro channel and the output register is split into a west and an east half, with the pipeline's depth and the bench's figures unchanged (`runs/08-page-reader-and-outline.rst`). The smaller netlist called for a new outline at the same 50% starting utilization (commit 085c3ad). The whole flow then ran again to the finish stage (runs 18 to 21). Its routed database and GDS went through two whole `signoff run`s in both modes at all three corners, with the configuration's `[files]` pointed at the finish stage (`6_final.odb`, `6_final.gds`): run 22 with `--record`, which wrote `runs/signoff.csv`, and run 23 after the pending list was brought up to date. Run 23 ended `SIGNOFF OPEN`: 26 checks pass, and slack, electrical and clocks are open, each in `signoff/pending` with its figures. The page reader's paths no longer appear among the worst; what is left is an input-port path of 24 ps, hold on scan paths in the shift mode, slew on estimated wires and one far clock sink. Those are what the ECO round (`make eco`, one round that keeps the wires of unchanged nets) is for. It has not yet run to its end on this design: run 24 repaired 856 slew misses, one setup endpoint and 54 hold endpoints and cloned the far clock sink's leaf buffer in two minutes, and was stopped in detailed routing for lack of time. It repairs hold in the functional mode only, so the shift mode's misses need a pass of their own. The configuration names the round's output, `7_eco.odb`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
