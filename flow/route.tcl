@@ -30,7 +30,7 @@ global_route -end_incremental -congestion_report_file build/flow/5_congestion_re
 # hold repair
 # inside the incremental session every hold buffer made the router count the whole
 # design's overflow again (updateDirtyRoutes, getOverflow3D), and 9,215 endpoints at
-# a 20 ps margin were not done after 40 minutes. hold is repaired on placement
+# a 20 ps margin were not done after 25 minutes. hold is repaired on placement
 # parasitics instead, on which it read up to 39 ps better than on global-route ones,
 # and the design is routed globally again.
 estimate_parasitics -placement

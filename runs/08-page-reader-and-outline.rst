@@ -48,17 +48,17 @@ Three runs stopped in legalization, each on one cell with no free site within th
     [INFO DPL-0035]  wire4363                                     (placement, netlist of 3f330c8)
     [ERROR DPL-0036] Detailed placement failed.
 
-Both are buffers placed over a macro. ``flow/settings.tcl`` now has a proc ``legalize`` that retries with a reach of 3,000 sites and 500 rows, used by placement, the clock tree and the route stage (commit dd89da5). The placement of the new outline took the retry once.
+Both are buffers placed over a macro. ``flow/settings.tcl`` now has a proc ``legalize`` that retries with a reach of 3,000 sites and 500 rows, used by placement, the clock tree and the route stage (commit dd89da5). The placement of run 17 took the retry once; the placement of the new outline did not need it.
 
 Placement and clock tree (runs 17 and 18)
 -----------------------------------------
 
-Run 17 placed and built the tree on the old outline (setup -25.0 ps, hold +3.4 ps after the tree); its route was stopped after 30 minutes when the outline was derived again. Run 18 (commit 085c3ad) is the new outline: the floorplan and scan check passes all 13 items, placement has 51,216 cells (1.3% SLVT) and setup -7.9 ps on placement parasitics, and the tree ends at setup +1.9 ps, hold +4.7 ps in the functional mode and +5.0 ps in the shift mode.
+Run 17 placed and built the tree on the old outline (setup -25.0 ps, hold +3.4 ps after the tree); its route was stopped a few minutes in, when the outline was derived again. Run 18 (commit 085c3ad) is the new outline: the floorplan and scan check passes all 13 items, placement has 51,216 cells (1.3% SLVT) and setup -7.9 ps on placement parasitics, and the tree ends at setup +1.9 ps, hold +4.7 ps in the functional mode and +5.0 ps in the shift mode.
 
 Route stage
 -----------
 
-The route stage now repairs with margins of 20 ps. Its first version repaired hold inside the incremental global-route session, as setup is repaired. Setup repair took 35 buffers, but the hold repair found 9,215 endpoints at the 20 ps margin and had printed nothing after 40 minutes. A stack sample showed the router counting the whole design's overflow for each buffer::
+The route stage now repairs with margins of 20 ps. Its first version repaired hold inside the incremental global-route session, as setup is repaired. Setup repair took 35 buffers, but the hold repair found 9,215 endpoints at the 20 ps margin and had printed nothing after about 25 minutes. A stack sample showed the router counting the whole design's overflow for each buffer::
 
     grt::FastRouteCore::getOverflow3D()
     grt::FastRouteCore::run()
@@ -136,3 +136,5 @@ Weaknesses
 - With eleven bump columns the map has 12 VDD and 10 VSS bumps, and parts of the die lie up to 98 um from a VSS bump. The drop still passes (1.15% at 1.0 times in run 23).
 - The own IR maps take the instance power table as it is, without the macros' budget that sign-off adds to its power figure (18.4 mW of 77.96 mW).
 - The filler list stands in ``flow/route.tcl`` and ``flow/eco_steps.tcl``, and the congestion picture is an estimate from the global-route guides.
+- ``flow/route.tcl`` runs the same setup repair (incremental global route, repair, legalization) twice, before and after the hold repair.
+- Runs 21 and 24 used 10 and 6 threads, while make's default is 8. After runs 22 and 23 a comment in ``flow/route.tcl`` was corrected (the stopped hold repair of run 19 had run about 25 minutes, not 40), which changes the route stage's content stamp, so the next ``make`` routes the design again before the ECO round.
