@@ -18,7 +18,7 @@ The first change put a register stage between the read registers and the output 
     fail run/test=random,seed=1: ERROR 24808.500 ns bench: aggregator stalled: 1852 of 2026 beats offered
     fail run/test=status: ERROR 30438.500 ns bench: aggregator stalled: 1473 of 1500 beats offered
 
-``test=status`` sends blocks of one crossing at full rate with completions of 1 to 150 cycles, so each page holds a few beats and the rate is set by the six pages' round trip. A monitor on the allocator showed no lost or unknown completion. The RTL before the change made its 1,500 commits by 30,072 ns of simulated time and passed, while the variant had made 1,473 by 30,545 ns. In the random run the host's credit ran out for long stretches, and the later errors (a drain that never reached idle, descriptors read before they were written) followed from the stall. The bench's limits were left as they are and the variant was dropped, since one cycle more on every page costs rate wherever the round trip binds. The variant was not committed.
+``test=status`` sends blocks of one crossing at full rate with completions of 1 to 150 cycles, so each page holds a few beats and the rate is set by the six pages' round trip. A monitor on the allocator showed no lost or unknown completion. The RTL before the change made its 1,500 commits by 30,072 ns of simulated time and passed, while the variant had made 1,473 by 30,573 ns. In the random run the host's credit ran out for long stretches, and the later errors (a drain that never reached idle, descriptors read before they were written) followed from the stall. The bench's limits were left as they are and the variant was dropped, since one cycle more on every page costs rate wherever the round trip binds. The variant was not committed.
 
 Channel registers and a split output register (run 16)
 ------------------------------------------------------
