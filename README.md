@@ -29,7 +29,7 @@ The last RTL change (commit 3f330c8) answered the setup miss of runs 08, 12 and 
 | Equivalence, gate-level runs, LVS, routing | signoff | pass | run 23 | met |
 | DRC | no class of error beyond a stock block's | pass: the flow's deck; GDS matches the database | signoff drc, run 23 | met |
 
-Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. The static drop maps at 1.25 times load are `doc/ir_vdd.png` and `doc/ir_vss.png`.
+Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`: run 21 is the flow of commit 231dd02, and runs 22 and 23 judged its database with the sign-off configuration of commits 231dd02 and f7869cb. The static drop maps at 1.25 times load are `doc/ir_vdd.png` and `doc/ir_vss.png`.
 
 ## Building
 
