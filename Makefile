@@ -242,8 +242,13 @@ SIGNOFF_JOBS ?= 8
 signoff-run: $(FINAL_DB)
 	signoff run signoff/obb.toml -j $(SIGNOFF_JOBS)
 
-ir-maps: $(FINAL_DB)
-	IR_ODB=$(FINAL_DB) IR_DIR=build/ir $(RUN_OPENROAD) flow/ir.tcl
+# maps of the given database, which is not built here, so that a map never
+# starts the flow's stages
+IR_DB ?= $(FINAL_DB)
+ir-maps:
+	IR_ODB=$(IR_DB) IR_DIR=build/ir $(RUN_OPENROAD) flow/ir.tcl
+	cp build/ir/VDD.png doc/ir_vdd.png
+	cp build/ir/VSS.png doc/ir_vss.png
 
 signoff: $(FINAL_DB)
 	$(MAKE) --no-print-directory handoff
@@ -276,3 +281,10 @@ PICTURE_DB ?= $(FINAL_DB)
 picture:
 	MAP_DB=$(PICTURE_DB) MAP_OUT=build/map/instances.txt $(RUN_OPENROAD) scripts/unit_map.tcl
 	$(PYTHON_EXE) scripts/unit_map.py build/map/instances.txt doc/layout.png
+
+# bump map over the outline and macros of the given database
+BUMP_PICTURE_DB ?= $(FINAL_DB)
+.PHONY: bump-picture
+bump-picture:
+	MAP_DB=$(BUMP_PICTURE_DB) MAP_OUT=build/map/bump_instances.txt $(RUN_OPENROAD) scripts/unit_map.tcl
+	$(PYTHON_EXE) scripts/bump_map.py flow/bumps.csv build/map/bump_instances.txt doc/bumps.png

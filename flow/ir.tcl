@@ -95,6 +95,58 @@ if {[info exists ::env(IR_SIZING_MW)]} {
     dict set watts [dict get $by_name $name] [lindex $fields $watts_column]
   }
   close $table
+  set table_watts 0.0
+  dict for {inst value} $watts {
+    set table_watts [expr {$table_watts + $value}]
+  }
+
+  # macro budgets
+  # The table holds only the macros' Liberty power. Sign-off adds the budget
+  # of [power] macro_mw to each macro on top of it, so the same sum goes on
+  # the macro here, and the solver draws it at the macro's supply pins. That
+  # budget is an average over the pages. With IR_ACTIVE_PAGES set, the macros
+  # of those pages get the accessed budget of 4 mW and the others the idle
+  # 0.3 mW instead, which puts the same total where the accesses are.
+  set config [file join [file dirname [info script]] .. signoff obb.toml]
+  if {[info exists ::env(SIGNOFF_CONFIG)]} {
+    set config $::env(SIGNOFF_CONFIG)
+  }
+  set budgets [dict create]
+  set section ""
+  set config_file [open $config]
+  while {[gets $config_file line] >= 0} {
+    regexp {^\s*\[+\s*([\w.]+)\s*\]+\s*(#.*)?$} $line -> section
+    if {$section ne "power" || ![regexp {^\s*macro_mw\.} $line]} continue
+    if {![regexp {^\s*macro_mw\.([\w.]+)\s*=\s*([0-9.eE+-]+)\s*(#.*)?$} $line -> master milliwatts]} {
+      error "$config: cannot read \"$line\""
+    }
+    dict set budgets $master $milliwatts
+  }
+  close $config_file
+  set budget_watts 0.0
+  set macros 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    if {![dict exists $budgets [$master getName]]} {
+      error "$config gives no macro_mw for [$master getName]"
+    }
+    if {![dict exists $watts $inst]} {
+      error "power table lacks macro [$inst getName]"
+    }
+    set budget [expr {[dict get $budgets [$master getName]] * 1e-3}]
+    if {[info exists ::env(IR_ACTIVE_PAGES)]} {
+      if {![regexp {g_page\\?\[(\d+)\\?\]} [$inst getName] -> page]} {
+        error "macro [$inst getName] belongs to no page"
+      }
+      set budget [expr {$page in $::env(IR_ACTIVE_PAGES) ? 4e-3 : 0.3e-3}]
+    }
+    dict set watts $inst [expr {[dict get $watts $inst] + $budget}]
+    set budget_watts [expr {$budget_watts + $budget}]
+    incr macros
+  }
+  puts [format "workload: %.2f mW from the power table and %.2f mW of budget on %d macros" \
+    [expr {$table_watts * 1e3}] [expr {$budget_watts * 1e3}] $macros]
 }
 set total 0.0
 dict for {inst value} $watts {
@@ -175,6 +227,7 @@ foreach net {VDD VSS} {
 # maps
 # One pixel is half a micron. The colour runs from blue at no drop to red at
 # the specification's limit at this load, and white marks a drop beyond it.
+# A ring marks the worst node, and a strip below gives its drop and place.
 proc png_chunk {type data} {
   set body $type$data
   return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
@@ -193,13 +246,47 @@ proc drop_colour {fraction} {
   }
 }
 
-proc write_map {file_name voltage_file reference full_scale pads} {
+# glyphs of five by seven pixels, one number a row, left pixel in the high bit
+set glyphs {
+  0 {14 17 19 21 25 17 14} 1 {4 12 4 4 4 4 14} 2 {14 17 1 2 4 8 31}
+  3 {31 2 4 2 1 17 14} 4 {2 6 10 18 31 2 2} 5 {31 16 30 1 1 17 14}
+  6 {6 8 16 30 17 17 14} 7 {31 1 2 4 8 8 8} 8 {14 17 17 14 17 17 14}
+  9 {14 17 17 15 1 2 12} . {0 0 0 0 0 12 12} , {0 0 0 0 12 4 8}
+  % {24 25 2 4 8 19 3} ( {2 4 8 8 8 4 2} ) {8 4 2 2 2 4 8}
+  { } {0 0 0 0 0 0 0} V {17 17 17 17 17 10 4} D {28 18 17 17 17 18 28}
+  S {15 16 16 14 1 1 30} W {17 17 17 21 21 21 10} a {0 0 14 1 15 17 15}
+  d {1 1 13 19 17 17 15} e {0 0 14 17 31 16 14} k {16 16 18 20 24 20 18}
+  l {12 4 4 4 4 4 14} m {0 0 26 21 21 17 17} o {0 0 14 17 17 17 14}
+  p {0 0 30 17 30 16 16} r {0 0 22 25 16 16 16} s {0 0 14 16 14 1 30}
+  t {8 8 28 8 8 9 6} u {0 0 17 17 17 19 13} w {0 0 17 17 21 21 10}
+  x {0 0 17 10 4 10 17}
+}
+
+proc draw_text {pixels_name top left text} {
+  upvar $pixels_name pixels
+  foreach character [split $text {}] {
+    set rows [dict get $::glyphs $character]
+    for {set y 0} {$y < 14} {incr y} {
+      set bits [lindex $rows [expr {$y / 2}]]
+      for {set x 0} {$x < 10} {incr x} {
+        if {($bits >> (4 - $x / 2)) & 1} {
+          dict set pixels [expr {$top + $y}],[expr {$left + $x}] {0 0 0}
+        }
+      }
+    }
+    incr left 12
+  }
+  return $left
+}
+
+proc write_map {file_name voltage_file reference full_scale pads net load} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set pixel [ord::microns_to_dbu 0.5]
   set width [expr {[$die dx] / $pixel}]
   set height [expr {[$die dy] / $pixel}]
   set drops [dict create]
+  set worst {-1}
   set csv [open $voltage_file]
   gets $csv
   while {[gets $csv line] >= 0} {
@@ -207,6 +294,9 @@ proc write_map {file_name voltage_file reference full_scale pads} {
     set inst [$block findInst [lindex $fields 0]]
     set volts [lindex $fields 5]
     set drop [expr {abs($volts - $reference)}]
+    if {$drop > [lindex $worst 0]} {
+      set worst [list $drop [lindex $fields 3] [lindex $fields 4] [string map {\\ {}} [lindex $fields 0]]]
+    }
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       set columns [list [expr {[$box xMin] / $pixel}] [expr {([$box xMax] - 1) / $pixel}]]
@@ -226,24 +316,55 @@ proc write_map {file_name voltage_file reference full_scale pads} {
     }
   }
   close $csv
-  set outline {}
+  if {[lindex $worst 0] < 0} {
+    error "$voltage_file holds no node"
+  }
+  set marks {}
   foreach pad $pads {
     lassign [lmap value $pad {expr {$value / $pixel}}] left low right high
     for {set column $left} {$column <= $right} {incr column} {
-      dict set outline $low,$column 1
-      dict set outline $high,$column 1
+      dict set marks $low,$column {0 0 0}
+      dict set marks $high,$column {0 0 0}
     }
     for {set row $low} {$row <= $high} {incr row} {
-      dict set outline $row,$left 1
-      dict set outline $row,$right 1
+      dict set marks $row,$left {0 0 0}
+      dict set marks $row,$right {0 0 0}
     }
   }
+  lassign $worst worst_drop worst_x worst_y
+  set worst_column [expr {int($worst_x * 2)}]
+  set worst_row [expr {int($worst_y * 2)}]
+  for {set y -10} {$y <= 10} {incr y} {
+    for {set x -10} {$x <= 10} {incr x} {
+      set distance [expr {$x * $x + $y * $y}]
+      if {$distance >= 49 && $distance <= 72} {
+        dict set marks [expr {$worst_row + $y}],[expr {$worst_column + $x}] {0 0 0}
+      } elseif {$distance > 72 && $distance <= 100} {
+        dict set marks [expr {$worst_row + $y}],[expr {$worst_column + $x}] {255 255 255}
+      }
+    }
+  }
+
+  # caption strip, rows counted from its top
+  set strip_height 52
+  set strip {}
+  draw_text strip 8 8 [format "%s worst %.2f mV (%.2f%%) at %.1f, %.1f um" \
+    $net [expr {$worst_drop * 1e3}] [expr {100 * $worst_drop / $::supply}] $worst_x $worst_y]
+  set left [draw_text strip 30 8 [format "load %.2f mW (%.2f x)  0 " [expr {$load * 1e3}] $::load_scale]]
+  for {set column 0} {$column < 120} {incr column} {
+    set colour [drop_colour [expr {$column / 119.0}]]
+    for {set row 30} {$row < 44} {incr row} {
+      dict set strip $row,[expr {$left + $column}] $colour
+    }
+  }
+  draw_text strip 30 [expr {$left + 126}] [format "%.1f mV" [expr {$full_scale * 1e3}]]
+
   set image {}
   for {set row [expr {$height - 1}]} {$row >= 0} {incr row -1} {
     set line [binary format c 0]
     for {set column 0} {$column < $width} {incr column} {
-      if {[dict exists $outline $row,$column]} {
-        set colour {0 0 0}
+      if {[dict exists $marks $row,$column]} {
+        set colour [dict get $marks $row,$column]
       } elseif {[dict exists $drops $row,$column]} {
         set colour [drop_colour [expr {[dict get $drops $row,$column] / $full_scale}]]
       } else {
@@ -253,12 +374,24 @@ proc write_map {file_name voltage_file reference full_scale pads} {
     }
     append image $line
   }
+  for {set row 0} {$row < $strip_height} {incr row} {
+    set line [binary format c 0]
+    for {set column 0} {$column < $width} {incr column} {
+      if {[dict exists $strip $row,$column]} {
+        append line [binary format c3 [dict get $strip $row,$column]]
+      } else {
+        append line [binary format c3 {255 255 255}]
+      }
+    }
+    append image $line
+  }
   set png [open $file_name wb]
   puts -nonewline $png [binary format H* 89504e470d0a1a0a]
-  puts -nonewline $png [png_chunk IHDR [binary format IIccccc $width $height 8 2 0 0 0]]
+  puts -nonewline $png [png_chunk IHDR [binary format IIccccc $width [expr {$height + $strip_height}] 8 2 0 0 0]]
   puts -nonewline $png [png_chunk IDAT [zlib compress $image 9]]
   puts -nonewline $png [png_chunk IEND {}]
   close $png
+  return $worst
 }
 
 # static drop per rail
@@ -268,6 +401,9 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} reference [list $supply 0.0] {
   analyze_power_grid -net $net -voltage_file $output_dir/$net.voltage.csv \
     -error_file $output_dir/$net.errors.txt
-  write_map $output_dir/$net.png $output_dir/$net.voltage.csv $reference $limit [dict get $bumps $net]
+  lassign [write_map $output_dir/$net.png $output_dir/$net.voltage.csv $reference $limit \
+    [dict get $bumps $net] $net $total] drop x y inst
+  puts [format "%s worst drop: %.2f mV (%.2f%%) at %.2f, %.2f um, %s" \
+    $net [expr {$drop * 1e3}] [expr {100 * $drop / $supply}] $x $y $inst]
 }
 puts [format "maps: blue at 0 mV, red at %.1f mV" [expr {$limit * 1e3}]]
