@@ -106,7 +106,7 @@ cts_inputs := $(FLOW)/3_place.odb flow/load.tcl flow/settings.tcl flow/cts.tcl c
 route_inputs := $(FLOW)/4_cts.odb flow/load.tcl flow/settings.tcl flow/route.tcl constraints/obb_func.sdc
 finish_inputs := $(FLOW)/5_route.odb flow/load.tcl flow/settings.tcl flow/finish.tcl flow/stream.tcl constraints/obb_func.sdc
 views_inputs := $(FLOW)/6_final.odb flow/views.tcl constraints/obb_func.sdc
-eco_inputs := $(FLOW)/6_final.odb flow/load.tcl flow/settings.tcl flow/eco.tcl flow/eco_steps.tcl flow/stream.tcl constraints/obb_func.sdc
+eco_inputs := $(FLOW)/6_final.odb flow/load.tcl flow/settings.tcl flow/eco.tcl flow/stream.tcl constraints/obb_func.sdc constraints/obb_shift.sdc
 
 $(FLOW)/cts.hash: $(FLOW)/3_place.odb
 $(FLOW)/route.hash: $(FLOW)/4_cts.odb
@@ -145,7 +145,8 @@ $(VIEWS)/obb_%.lib: $(FLOW)/views.hash
 # (order-only, since they follow from 6_final.odb, which the stamp covers)
 eco: $(FLOW)/7_eco.odb
 $(FLOW)/7_eco.odb: $(FLOW)/eco.hash | $(VIEWS)/obb_slow.lib $(VIEWS)/obb_fast.lib
-	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/7_eco_func.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_MODE=shift $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # the design handed over and signed off: the eco stage's database and gds
 FINAL_DB := $(FLOW)/7_eco.odb

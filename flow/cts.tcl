@@ -3,7 +3,6 @@
 # openSTA can neither replace nor unset such a delay, so each mode gets a session.
 set mode [expr {[info exists ::env(CTS_MODE)] ? $::env(CTS_MODE) : "func"}]
 source flow/load.tcl
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 if {$mode eq "func"} {
     read_db build/flow/3_place.odb
@@ -21,6 +20,46 @@ if {$mode eq "func"} {
         -buf_list BUFx12f_ASAP7_75t_L \
         -sink_clustering_enable \
         -repair_clock_nets
+
+    # far sinks
+    # the builder can hang a leftover sink on a leaf far from its cluster (a register of
+    # the north channel on a south leaf 113 um away, with 117 ps of clock-pin slew after
+    # routing in run 22). sinks over 50 um, the builder's cluster diameter, from their
+    # leaf buffer move with their neighbours within 20 um to a clone of the leaf.
+    set far_limit [ord::microns_to_dbu 50]
+    set near_limit [ord::microns_to_dbu 20]
+    set clones 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clknet_leaf* [$net getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        set far {}
+        foreach iterm $loads {
+            set length [distance $iterm $driver]
+            if {$length > $far_limit} {
+                lappend far [list $length $iterm]
+            }
+        }
+        set far [lmap pair [lsort -integer -decreasing -index 0 $far] {lindex $pair 1}]
+        while {[llength $far] > 0 && [llength $far] < [llength $loads]} {
+            set first [lindex $far 0]
+            set group [lmap iterm $far {expr {[distance $iterm $first] <= $near_limit ? $iterm : [continue]}}]
+            clone_leaf $net $group cts_leaf_clone_$clones
+            incr clones
+            set far [lmap iterm $far {expr {$iterm in $group ? [continue] : $iterm}}]
+            set loads [lmap iterm $loads {expr {$iterm in $group ? [continue] : $iterm}}]
+        }
+    }
+    puts "cts: $clones leaf clones for far sinks"
+    global_connect
     set_placement_padding -global -left 0 -right 0
     legalize
 
@@ -33,14 +72,9 @@ if {$mode eq "func"} {
     report_clock_skew -setup
     report_clock_skew -hold
 
-    # repair at both corners
-    # the HB delay cells fall under the *xp* exclusion but are the cheapest hold fix,
-    # so they are released for hold repair alone. scan paths between gated subtrees
-    # give about 8,000 hold endpoints, hence the raised buffer limit.
+    # setup repair
+    # hold is repaired once, on global-route parasitics in the route stage
     repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
-    unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-    set_dont_use $delay_cells
     legalize
 
     estimate_parasitics -placement
@@ -92,12 +126,7 @@ if {$mode eq "func"} {
     set ::clock_tree_built 1
     read_sdc constraints/obb_shift.sdc
 
-    # test_mode is held at the clock mux alone. held at the port, it also holds the
-    # test pin of every rtl clock gate high, and openSTA passes no rising edge through
-    # such a gate, so the registers behind it would go untimed.
-    unset_case_analysis [get_ports test_mode]
-    set_case_analysis 1 [get_pins u_pclk_mux.u_mux/A1]
-    set_case_analysis 0 [get_pins u_pclk_mux.u_mux/B1]
+    shift_mode_cases
 
     # scan_en buffer tree
     # scan_en is constant in operation, so its tree is built here. repair_design alone
@@ -146,10 +175,6 @@ if {$mode eq "func"} {
     estimate_parasitics -placement
     repair_design
 
-    # hold repair at both corners
-    unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-    set_dont_use $delay_cells
     legalize
     check_placement -verbose
 

@@ -1,30 +1,186 @@
-# eco round on the finish stage's routed database and the hand-off views' extracted
-# parasitics. every wire whose net is unchanged is kept, and only the nets that the
-# repair touched are routed. an earlier first round routed the whole design anew after
-# its repair, and the new wires broke what the repair had met (setup -315 ps, hold
-# -70 ps at its own extraction, runs/06-eco-rounds.rst); keeping the wires needed a
-# second round to undo that, which this single round avoids.
+# eco round on the finish stage's routed database, in two sessions. the functional
+# session repairs clock leaves, slew, setup and hold on the hand-off views' extracted
+# parasitics. the shift session repairs hold with the shift sdc, which cannot join the
+# first session because openSTA can neither replace nor unset a port delay with a
+# reference pin, and then routes the nets that either session changed. every other
+# net keeps its wires: an earlier round that routed the whole design anew after its
+# repair broke what the repair had met (setup -315 ps, runs/06-eco-rounds.rst).
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 source flow/load.tcl
-read_db build/flow/6_final.odb
+read_db [dict get {func build/flow/6_final.odb shift build/flow/7_eco_func.odb} $mode]
 source flow/settings.tcl
 set ::clock_tree_built 1
-read_sdc constraints/obb_func.sdc
+read_sdc constraints/obb_$mode.sdc
+if {$mode eq "shift"} {
+    shift_mode_cases
+}
+
+# progress stamps
+proc stamp {what} {
+    puts "eco: [clock format [clock seconds] -format %H:%M:%S -gmt 1] $what"
+}
 
 # extracted parasitics
 # the views' spef is read rather than extracted here, because extraction drops the
-# router's patches from the database that this stage writes back
+# router's patches from the database that this stage writes back. in the shift
+# session the nets that the first session added have no parasitics.
 foreach corner {slow fast} {
     read_spef -corner $corner build/views/obb_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+stamp "parasitics read"
 
-set eco_name 7_eco
-set eco_clone_prefix eco_clock_clone
-set eco_setup_options {-repair_tns 100}
-set eco_part repair
-source flow/eco_steps.tcl
+# cell and pin snapshots
+# a net keeps its wires only if it joins the same pins of the same cells, in the same
+# places, as in the finish stage
+set block [ord::get_db_block]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# legalization of new and resized cells
+# every other cell is locked for the legalizer and released after it. a buffer that
+# repair_design put on a long wire over a macro finds no site within the default
+# reach, so the reach grows before any other cell is freed.
+proc legalize_changed {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set placed 0
+    foreach reach {{500 100} {3000 500}} {
+        if {![catch {detailed_placement -max_displacement $reach} message]} {
+            set placed 1
+            break
+        }
+        puts "eco: $message with a reach of $reach sites and rows"
+    }
+    # last resort: every cell free to move, at the cost of rerouting the nets of the
+    # cells that move
+    if {!$placed} {
+        puts "eco: placing again with every cell free"
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set locked {}
+        detailed_placement -max_displacement {2000 400}
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set clock_slew_limit 55
+proc clock_sinks_over {limit} {
+    set over [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict lappend over [[$iterm getNet] getName] [list $iterm $slew]
+        }
+    }
+    return $over
+}
+
+if {$mode eq "func"} {
+    remove_fillers
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] [net_pins $net]
+        }
+    }
+    set snapshot [open build/flow/7_eco_nets.tcl w]
+    puts $snapshot [list set nets $nets]
+    close $snapshot
+
+    # clock leaves with a far sink
+    # the clock tree stage clones leaves for sinks far from their buffer, so this is a
+    # last step for what routing made of them. the farthest sink over 55 ps at the slow
+    # corner, with the sinks within 20 um of it, moves to a clone of its leaf.
+    set clock_cluster [ord::microns_to_dbu 20]
+    set clones 0
+    dict for {net_name sinks} [clock_sinks_over $clock_slew_limit] {
+        set net [$block findNet $net_name]
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            puts "eco: clock net $net_name has no buffer driver, left as it is"
+            continue
+        }
+        set far ""
+        foreach sink $sinks {
+            set iterm [lindex $sink 0]
+            if {$far eq "" || [distance $iterm $driver] > [distance $far $driver]} {
+                set far $iterm
+            }
+        }
+        set moved {}
+        foreach iterm $loads {
+            if {[distance $iterm $far] <= $clock_cluster} {
+                lappend moved $iterm
+            }
+        }
+        if {[llength $moved] == [llength $loads]} {
+            set moved [list $far]
+        }
+        clone_leaf $net $moved eco_clock_clone_$clones
+        incr clones
+    }
+    global_connect
+    stamp "$clones clock leaf buffers cloned"
+
+    # repair
+    # slew and load first, with margins for the new nets, which have only estimates
+    # until they are routed
+    repair_design -slew_margin 10 -cap_margin 10
+    stamp "repair_design"
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    stamp "setup repair"
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 40
+    set_dont_use $delay_cells
+    stamp "hold repair"
+
+    legalize_changed $masters
+    stamp "legalization"
+    write_db build/flow/7_eco_func.odb
+    exit
+}
+
+# shift-mode hold
+source build/flow/7_eco_nets.tcl
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 40
+set_dont_use $delay_cells
+legalize_changed $masters
+stamp "shift-mode hold repair and legalization"
 
 # wires and guides
 # only the changed nets lose their wires. a global route of a routed database routes
@@ -50,5 +206,92 @@ set_global_routing_layer_adjustment M3-M7 0.20
 global_route -congestion_iterations 100 -allow_congestion -verbose
 stamp "global route"
 
-set eco_part route
-source flow/eco_steps.tcl
+# filler, ahead of the router (list: flow/settings.tcl)
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# detailed route
+# a detailed route of an earlier round stopped 50 minutes in, in the router's third
+# pass, on a pin of a register that the round left in place:
+#   [ERROR DRT-1231] Pin u_back.u_page_reader.capture_data\[1442\]$_DFF_P_/D does not
+#   have access point
+# the error names the pin only in the log, which make writes through tee (ECO_LOG).
+# the wires of that pin's net and of every net of the cells within 2 um of its cell
+# are removed, those nets get guides, and the router runs again, three times at most.
+proc reroute_near_pin {pin_name reach} {
+    set block [ord::get_db_block]
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set centre [[$iterm getInst] getBBox]
+    set reach [ord::microns_to_dbu $reach]
+    set nets [dict create [[$iterm getNet] getName] 1]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] >= [$centre xMin] - $reach && [$box xMin] <= [$centre xMax] + $reach
+                && [$box yMax] >= [$centre yMin] - $reach && [$box yMin] <= [$centre yMax] + $reach} {
+            foreach other [$inst getITerms] {
+                set net [$other getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] 1
+                }
+            }
+        }
+    }
+    set removed 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    return $removed
+}
+set eco_log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "build/flow/7_eco.log"}]
+set attempt 0
+while {[catch {detailed_route -output_drc build/flow/7_eco_route_drc.rpt -verbose 1} message]} {
+    flush stdout
+    incr attempt
+    set log [open $eco_log]
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt > 3 || [llength $pins] == 0} {
+        error "eco: detailed route stopped: $message"
+    }
+    # the name keeps the log's escapes, which get_pins needs for the brackets
+    set pin_name [lindex $pins end]
+    set removed [reroute_near_pin $pin_name 2.0]
+    stamp "detailed route stopped on $pin_name; wires of $removed nets removed, routing again"
+    global_route -congestion_iterations 100 -allow_congestion -verbose
+}
+set markers [drt::detailed_route_num_drvs]
+stamp "detailed route, $markers drc markers"
+if {$markers > 0 || ![design_is_routed -verbose]} {
+    write_db build/flow/7_eco_failed.odb
+    error "eco: $markers drc markers or unrouted nets left"
+}
+write_db build/flow/7_eco.odb
+write_def build/flow/7_eco.def
+
+# gds
+set stream_def build/flow/7_eco.def
+set stream_gds build/flow/7_eco.gds
+source flow/stream.tcl
+
+# timing after the round, in the shift mode (sign-off judges both)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/flow/7_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner build/flow/7_eco.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set over 0
+dict for {net_name sinks} [clock_sinks_over $clock_slew_limit] {
+    incr over [llength $sinks]
+}
+report_check_types -max_slew -max_capacitance -violators
+stamp "done: $over clock pins over $clock_slew_limit ps at the slow corner"

@@ -112,10 +112,14 @@ proc port_bits {patterns} {
     return $names
 }
 
+# the west row takes the widest whole-track pitch that fits between the macro halos,
+# so that the aggregator pins do not crowd m4 and m5 at the edge
 set band_centre [expr {floor($core_height / 2 / 0.048) * 0.048 + 0.012}]
 set west_pins [port_bits {agg_tvalid agg_tready agg_tlast agg_tkeep[*] agg_tuser[*] agg_tdata[*]}]
 set east_pins [port_bits {dma_tvalid dma_tready dma_tlast dma_tkeep[*] dma_tdata[*] dma_addr[*] dma_len[*] dma_tag[*] dma_cpl_valid dma_cpl_tag[*]}]
-place_pin_row $west_pins west M4 $band_centre 0.096
+set west_span [expr {$core_height - 2 * ($macro_height + 2.0)}]
+set west_pitch [expr {floor($west_span / ([llength $west_pins] - 1) / 0.048) * 0.048}]
+place_pin_row $west_pins west M4 $band_centre $west_pitch
 place_pin_row $east_pins east M4 $band_centre 0.096
 
 proc m5_track {x} {

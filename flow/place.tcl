@@ -3,20 +3,19 @@ read_db build/flow/2_scan.odb
 source flow/settings.tcl
 read_sdc constraints/obb_func.sdc
 
-# global placement
+# first global placement
+# the target density follows the utilization plan. routed cells took 11,400 um2 of the
+# 32,650 um2 that the macros, halos and taps leave free (run 21), 0.35, and 0.40 spreads
+# the pipeline over the band instead of packing the west third at 0.60.
 remove_buffers
-global_placement -density 0.60
-
-# scan chains
-# chains follow placement, so they are stitched once the registers have places
-source flow/scan_chains.tcl
+global_placement -density 0.40 -routability_driven
 
 # port buffers
 # buffer_ports skips test_mode because the functional mode holds it by case analysis
 buffer_ports
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 
-# electrical repair
+# fanout trees
 # a first pass on wire-load estimates builds the large fanout trees, because with
 # placement parasitics every buffer on a net of thousands of pins re-estimates the
 # whole net. scan_en is released from its case analysis for that pass, or its 13,000
@@ -24,6 +23,24 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name test_mo
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# timing-driven global placement
+# the placer's own repair stalled in its first iteration on the netlist without the
+# fanout trees, as repair_design does, and an incremental pass skips a design whose
+# cells all have places (GPL-0156). the cells are placed again from scratch with the
+# trees in the netlist.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus NONE
+    }
+}
+global_placement -density 0.40 -timing_driven -routability_driven
+
+# scan chains
+# chains follow placement, so they are stitched once the registers have places
+source flow/scan_chains.tcl
+
+# electrical repair
 estimate_parasitics -placement
 repair_design
 

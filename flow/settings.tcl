@@ -19,3 +19,57 @@ proc legalize {} {
         detailed_placement -max_displacement {3000 500}
     }
 }
+
+# filler
+# each threshold flavour needs its own, since a row's implant must not break
+set fillers {}
+foreach vt {L R SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${master}_ASAP7_75t_$vt
+    }
+}
+
+# clock leaf clones
+# sinks far from their leaf buffer move to a copy of it placed among them and fed from
+# the same parent net, so that they keep their level in the tree
+proc clone_leaf {net sinks name} {
+    set block [ord::get_db_block]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source [$iterm getInst]
+        }
+    }
+    set clone [odb::dbInst_create $block [$source getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$clone findITerm A] connect [[$source findITerm A] getNet]
+    [$clone findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $clone setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $clone setPlacementStatus PLACED
+    puts "[llength $sinks] sinks of [$net getName] moved to $name: [lmap iterm $sinks {[$iterm getInst] getName}]"
+}
+
+proc distance {a b} {
+    lassign [[$a getInst] getLocation] ax ay
+    lassign [[$b getInst] getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# shift-mode case analysis
+# test_mode is held at the clock mux alone. held at the port, it also holds the test
+# pin of every rtl clock gate high, and openSTA passes no rising edge through such a
+# gate, so the registers behind it would go untimed.
+proc shift_mode_cases {} {
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 1 [get_pins u_pclk_mux.u_mux/A1]
+    set_case_analysis 0 [get_pins u_pclk_mux.u_mux/B1]
+}
