@@ -41,7 +41,7 @@ proc buffer_tree {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
             lappend nets {*}[buffer_tree [[[$iterm getInst] findITerm Y] getNet]]
         }
     }
@@ -55,16 +55,18 @@ proc buffer_tree {net} {
 # whole design's overflow again (8,726 endpoints were not done after 25 minutes), so
 # the global-route parasitics are written out and read back as fixed values for the
 # hold repair, and only the nets that it changes fall back to placement estimates.
-# hold repair keeps 20 ps of setup slack, so that no hold buffer costs setup at the
-# slow corner once the design is extracted. the second pass takes up what the
-# legalizer and the new global route moved.
+# slew is repaired with a 20% margin, because the next global route can lengthen a
+# net (in a trial of this stage, write-data nets that the repair had left read up to
+# 407 ps after the legalization's route). the hold repair keeps 20 ps of setup slack,
+# so that no hold buffer costs setup at the slow corner once the design is
+# extracted. the second pass takes up what the legalizer and the new route moved.
 proc repair_routed {pass} {
     set tree [buffer_tree [[[ord::get_db_block] findBTerm scan_en] getNet]]
     foreach net $tree {
         $net setDoNotTouch 1
     }
     puts "route: [llength $tree] nets of the scan_en tree kept out of slew and setup repair"
-    repair_design -max_wire_length 145
+    repair_design -max_wire_length 145 -slew_margin 20
     repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 5
     foreach net $tree {
         $net setDoNotTouch 0
