@@ -152,15 +152,30 @@ $(FLOW)/7_eco.odb: $(FLOW)/eco.hash | $(VIEWS)/obb_slow.lib $(VIEWS)/obb_fast.li
 FINAL_DB := $(FLOW)/7_eco.odb
 FINAL_GDS := $(FLOW)/7_eco.gds
 
-# hand-off views of the eco stage's database, one session a corner
+# hand-off views of the eco stage's database: one session a corner, then one a mode
+# for its constraints, which reads every corner's parasitics
 HANDOFF := build/handoff
-.PHONY: handoff
-handoff: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/obb_$(corner).lib)
+HANDOFF_MODES := func shift
+HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/obb_$(corner).lib)
+.PHONY: handoff update-views
+handoff: $(HANDOFF_LIBS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/obb_$(mode).sdc) $(HANDOFF)/obb.gds
 
-$(HANDOFF)/obb_%.lib: $(FINAL_DB) flow/views.tcl
+$(HANDOFF)/obb_%.lib: $(FINAL_DB) flow/views.tcl constraints/obb_func.sdc
 	@mkdir -p $(HANDOFF)
 	VIEW_CORNER=$* VIEW_DB=$(FINAL_DB) VIEW_DIR=$(HANDOFF) $(RUN_OPENROAD) flow/views.tcl 2>&1 | \
 		tee $(HANDOFF)/obb_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF)/obb_%.sdc: $(HANDOFF_LIBS) constraints/obb_%.sdc
+	VIEW_MODE=$* VIEW_DB=$(FINAL_DB) VIEW_DIR=$(HANDOFF) $(RUN_OPENROAD) flow/views.tcl 2>&1 | \
+		tee $(HANDOFF)/obb_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF)/obb.gds: $(FINAL_GDS)
+	cp $< $@
+
+# the committed abstract and timing models, which sign-off holds equal to the rebuilt ones
+update-views: handoff
+	mkdir -p views
+	cp $(HANDOFF)/obb.lef $(HANDOFF_LIBS) views/
 
 # own sign-off checks
 CHECKS := build/checks
@@ -219,10 +234,35 @@ sim-scan-fault:
 	SCAN_DB=$(CHECKS)/fault_scan.odb SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS)/scan_fault SCAN_JOBS=$(CHECK_THREADS) \
 		$(RUN_CHECK) scripts/scan_shift_sim.tcl
 
+# timing models against the block's own timing, one session a corner
+.PHONY: check-liberty check-abstract check-liberty-fault check-abstract-fault
+check-liberty:
+	@status=0; for corner in $(VIEW_CORNERS); do \
+		LIBERTY_CORNER=$$corner LIBERTY_MODEL=$(HANDOFF)/obb_$$corner.lib LIBERTY_DB=$(FINAL_DB) \
+			LIBERTY_SPEF=$(HANDOFF)/obb_$$corner.spef $(RUN_CHECK) scripts/check_liberty.tcl || status=1; \
+	done; exit $$status
+
+check-abstract:
+	$(PYTHON) scripts/check_abstract.py $(HANDOFF)/obb.lef flow/bumps.csv
+
+# expected to fail: the typical model stands in for the slow one
+check-liberty-fault:
+	mkdir -p $(CHECKS)
+	cp $(HANDOFF)/obb_typical.lib $(CHECKS)/fault_obb_slow.lib
+	LIBERTY_CORNER=slow LIBERTY_MODEL=$(CHECKS)/fault_obb_slow.lib LIBERTY_DB=$(FINAL_DB) \
+		LIBERTY_SPEF=$(HANDOFF)/obb_slow.spef $(RUN_CHECK) scripts/check_liberty.tcl
+
+# expected to fail: one m7 strip of the abstract widened over a reserved track
+check-abstract-fault:
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/faults/abstract_m7.py $(HANDOFF)/obb.lef $(CHECKS)/fault_abstract.lef
+	$(PYTHON) scripts/check_abstract.py $(CHECKS)/fault_abstract.lef flow/bumps.csv
+
 # a fault target passes when its check fails
 .PHONY: faults
 faults:
-	@for target in check-floorplan-fault check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault; do \
+	@for target in check-floorplan-fault check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault \
+		check-liberty-fault check-abstract-fault; do \
 		if $(MAKE) --no-print-directory $$target > $(CHECKS)/$$target.log 2>&1; then \
 			echo "FAIL $$target: the check passed on a bad input"; exit 1; \
 		else echo "PASS $$target: the check failed on its bad input"; fi; \
@@ -255,6 +295,7 @@ signoff: $(FINAL_DB)
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory check-liberty check-abstract
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(FINAL_DB)
 	$(MAKE) --no-print-directory ir-maps
 

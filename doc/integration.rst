@@ -6,67 +6,235 @@ Integration notes
 Views
 -----
 
-``make views`` builds the hand-off views from the final database into ``build/views``.
+``make handoff`` writes the hand-off views of the final database (``build/flow/7_eco.odb``) into ``build/handoff``, in one OpenROAD session for each corner and one for each mode. ``make update-views`` copies the abstract and the three timing models into ``views/``, where they are kept under version control. Sign-off holds the committed copies equal to the rebuilt ones (its check ``rebuilt``). The GDS, netlist and parasitics are built and never committed.
 
-==========  ==========================================  ==================================================================
-View        File                                        Notes
-==========  ==========================================  ==================================================================
-Layout      ``obb.gds``                                 Streamed with the platform's layer map, cells kept as instances
-Abstract    ``obb.lef``                                 Pins, obstructions, and the reserved M7 tracks left open
-Timing      ``obb_slow.lib``, ``obb_typical.lib``,      One session per corner, from a constraint set without driving cells
-            ``obb_fast.lib``
-Netlist     ``obb.v``                                   Final netlist with scan chains
-Parasitics  ``obb_slow.spef`` and the other corners     Extracted with the platform's rules
-Bump map    ``flow/bumps.csv``                          Bump name, net, centre and pad size in um, block origin at the die's south-west corner
-IR maps     ``VDD.png``, ``VSS.png``                    Static drop per rail at 1.25 times the peak workload's power
-==========  ==========================================  ==================================================================
+==========  ==============================================  ==================================================================
+View        File                                            Contents
+==========  ==============================================  ==================================================================
+Layout      ``obb.gds``                                     Copy of the final GDS, streamed with the platform's layer map
+Abstract    ``obb.lef`` (committed)                         Outline, pins, obstructions, reserved M7 tracks left open
+Timing      ``obb_slow.lib``, ``obb_typical.lib``,          Functional mode at SS, TT and FF, one session a corner, from the
+            ``obb_fast.lib`` (committed)                    functional SDC without driving cells
+Netlist     ``obb.v``                                       Final netlist with scan chains
+Parasitics  ``obb_slow.spef``, ``obb_typical.spef``,        Extracted with the platform's rules, the same for every corner
+            ``obb_fast.spef``
+SDC         ``obb_func.sdc``, ``obb_shift.sdc``             Each mode's constraints with the reference pin of every port delay
+                                                            resolved, so that no script is sourced
+Bump map    ``flow/bumps.csv``                              Bump name, net, centre and pad size in um, block origin at the die's south-west corner
+IR maps     ``doc/ir_vdd.png``, ``doc/ir_vss.png``          Static drop per rail at 1.25 times the peak workload's power
+==========  ==============================================  ==================================================================
+
+The committed abstract and timing models were written from ``build/flow/6_final.odb``, the finish stage of run 21 (flow of commit 231dd02), by ``flow/views.tcl`` of the commit that added them. They are written again from the final database once it is signed off. Every figure below comes from the same database and the hand-off views written from it.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 293.76 by 183.6 um (1.6 to 1), derived from the synthesis of the RTL of commit 3f330c8. RTL freeze is declared, so the RTL, the page count of six and the outline are fixed. Pins lie on the edge of their interface.
+The outline is a rectangle of 293.76 by 183.6 um (1.6 to 1), derived from the synthesis of the RTL of commit 3f330c8. RTL freeze is declared, so the RTL, the page count of six and the outline are fixed. Every signal pin lies on the edge of its interface, 24 nm wide on M4 or M5 and 100 nm deep, on a pitch of 96 nm.
 
-=================================  ======  =======  =====================================================
-Pins                               Edge    Layer    Place
-=================================  ======  =======  =====================================================
-``agg_*``                          West    M4       Middle band, 96 nm pitch
-``dma_*``                          East    M4       Middle band, 96 nm pitch
-``apb_*``, ``pclk``, ``presetn``   North   M5       First channel between the north macros
-``test_mode``, ``scan_*``          North   M5       Second channel between the north macros
-``clk``, ``rst_n``                 South   M5       Second channel between the south macros
-=================================  ======  =======  =====================================================
+=================================================  =====  =====  ====  =====================================
+Pins                                               Edge   Layer  Pins  Place
+=================================================  =====  =====  ====  =====================================
+``agg_*``                                          West   M4     567   Middle band
+``dma_*``                                          East   M4     667   Middle band
+``apb_*``, ``pclk``, ``presetn``                   North  M5     90    Channel between pages 0 and 1
+``test_mode``, ``scan_en``, ``scan_*``             North  M5     34    Channel between pages 2 and 3
+``clk``, ``rst_n``                                 South  M5     2     Channel between pages 2 and 3
+``VDD``, ``VSS``                                   Top    M9     101   Straps over the full height, under the bumps
+=================================================  =====  =====  ====  =====================================
 
 Routing over the block
 ----------------------
 
-The block uses M1 to M7 for signals and M1 to M9 for power. Every third M7 track, at x = 0.016 + 0.064 k um from the west edge for k divisible by 3, is left free over the full height for the aggregator's monitor bus. The block places nothing on those tracks, and the abstract leaves them open. A monitor wire on such a track must be of minimum width (32 nm), since the block's M7 wires beside it are 32 nm away. M8 and M9 carry the block's supply straps only.
+The block uses M1 to M7 for signals and M1 to M9 for power. Every third M7 track, at x = 0.016 + 0.064 k um from the west edge for k divisible by 3, is left free over the full height for the aggregator's monitor bus. A monitor wire on such a track must be of minimum width (32 nm), since the block's M7 wires beside it are 32 nm away. Nothing else of the top may route over the block.
+
+The abstract states this with obstructions. M1 to M6, M8 and M9 are obstructed over the whole outline. M7 is obstructed in 1,530 strips of 96 nm, each from 48 to 144 nm east of a reserved track's centre, so that every reserved track has an open window of 96 nm over the full height. The strips carry a design rule width of 32 nm, because the block's metal at their edges is of minimum width. Without it a router would apply the 72 nm spacing of wide M7 and find the tracks closed. ``VDD`` and ``VSS`` keep only their M9 straps (1.88 um wide, 51 and 50 of them), on which the bumps land.
 
 Clocks and port timing
 ----------------------
 
-``clk`` is the controller's user clock at 1.0 GHz. ``pclk`` is the APB clock at 100 MHz and is asynchronous to ``clk``. Port budgets count from the mean clock arrival at the block's registers, so the block's clock latency is inside its own budget.
+``clk`` is the controller's user clock at 1.0 GHz. ``pclk`` is the APB clock at 100 MHz and is asynchronous to ``clk``. Port delays refer to the clock pin of the register nearest the mean clock arrival of their clock, so the block's clock latency is inside its own budget. The hand-off SDC of each mode names that pin and states the mean arrival at each corner. Each input is driven by a BUFx2 of the L flavour and each output sees 5 fF.
 
-=========================  ==================  ==================
-Port group                 Input delay (max)   Output delay (max)
-=========================  ==================  ==================
-Aggregator (``agg_*``)     400 ps              400 ps
-Controller (``dma_*``)     500 ps              500 ps
-APB (``apb_*``)            4 ns                4 ns
-=========================  ==================  ==================
+=========================  ==================  ==================  =====================
+Port group                 Input delay (max)   Output delay (max)  Clock
+=========================  ==================  ==================  =====================
+Aggregator (``agg_*``)     400 ps              400 ps              ``clk``
+Controller (``dma_*``)     500 ps              500 ps              ``clk``
+APB (``apb_*``)            4 ns                4 ns                ``pclk``
+Scan, functional mode      500 ps              500 ps              ``clk``, chain 15 on ``pclk``
+Scan, shift mode           2 ns                2 ns                ``clk``
+=========================  ==================  ==================  =====================
 
-Each input is driven by a BUFx2 of the L flavour and each output sees 5 fF. The block's inputs go straight to flip-flops or to a skid buffer's select, and its outputs come straight from flip-flops.
+Every minimum delay is 0. The reference pins of the hand-off SDCs and the mean clock arrivals in ps, with the BUFx2 on the clock pins, are:
+
+=====  =====  ===========================================================  ======  ======  ======
+Mode   Clock  Reference pin                                                SS      TT      FF
+=====  =====  ===========================================================  ======  ======  ======
+func   clk    ``u_front.u_compactor.ranked_run[9]$_DFF_P_/CLK``            387.2   289.4   235.7
+func   pclk   ``u_control.u_config_cdc.held_word[120]$_DFF_P_/CLK``        363.4   255.9   197.0
+shift  clk    ``u_back.u_allocator.free_read[3]$_SDFFE_PN0P_/CLK``         399.7   296.2   238.8
+=====  =====  ===========================================================  ======  ======  ======
+
+The clock insertion at the port registers, from the clock pin with an ideal edge as in the timing models, is given in ps below (``build/handoff/obb_CORNER_insertion.txt``, midway between the early and the late arrival). The macros' clock pins load the tree with their typical capacitance at every corner, so the SS and FF figures are estimates.
+
+==========  =========  =====  =========  =================  =================  =================
+Interface   Direction  Clock  Registers  SS min to max      TT min to max      FF min to max
+==========  =========  =====  =========  =================  =================  =================
+Aggregator  in         clk    1,141      319.4 to 348.1     243.7 to 272.3     201.9 to 231.1
+Aggregator  out        clk    2          342.4 to 342.6     260.0 to 261.4     213.8 to 216.5
+Controller  in         clk    13         349.3 to 353.8     268.1 to 271.1     222.8 to 225.0
+Controller  out        clk    588        307.2 to 353.8     231.9 to 271.1     190.4 to 225.0
+APB         in         pclk   199        208.3 to 315.9     154.3 to 233.2     122.7 to 187.5
+APB         out        pclk   36         208.9 to 311.4     154.9 to 233.2     123.3 to 187.5
+Scan        in, out    clk    15         307.5 to 375.9     239.9 to 292.3     201.4 to 245.8
+==========  =========  =====  =========  =================  =================  =================
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in a session with one corner, on the extracted parasitics and the functional SDC without its driving cells, so that no arc counts the driver of the clock pin. A model holds:
+
+=========================================  ==================================================================
+Pins                                       Arcs
+=========================================  ==================================================================
+``clk``, ``pclk``                          Minimum and maximum clock tree path (insertion over all registers)
+588 inputs on ``clk``, 52 on ``pclk``      Setup and hold against the rising edge of their clock
+``rst_n``, ``presetn``                     Setup against ``clk`` and against ``pclk`` (first synchronizer stages). No hold, recovery or removal arc
+666 outputs on ``clk``, 35 on ``pclk``     Clock-to-output from the rising edge, over a load of 1.44 to 92.16 fF
+``test_mode``, ``scan_en``                 None, both are held low in the functional mode
+``apb_prot``                               None, the pins are not read
+``dma_addr[4:0]``, ``dma_len[4:0]``        None, the outputs are constant zero
+=========================================  ==================================================================
+
+The models leave out the SDC's on-chip variation (5% on cells and nets): ``write_timing_model`` drops the derates, and a model written without them is identical. At the top, the clock-to-output arcs take the top's own cell derate. The setup and hold values must be increased by the block's share in the table below, which is the derated timing of the block less the model. A model also holds one clock-to-output arc for each edge, the late one, which the top uses for hold as well. For hold at the top, the early clock-to-output of the table is used instead.
+
+Worst figures by interface at the sign-off corners, in ps at the SDC's load of 5 fF, against the clock pin's edge (``make check-liberty`` on the views of run 21):
+
+==========  =====  ======  ======  ======  ===============  ================  ==========  =========
+Interface   Clock  Corner  Setup   Hold    Clock-to-output  Early clock-to-   OCV on      OCV on
+                                           (model)          output (derated)  setup       hold
+==========  =====  ======  ======  ======  ===============  ================  ==========  =========
+Aggregator  clk    SS      166.0   223.1   835.8            544.2             40.1        38.9
+Controller  clk    SS      43.5    206.8   754.2            383.6             30.2        30.5
+APB         pclk   SS      579.5   171.6   829.7            392.4             55.4        38.0
+Scan        clk    SS      -10.8   244.2   678.8            459.1             31.8        32.6
+Scan 15     pclk   SS      -113.5  178.6   503.4            435.0             22.6        23.7
+Resets      clk    SS      -168.9  --      --               --                22.6        --
+Resets      pclk   SS      -31.3   --      --               --                15.9        --
+Aggregator  clk    FF      33.4    155.0   505.8            320.7             21.8        21.5
+Controller  clk    FF      19.0    136.4   404.4            229.8             17.1        17.3
+APB         pclk   FF      299.6   105.3   433.9            227.6             31.7        21.7
+Scan        clk    FF      -57.2   157.3   425.7            287.9             18.4        18.9
+Scan 15     pclk   FF      -90.0   121.3   281.6            246.8             12.7        13.3
+Resets      clk    FF      -111.5  --      --               --                14.2        --
+Resets      pclk   FF      -20.2   --      --               --                9.7         --
+==========  =====  ======  ======  ======  ===============  ================  ==========  =========
+
+``make check-liberty`` compares each model with the block's own timing at its corner, on the same database, parasitics and SDC without driving cells, with the derates lifted as in the model. For every input it finds the worst path from each edge at the port to each register, and takes the data delay less the capture clock's insertion plus the setup time, or the insertion less the data delay plus the hold time. For every output it takes the late arrival after the clock edge. Setup and hold must agree within 1 ps, which leaves room for the five decimals of the Liberty file only. The clock-to-output of a model, read at 5 fF between its two neighbouring loads, lies up to 16.2 ps above the block's timing at SS and 7.2 ps at FF (``scan_out[6]``) and is allowed to lie up to 20 ps above it and 1 ps below it. The excess is pessimistic for setup at the top, and hold at the top uses the early figure of the table. A port without its arc, an arc without a timed path, or a model that cannot be read fails the check. ``make check-liberty-fault`` gives the slow corner the typical model and must fail.
 
 Resets
 ------
 
-Both reset pins are asynchronous and must be held low for at least 80 ns with both clocks running. The controller must be reset together with ``rst_n``. ``presetn`` may be asserted alone: the block then finishes the request in progress on the DMA port, waits for every outstanding completion and resets its core, and STATUS.IDLE tells software when to program the ring again.
+Both reset pins are asynchronous and active low. Each is synchronized in every domain that it resets and used there as a synchronous reset (``obb_reset_ctrl``). Each must be held low for at least 8 ``pclk`` periods (80 ns) with both clocks running (chapter Interface, section Resets). The controller must be reset together with ``rst_n``. ``presetn`` may be asserted alone: the block then finishes the request in progress on the DMA port, waits for every outstanding completion and resets its core, and STATUS.IDLE tells software when to program the ring again.
+
+===========  ============================  ============================  ===================================
+Pin          Synchronizer into ``clk``     Synchronizer into ``pclk``    Timing model
+===========  ============================  ============================  ===================================
+``rst_n``    3 stages                      2 stages                      Setup to ``clk`` and to ``pclk``
+``presetn``  3 stages                      2 stages                      Setup to ``clk`` and to ``pclk``
+===========  ============================  ============================  ===================================
+
+Within the block each reset pin is bounded at 1 ns to its first synchronizer stages, without clock latency, and has no hold check.
 
 Test
 ----
 
-``test_mode`` high selects ``clk`` for the APB domain, so the whole block shifts and captures on ``clk``. ``scan_en`` selects shift. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7 scan flip-flop has an inverting output, so a chain inverts once for each of its flip-flops, and the pattern seen at ``scan_out[i]`` is the shifted pattern inverted when the chain's length is odd. The shift mode is timed at 100 MHz.
+``test_mode`` is held high for the whole scan test. It selects ``clk`` for the APB domain through ``u_pclk_mux`` and opens every clock gate, so the whole block shifts and captures on ``clk``. ``scan_en`` high shifts and low captures. Shift and capture are timed at 100 MHz, with 2 ns on every port against the reference pin of the shift SDC. A load or unload takes 844 shift cycles, the longest chain. In operation ``test_mode`` and ``scan_en`` are held low.
 
-Power
------
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` (``build/flow/scan_chains.txt``, placement of run 21). The ASAP7 scan flip-flop has an inverting output, so a chain of odd length delivers its pattern inverted.
 
-The block is fed from the package's staggered 50 um bump array, VDD and VSS alternating along each row, 20 um pads. Its bump map places 12 VDD and 12 VSS bumps over the block, and the block's M9 straps pass under each pad of their own net. The static drop limit of 3% of 0.7 V at 1.25 times the peak workload's power is shared with the levels above the block: the block's own share is stated with its sign-off figures in the README.
+=====================================  =====================  ============  ========
+Chains                                 Domain in operation    Flip-flops    Inverts
+=====================================  =====================  ============  ========
+0, 5, 10                               ``clk``                843           Yes
+1 to 4, 6 to 9, 11 to 14               ``clk``                844           No
+15                                     ``pclk_int``           469           Yes
+=====================================  =====================  ============  ========
+
+Power, bumps and decap
+----------------------
+
+The block has two rails, VDD at 0.7 V and VSS, and is fed from the package's staggered 50 um bump array with 20 um pads. Its bump map (``flow/bumps.csv``, drawn in ``doc/bumps.png`` by ``make bump-picture``) places 22 bumps over the block in four rows, 12 of VDD and 10 of VSS. Coordinates are pad centres in um from the die's south-west corner.
+
+===  ======  ===================================  ===================================
+Row  y (um)  VDD bumps, x (um)                    VSS bumps, x (um)
+===  ======  ===================================  ===================================
+B0   16.8    46.88, 146.88, 246.88                96.88, 196.88
+B1   66.8    71.88, 171.88, 271.88                21.88, 121.88, 221.88
+B2   116.8   46.88, 146.88, 246.88                96.88, 196.88
+B3   166.8   71.88, 171.88, 271.88                21.88, 121.88, 221.88
+===  ======  ===================================  ===================================
+
+Which positions of the package's rows carry VDD is an assumption of the block. If the package phases its rows the other way, the bump map must be generated again and the IR runs repeated.
+
+The grid reaches M9 with straps of 1.88 um at a pitch of 5.76 um on M8 and M9, which carry nothing else. Each rail is fed only at the V8 vias of its own net that lie inside its own pads: 120 feed points for VDD and 96 for VSS, at least three M9 straps under every pad. ``flow/ir.tcl`` finds these points and writes them, and the sign-off configuration uses the same list as its sources.
+
+Static drop at 1.25 times load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak workload draws 77.96 mW: 59.60 mW from the instance power table of the sustained workload run, and 18.36 mW of macro budget (1.53 mW on each of the twelve macros, added to its Liberty figure: four macros accessed at 4 mW and eight idle at 0.3 mW, averaged over all twelve). Each macro's budget is drawn at that macro's supply pins. The maps are taken at 1.25 times this power, 97.45 mW, which is 139 mA on each rail, on average 11.6 mA per VDD bump and 13.9 mA per VSS bump.
+
+====  ==========  ===========  ===============================================================================
+Rail  Worst drop  Of 0.7 V     Place (um)
+====  ==========  ===========  ===============================================================================
+VDD   9.61 mV     1.37%        (100.2, 130.1), on the M1 rail 6.7 um south of page 2's north macro, at its west end where it backs onto page 1
+VSS   10.05 mV    1.44%        (74.3, 72.1), under VDD bump B1_1, 48 to 50 um from the nearest VSS bumps (B1_2, B2_1)
+====  ==========  ===========  ===============================================================================
+
+``doc/ir_vdd.png`` and ``doc/ir_vss.png`` show the drop per rail from blue at none to red at 21 mV, the pads of the rail as black squares, and a ring at the worst node. A macro is drawn in the colour of its own node. The worst macro node is page 5's south macro on VSS (8.0 mV), in the east, where the nearest VSS bumps are farthest away.
+
+The macro budget is spread evenly over the twelve macros. At the peak workload two pages are accessed at once, so with the four macros of the accessed pages at 4 mW and the other eight at 0.3 mW the load is 97.50 mW at 1.25 times, the same but for the rounding of the average, and the drop gathers at the accessed pages:
+
+=================  ========  ========  ===========================================
+Accessed pages     VDD (mV)  VSS (mV)  Worst VSS place (um)
+=================  ========  ========  ===========================================
+Budget averaged    9.61      10.05     (74.3, 72.1), under VDD bump B1_1
+0 and 1            9.72      10.57     (52.9, 22.4), south channel of pages 0 and 1
+2 and 3            9.99      10.53     (159.1, 23.5), south channel of pages 2 and 3
+4 and 5            9.11      13.31     (276.5, 23.1), page 5's south macro
+=================  ========  ========  ===========================================
+
+The worst case is VSS with pages 4 and 5 accessed (``IR_ACTIVE_PAGES="4 5"`` on ``flow/ir.tcl``), because the east columns of the bump map carry only VDD and page 5's south macro is about 70 um from the nearest VSS bump (B1_4).
+
+Drop budget
+~~~~~~~~~~~
+
+The specification's limit is 3% of 0.7 V, 21 mV, on each rail at 1.25 times the peak workload's power (specification, Power grid, Drop budget). The drops of the block, the package and the top level's grid add, so the limit is shared between them. The block's own drop is taken from its feed points, which the solver holds at the ideal supply. The share below is taken at the worst pair of accessed pages, since completions return out of order and the free list can put any two pages in use at once, one filling and one draining.
+
+====  ====================  ===========  ==========  ===================  =================================
+Rail  Budget averaged (mV)  Worst pages  Drop (mV)   Share of the limit   Left for the package and the top
+====  ====================  ===========  ==========  ===================  =================================
+VDD   9.61                  2 and 3      9.99        48%                  11.01 mV (1.57% of 0.7 V)
+VSS   10.05                 4 and 5      13.31       63%                  7.69 mV (1.10% of 0.7 V)
+====  ====================  ===========  ==========  ===================  =================================
+
+The drop is linear in the load, so the shares are the same at the workload's own power: the sign-off IR check, which uses the averaged budget, gives 7.69 mV on VDD (1.10%) and 8.04 mV on VSS (1.15%) at 1.0 times. Its limit of 2.4% at 1.0 times holds the block alone to the whole budget, so the share left for the package and the top is not checked by the block's sign-off.
+
+Decoupling
+~~~~~~~~~~
+
+The route stage fills every gap in the rows with decap cells before detailed routing, the largest first and in all three threshold flavours, and fills the rest with filler cells. The finish-stage database holds 80,489 decap cells with 20,774 um2 of area, which is 59% of the core area outside the macros. The kit's Liberty has no model of these cells, so their capacitance is not stated.
+
+=========  ======  ==========
+Cell       Count   Area (um2)
+=========  ======  ==========
+DECAPx10   55,677  17,859
+DECAPx6    6,095   1,244
+DECAPx4    4,068   593
+DECAPx2    7,669   671
+DECAPx1    6,980   407
+=========  ======  ==========
+
+Source of the figures
+~~~~~~~~~~~~~~~~~~~~~
+
+Every figure in this section is from the finish-stage database ``build/flow/6_final.odb`` of run 21 (flow of commit 231dd02), with the instance power table of sign-off run 23 (configuration of commit f7869cb) and the macro budget of the sign-off configuration's ``[power]`` table. The maps were drawn by ``make ir-maps IR_DB=build/flow/6_final.odb``, the cases of accessed pages by ``flow/ir.tcl`` with ``IR_ACTIVE_PAGES`` set, and the bump picture by ``make bump-picture BUMP_PICTURE_DB=build/flow/6_final.odb``. The maps must be drawn again from the ECO round's database once it exists.

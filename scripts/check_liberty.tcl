@@ -1,0 +1,323 @@
+set corner $::env(LIBERTY_CORNER)
+set model_file $::env(LIBERTY_MODEL)
+set database $::env(LIBERTY_DB)
+set parasitics $::env(LIBERTY_SPEF)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set process [dict get {slow SS typical TT fast FF} $corner]
+
+# the model's figures are printed to five decimals, and its clock-to-output table is read
+# at the sdc's load by linear interpolation between the two neighbouring loads, where the
+# output buffer's own table is linear too
+set tolerance 1.0
+
+# the model's clock-to-output lies above the timing at the sdc's load, by up to 17 ps at
+# the slow corner and never below it on the finish stage of run 21. an excess is
+# pessimistic for setup at the top, and
+# the early clock-to-output is stated for hold, so only the excess is bounded more loosely.
+set output_excess 20.0
+set failures 0
+
+proc report {status name message} {
+    global failures
+    puts "$status $name: $message"
+    if {$status eq "FAIL"} {
+        incr failures
+    }
+}
+
+proc finish {} {
+    global failures corner
+    puts "liberty check $corner: [expr {$failures ? "FAIL" : "PASS"}]"
+    exit [expr {$failures ? 1 : 0}]
+}
+
+proc interface {port} {
+    foreach {pattern name} {agg_* aggregator dma_* controller apb_* apb scan_* scan rst_n reset presetn reset} {
+        if {[string match $pattern $port]} {
+            return $name
+        }
+    }
+    return other
+}
+
+# model
+# {port {kind {clock {rise|fall value}}}}, kinds setup, hold and output; output holds
+# the clock-to-output table as index and values
+if {[catch {open $model_file} source]} {
+    report FAIL read "$model_file cannot be read"
+    finish
+}
+set model {}
+set directions {}
+set pin ""
+set arc ""
+set table ""
+set line_number 0
+while {[gets $source line] >= 0} {
+    incr line_number
+    set line [string trim $line]
+    if {[regexp {^pin\("([^"]+)"\) \{$} $line -> pin]} {
+        set arc ""
+    } elseif {[regexp {^direction : (\w+);$} $line -> direction] && $pin ne ""} {
+        dict set directions $pin $direction
+    } elseif {$line eq "timing() \{"} {
+        set arc [dict create clock "" type ""]
+    } elseif {[regexp {^related_pin : "([^"]+)";$} $line -> clock]} {
+        dict set arc clock $clock
+    } elseif {[regexp {^timing_type : (\w+);$} $line -> type]} {
+        dict set arc type $type
+        if {$type ni {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}} {
+            report FAIL read "$model_file line $line_number: timing type $type of $pin is not read by this check"
+        }
+    } elseif {[regexp {^(rise|fall)_constraint\(scalar\) \{$} $line -> table]} {
+    } elseif {[regexp {^cell_(rise|fall)\(\w+\) \{$} $line -> table]} {
+    } elseif {[regexp {^(rise|fall)_transition\(\w+\) \{$} $line]} {
+        set table ""
+    } elseif {[regexp {^index_1\("([^"]+)"\);$} $line -> index] && $table ne "" && $arc ne ""} {
+        dict set arc index [string map {, " "} $index]
+    } elseif {[regexp {^values\("([^"]+)"\);$} $line -> values] && $table ne "" && $arc ne ""} {
+        set values [string map {, " "} $values]
+        switch [dict get $arc type] {
+            setup_rising {dict set model $pin setup [dict get $arc clock] $table $values}
+            hold_rising {dict set model $pin hold [dict get $arc clock] $table $values}
+            rising_edge {dict set model $pin output [dict get $arc clock] $table [list [dict get $arc index] $values]}
+        }
+        set table ""
+    } elseif {[string match *values* $line] && $table ne ""} {
+        report FAIL read "$model_file line $line_number: unread table line '$line'"
+    }
+}
+close $source
+if {![dict size $model]} {
+    report FAIL read "$model_file holds no timing arc"
+    finish
+}
+
+# value of a clock-to-output table at a load, linear between the neighbouring loads
+proc at_load {table load} {
+    lassign $table index values
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $load} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# design and parasitics
+source $platform_dir/liberty_suppressions.tcl
+set library_dates {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+if {[catch {
+    foreach vt {L R SL} {
+        dict for {family suffix} $library_dates {
+            read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${process}_nldm_$suffix
+        }
+    }
+    read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
+    read_db $database
+    read_spef $parasitics
+} message]} {
+    report FAIL read $message
+    finish
+}
+
+# functional constraints without drivers, as the model was written
+set source [open constraints/obb_func.sdc]
+set text [read $source]
+close $source
+if {![regexp -line {^set_load (\S+) \[all_outputs\]$} $text -> load]} {
+    report FAIL read "constraints/obb_func.sdc sets no load on all outputs"
+    finish
+}
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set copy [file tempfile undriven .sdc]
+puts -nonewline $copy $text
+close $copy
+set ::clock_tree_built 1
+read_sdc $undriven
+file delete $undriven
+set_clock_latency -source 0 [all_clocks]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+    } else {
+        lappend outputs $port
+    }
+}
+
+proc ps {seconds} {
+    return [sta::time_sta_ui $seconds]
+}
+
+# port timing as the model defines it
+# setup is the data delay from the port less the capture clock's insertion plus the
+# setup time, hold the insertion less the data delay plus the hold time, and the
+# clock-to-output the arrival at the port after the clock edge at the clock port
+proc port_timing {} {
+    global inputs outputs
+    set found {}
+    foreach port $inputs {
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+            foreach {side kind} {max setup min hold} {
+                foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1000 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                    if {[$end target_clk] eq "NULL"} {
+                        continue
+                    }
+                    set clock [get_name [$end target_clk]]
+                    set start [get_property [lindex [get_property $end points] 0] arrival]
+                    set data [expr {[ps [$end data_arrival_time]] - $start}]
+                    set insertion [ps [$end target_clk_delay]]
+                    set margin [ps [$end margin]]
+                    set value [expr {$kind eq "setup" ? $data - $insertion + $margin : $insertion - $data + $margin}]
+                    if {![dict exists $found $name $kind $clock $rf] || $value > [dict get $found $name $kind $clock $rf]} {
+                        dict set found $name $kind $clock $rf $value
+                    }
+                }
+            }
+        }
+    }
+    foreach rf {rise fall} {
+        foreach {side kind} {max output min early_output} {
+            foreach end [find_timing_paths -${rf}_to $outputs -path_delay $side -group_path_count 100000 \
+                -endpoint_path_count 1] {
+                if {[$end target_clk] eq "NULL"} {
+                    continue
+                }
+                dict set found [get_full_name [$end pin]] $kind [get_name [$end target_clk]] $rf \
+                    [ps [$end data_arrival_time]]
+            }
+        }
+    }
+    return $found
+}
+
+set start_time [clock seconds]
+set derated [port_timing]
+unset_timing_derate
+set plain [port_timing]
+puts "port timing of [llength $inputs] inputs and [llength $outputs] outputs in [expr {[clock seconds] - $start_time}] s"
+
+# ports
+foreach port [concat $inputs $outputs] {
+    set name [get_full_name $port]
+    if {![dict exists $directions $name]} {
+        report FAIL ports "$name is not a pin of the model"
+    }
+}
+
+dict for {name direction} $directions {
+    if {$name ni {VDD VSS} && ![llength [get_ports -quiet $name]]} {
+        report FAIL ports "$name of the model is not a port of the design"
+    }
+}
+
+# comparison
+# write_timing_model leaves out the sdc's derates, so the model is compared with the
+# timing without them. the derated timing gives the share of on-chip variation.
+set compared 0
+set worst [dict create setup {0 -} hold {0 -} output {0 -}]
+set variation [dict create setup {0 -} hold {0 -} output {0 -}]
+set offenders {}
+set summary {}
+foreach name [lsort -dictionary [lsort -unique [concat [dict keys $plain] [dict keys $model]]]] {
+    foreach kind {setup hold output} {
+        set clocks [lsort -unique [concat \
+            [expr {[dict exists $plain $name $kind] ? [dict keys [dict get $plain $name $kind]] : {}}] \
+            [expr {[dict exists $model $name $kind] ? [dict keys [dict get $model $name $kind]] : {}}]]]
+        foreach clock $clocks {
+            foreach rf {rise fall} {
+                set measured [dict exists $plain $name $kind $clock $rf]
+                set modelled [dict exists $model $name $kind $clock $rf]
+                if {$measured && !$modelled} {
+                    lappend offenders "$name $kind $rf to $clock is timed but missing from the model"
+                    continue
+                }
+                if {!$measured} {
+                    lappend offenders "$name $kind $rf to $clock is in the model but has no timed path"
+                    continue
+                }
+                set sta [dict get $plain $name $kind $clock $rf]
+                set value [dict get $model $name $kind $clock $rf]
+                if {$kind eq "output"} {
+                    set value [at_load $value $load]
+                }
+                incr compared
+                set difference [expr {$value - $sta}]
+                set limit [expr {$kind eq "output" ? $output_excess : $tolerance}]
+                if {$difference < -$tolerance || $difference > $limit} {
+                    lappend offenders [format "%s %s %s to %s: model %.2f ps, timing %.2f ps" $name $kind $rf $clock $value $sta]
+                }
+                if {abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+                    dict set worst $kind [list $difference "$name $rf"]
+                }
+                if {![dict exists $derated $name $kind $clock $rf]} {
+                    lappend offenders "$name $kind $rf to $clock has no timed path with derates"
+                    continue
+                }
+                set share [expr {[dict get $derated $name $kind $clock $rf] - $value}]
+                if {$share > [lindex [dict get $variation $kind] 0]} {
+                    dict set variation $kind [list $share "$name $rf"]
+                }
+
+                # worst figures by interface
+                set key [list [interface $name] $clock]
+                set figures [expr {[dict exists $summary $key] ? [dict get $summary $key] : {}}]
+                foreach {figure number} [list $kind $value ${kind}_variation $share] {
+                    if {![dict exists $figures $figure] || $number > [dict get $figures $figure]} {
+                        dict set figures $figure $number
+                    }
+                }
+                if {$kind eq "output"} {
+                    set early [dict get $derated $name early_output $clock $rf]
+                    if {![dict exists $figures early_output] || $early < [dict get $figures early_output]} {
+                        dict set figures early_output $early
+                    }
+                }
+                dict set summary $key $figures
+            }
+        }
+    }
+}
+
+if {[llength $offenders]} {
+    report FAIL arcs "[llength $offenders] of $compared arcs outside the tolerance or missing, first [join [lrange $offenders 0 9] {; }]"
+} elseif {$compared == 0} {
+    report FAIL arcs "no arc was compared"
+} else {
+    report PASS arcs "$compared arcs of the model within $tolerance ps of the timing without derates, clock-to-output up to $output_excess ps above it"
+}
+dict for {kind figure} $worst {
+    lassign $figure difference where
+    puts [format "worst difference %-6s %7.3f ps at %s" $kind $difference $where]
+}
+dict for {kind figure} $variation {
+    lassign $figure share where
+    puts [format "on-chip variation %-6s %7.1f ps at %s" $kind $share $where]
+}
+
+# summary by interface
+puts [format "%-11s %-5s %8s %8s %8s %8s %8s %8s %8s" interface clock setup hold output early ocv_setup ocv_hold ocv_output]
+dict for {key figures} $summary {
+    set row [list]
+    foreach figure {setup hold output early_output setup_variation hold_variation output_variation} {
+        lappend row [expr {[dict exists $figures $figure] ? [format "%.1f" [dict get $figures $figure]] : "-"}]
+    }
+    puts [format "%-11s %-5s %8s %8s %8s %8s %8s %8s %8s" {*}$key {*}$row]
+}
+
+finish
