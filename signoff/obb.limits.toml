@@ -77,3 +77,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_data_beats_per_cycle"
 min = 0.9696
+
+# outline fixed at RTL freeze: 293.76 by 183.6 um, 1.6:1 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53935
