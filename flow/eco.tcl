@@ -156,6 +156,20 @@ if {$mode eq "func"} {
     global_connect
     stamp "$clones clock leaf buffers cloned"
 
+    # clock gates with a late enable
+    # a gate's setup time falls with its threshold voltage, and the repair does not
+    # resize the gate at the end of a path: the ingress gate's enable from agg_tvalid
+    # gained 21 ps at SS with the SL flavour in place of R in a trial. a gate whose
+    # enable misses setup takes the SL flavour of its own size.
+    foreach pin [get_pins */ENA] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[get_property $pin slack_max] < 0 && [regsub {_[LR]$} $master _SL faster]} {
+            replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+            puts "eco: [get_full_name $cell] from $master to $faster"
+        }
+    }
+
     # repair
     # slew and load first, with margins for the new nets, which have only estimates
     # until they are routed
