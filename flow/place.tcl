@@ -40,6 +40,37 @@ global_placement -density 0.40 -timing_driven -routability_driven
 # chains follow placement, so they are stitched once the registers have places
 source flow/scan_chains.tcl
 
+# scan port buffers
+# the chains reach their ports after buffer_ports, so each scan port gets its buffer
+# here, placed just inside the north edge for the legalizer
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set index 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]] || [$bterm getName] eq "scan_en"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master scan_port_buffer_$index]
+    set buffered [odb::dbNet_create $block scan_port_buffered_$index]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+    } else {
+        $bterm disconnect
+        $bterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+puts "place: $index scan ports buffered"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
