@@ -24,12 +24,12 @@ Bump map    ``flow/bumps.csv``                              Bump name, net, cent
 IR maps     ``doc/ir_vdd.png``, ``doc/ir_vss.png``          Static drop per rail at 1.25 times the peak workload's power
 ==========  ==============================================  ==================================================================
 
-The committed abstract and timing models were written from ``build/flow/6_final.odb``, the finish stage of run 21 (flow of commit 231dd02), by ``flow/views.tcl`` of the commit that added them. They are written again from the final database once it is signed off. Every figure below comes from the same database and the hand-off views written from it.
+The committed abstract and timing models were written by ``make handoff`` from ``build/flow/7_eco.odb``, the ECO round of run 26 (flow of commit 39d134b) on the placement, clock tree and route stage of run 25 (commit 4d51611). Every figure below comes from that database and the hand-off views written from it, except the cases of accessed pages and the budget shares of the power section, which are those of run 21's finish stage (``build/flow/6_final.odb``, commit 231dd02).
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 293.76 by 183.6 um (1.6 to 1), derived from the synthesis of the RTL of commit 3f330c8. RTL freeze is declared, so the RTL, the page count of six and the outline are fixed. Every signal pin lies on the edge of its interface, 24 nm wide on M4 or M5 and 100 nm deep, on a pitch of 96 nm.
+The outline is a rectangle of 293.76 by 183.6 um (1.6 to 1), derived from the synthesis of the RTL of commit 3f330c8. RTL freeze is declared, so the RTL, the page count of six and the outline are fixed. Every signal pin lies on the edge of its interface, 24 nm wide on M4 or M5 and 100 nm deep. The aggregator's pins are on a pitch of 144 nm over 81.5 um of the west edge, and all others on a pitch of 96 nm.
 
 =================================================  =====  =====  ====  =====================================
 Pins                                               Edge   Layer  Pins  Place
@@ -69,9 +69,9 @@ Every minimum delay is 0. The reference pins of the hand-off SDCs and the mean c
 =====  =====  ===========================================================  ======  ======  ======
 Mode   Clock  Reference pin                                                SS      TT      FF
 =====  =====  ===========================================================  ======  ======  ======
-func   clk    ``u_front.u_compactor.ranked_run[9]$_DFF_P_/CLK``            387.2   289.4   235.7
-func   pclk   ``u_control.u_config_cdc.held_word[120]$_DFF_P_/CLK``        363.4   255.9   197.0
-shift  clk    ``u_back.u_allocator.free_read[3]$_SDFFE_PN0P_/CLK``         399.7   296.2   238.8
+func   clk    ``u_front.u_compactor.ranked_data[34]$_DFF_P_/CLK``          375.7   280.8   228.7
+func   pclk   ``u_control.config_word[120]$_SDFFE_PN0P_/CLK``              383.9   266.8   203.8
+shift  clk    ``u_back.tag_head[3]$_SDFFE_PN0P_/CLK``                      390.1   289.0   233.1
 =====  =====  ===========================================================  ======  ======  ======
 
 The clock insertion at the port registers, from the clock pin with an ideal edge as in the timing models, is given in ps below (``build/handoff/obb_CORNER_insertion.txt``, midway between the early and the late arrival). The macros' clock pins load the tree with their typical capacitance at every corner, so the SS and FF figures are estimates.
@@ -79,13 +79,16 @@ The clock insertion at the port registers, from the clock pin with an ideal edge
 ==========  =========  =====  =========  =================  =================  =================
 Interface   Direction  Clock  Registers  SS min to max      TT min to max      FF min to max
 ==========  =========  =====  =========  =================  =================  =================
-Aggregator  in         clk    1,141      319.4 to 348.1     243.7 to 272.3     201.9 to 231.1
-Aggregator  out        clk    2          342.4 to 342.6     260.0 to 261.4     213.8 to 216.5
-Controller  in         clk    13         349.3 to 353.8     268.1 to 271.1     222.8 to 225.0
-Controller  out        clk    588        307.2 to 353.8     231.9 to 271.1     190.4 to 225.0
-APB         in         pclk   199        208.3 to 315.9     154.3 to 233.2     122.7 to 187.5
-APB         out        pclk   36         208.9 to 311.4     154.9 to 233.2     123.3 to 187.5
-Scan        in, out    clk    15         307.5 to 375.9     239.9 to 292.3     201.4 to 245.8
+Aggregator  in         clk    1,141      296.2 to 331.8     228.4 to 260.3     190.8 to 222.2
+Aggregator  out        clk    2          328.5 to 335.3     250.6 to 257.4     207.1 to 214.1
+Controller  in         clk    13         332.9 to 344.1     253.9 to 266.0     210.0 to 223.0
+Controller  out        clk    588        295.3 to 344.1     224.1 to 266.0     184.4 to 223.0
+APB         in         pclk   199        220.6 to 348.4     159.5 to 258.1     125.3 to 207.8
+APB         out        pclk   36         221.3 to 348.4     160.3 to 258.1     126.1 to 207.8
+Scan        in         clk    15         298.9 to 341.2     233.5 to 265.3     195.0 to 227.7
+Scan        out        clk    15         283.7 to 341.3     218.4 to 267.4     182.3 to 229.6
+Scan 15     in         pclk   1          345.1              255.3              205.1
+Scan 15     out        pclk   1          320.8              234.2              185.4
 ==========  =========  =====  =========  =================  =================  =================
 
 Timing models
@@ -107,29 +110,39 @@ Pins                                       Arcs
 
 The models leave out the SDC's on-chip variation (5% on cells and nets): ``write_timing_model`` drops the derates, and a model written without them is identical. At the top, the clock-to-output arcs take the top's own cell derate. The setup and hold values must be increased by the block's share in the table below, which is the derated timing of the block less the model. A model also holds one clock-to-output arc for each edge, the late one, which the top uses for hold as well. For hold at the top, the early clock-to-output of the table is used instead.
 
-Worst figures by interface at the sign-off corners, in ps at the SDC's load of 5 fF, against the clock pin's edge (``make check-liberty`` on the views of run 21):
+Worst figures by interface at the sign-off corners, in ps at the SDC's load of 5 fF, against the clock pin's edge (``make check-liberty`` on the views of run 26):
 
 ==========  =====  ======  ======  ======  ===============  ================  ==========  =========
 Interface   Clock  Corner  Setup   Hold    Clock-to-output  Early clock-to-   OCV on      OCV on
                                            (model)          output (derated)  setup       hold
 ==========  =====  ======  ======  ======  ===============  ================  ==========  =========
-Aggregator  clk    SS      166.0   223.1   835.8            544.2             40.1        38.9
-Controller  clk    SS      43.5    206.8   754.2            383.6             30.2        30.5
-APB         pclk   SS      579.5   171.6   829.7            392.4             55.4        38.0
-Scan        clk    SS      -10.8   244.2   678.8            459.1             31.8        32.6
-Scan 15     pclk   SS      -113.5  178.6   503.4            435.0             22.6        23.7
-Resets      clk    SS      -168.9  --      --               --                22.6        --
-Resets      pclk   SS      -31.3   --      --               --                15.9        --
-Aggregator  clk    FF      33.4    155.0   505.8            320.7             21.8        21.5
-Controller  clk    FF      19.0    136.4   404.4            229.8             17.1        17.3
-APB         pclk   FF      299.6   105.3   433.9            227.6             31.7        21.7
-Scan        clk    FF      -57.2   157.3   425.7            287.9             18.4        18.9
-Scan 15     pclk   FF      -90.0   121.3   281.6            246.8             12.7        13.3
-Resets      clk    FF      -111.5  --      --               --                14.2        --
-Resets      pclk   FF      -20.2   --      --               --                9.7         --
+Aggregator  clk    SS      140.7   219.2   674.7            580.8             32.5        30.1
+Controller  clk    SS      6.0     242.8   679.5            375.2             26.6        27.2
+APB         pclk   SS      468.7   162.2   825.6            406.5             55.2        37.1
+Scan        clk    SS      6.0     292.2   574.0            398.7             29.5        30.3
+Scan 15     pclk   SS      -48.3   107.7   483.1            472.7             29.6        30.7
+Resets      clk    SS      -195.1  --      --               --                21.1        --
+Resets      pclk   SS      -80.4   --      --               --                15.5        --
+Aggregator  clk    FF      84.9    159.2   410.2            335.9             18.2        17.2
+Controller  clk    FF      -13.3   164.4   368.4            225.5             15.1        15.5
+APB         pclk   FF      246.3   89.8    421.9            226.8             31.4        20.5
+Scan        clk    FF      -27.9   164.0   355.8            246.2             17.7        18.2
+Scan 15     pclk   FF      -51.0   87.4    274.7            266.7             16.6        17.2
+Resets      clk    FF      -129.7  --      --               --                13.5        --
+Resets      pclk   FF      -43.6   --      --               --                9.2         --
 ==========  =====  ======  ======  ======  ===============  ================  ==========  =========
 
-``make check-liberty`` compares each model with the block's own timing at its corner, on the same database, parasitics and SDC without driving cells, with the derates lifted as in the model. For every input it finds the worst path from each edge at the port to each register, and takes the data delay less the capture clock's insertion plus the setup time, or the insertion less the data delay plus the hold time. For every output it takes the late arrival after the clock edge. Setup and hold must agree within 1 ps, which leaves room for the five decimals of the Liberty file only. The clock-to-output of a model, read at 5 fF between its two neighbouring loads, lies up to 16.2 ps above the block's timing at SS and 7.2 ps at FF (``scan_out[6]``) and is allowed to lie up to 20 ps above it and 1 ps below it. The excess is pessimistic for setup at the top, and hold at the top uses the early figure of the table. A port without its arc, an arc without a timed path, or a model that cannot be read fails the check. ``make check-liberty-fault`` gives the slow corner the typical model and must fail.
+``make check-liberty`` compares each model with the block's own timing at its corner, on the same database, parasitics and SDC without driving cells, with the derates lifted as in the model. For every input it finds the worst path from each edge at the port to each register, and takes the data delay less the capture clock's insertion plus the setup time, or the insertion less the data delay plus the hold time. For every output it takes the late arrival after the clock edge. Setup and hold must agree within 1 ps, which leaves room for the five decimals of the Liberty file only. The clock-to-output of a model, read at 5 fF between its two neighbouring loads, is allowed to lie up to 20 ps above the block's timing and 1 ps below it. The excess is pessimistic for setup at the top, and hold at the top uses the early figure of the table. A port without its arc, an arc without a timed path, or a model that cannot be read fails the check. ``make check-liberty-fault`` gives the slow corner the typical model and must fail.
+
+``make check-liberty`` fails on the models of run 26 at every corner. Setup and hold agree within 0.001 ps, but clock-to-output arcs fall outside the tolerance, the worst of them far below the block's timing, so the models are optimistic for setup at the top on those outputs. The first arcs listed at every corner are ``apb_ready`` and ``dma_tag[3:0]``. The cause is not yet found, and the miss stays open until it is.
+
+======  =====================================  =====================================
+Corner  Arcs outside the tolerance or missing  Worst clock-to-output below the block
+======  =====================================  =====================================
+SS      105 of 3,970                           88.4 ps (``scan_out[4]``, rise)
+TT      99 of 3,970                            55.9 ps (``scan_out[4]``, rise)
+FF      95 of 3,970                            38.4 ps (``scan_out[4]``, rise)
+======  =====================================  =====================================
 
 Resets
 ------
@@ -150,7 +163,7 @@ Test
 
 ``test_mode`` is held high for the whole scan test. It selects ``clk`` for the APB domain through ``u_pclk_mux`` and opens every clock gate, so the whole block shifts and captures on ``clk``. ``scan_en`` high shifts and low captures. Shift and capture are timed at 100 MHz, with 2 ns on every port against the reference pin of the shift SDC. A load or unload takes 844 shift cycles, the longest chain. In operation ``test_mode`` and ``scan_en`` are held low.
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` (``build/flow/scan_chains.txt``, placement of run 21). The ASAP7 scan flip-flop has an inverting output, so a chain of odd length delivers its pattern inverted.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` (``build/flow/scan_chains.txt``, placement of run 25). The ASAP7 scan flip-flop has an inverting output, so a chain of odd length delivers its pattern inverted.
 
 =====================================  =====================  ============  ========
 Chains                                 Domain in operation    Flip-flops    Inverts
@@ -181,18 +194,18 @@ The grid reaches M9 with straps of 1.88 um at a pitch of 5.76 um on M8 and M9, w
 Static drop at 1.25 times load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The peak workload draws 77.96 mW: 59.60 mW from the instance power table of the sustained workload run, and 18.36 mW of macro budget (1.53 mW on each of the twelve macros, added to its Liberty figure: four macros accessed at 4 mW and eight idle at 0.3 mW, averaged over all twelve). Each macro's budget is drawn at that macro's supply pins. The maps are taken at 1.25 times this power, 97.45 mW, which is 139 mA on each rail, on average 11.6 mA per VDD bump and 13.9 mA per VSS bump.
+The peak workload draws 77.10 mW on the final database: 58.74 mW from the instance power table of the sustained workload run (sign-off run 28), and 18.36 mW of macro budget (1.53 mW on each of the twelve macros, added to its Liberty figure: four macros accessed at 4 mW and eight idle at 0.3 mW, averaged over all twelve). Each macro's budget is drawn at that macro's supply pins. The maps are taken at 1.25 times this power, 96.38 mW, which is 138 mA on each rail.
 
 ====  ==========  ===========  ===============================================================================
 Rail  Worst drop  Of 0.7 V     Place (um)
 ====  ==========  ===========  ===============================================================================
-VDD   9.61 mV     1.37%        (100.2, 130.1), on the M1 rail 6.7 um south of page 2's north macro, at its west end where it backs onto page 1
-VSS   10.05 mV    1.44%        (74.3, 72.1), under VDD bump B1_1, 48 to 50 um from the nearest VSS bumps (B1_2, B2_1)
+VDD   8.45 mV     1.21%        (100.87, 49.14), at ``wire11869``, just north of page 2's south macro
+VSS   9.57 mV     1.37%        (257.39, 6.75), at the south edge under page 5, where the east columns of the bump map carry only VDD
 ====  ==========  ===========  ===============================================================================
 
-``doc/ir_vdd.png`` and ``doc/ir_vss.png`` show the drop per rail from blue at none to red at 21 mV, the pads of the rail as black squares, and a ring at the worst node. A macro is drawn in the colour of its own node. The worst macro node is page 5's south macro on VSS (8.0 mV), in the east, where the nearest VSS bumps are farthest away.
+``doc/ir_vdd.png`` and ``doc/ir_vss.png`` show the drop per rail from blue at none to red at 21 mV, the pads of the rail as black squares, and a ring at the worst node. A macro is drawn in the colour of its own node. On run 21's finish stage the worst macro node was page 5's south macro on VSS (8.0 mV), in the east, where the nearest VSS bumps are farthest away.
 
-The macro budget is spread evenly over the twelve macros. At the peak workload two pages are accessed at once, so with the four macros of the accessed pages at 4 mW and the other eight at 0.3 mW the load is 97.50 mW at 1.25 times, the same but for the rounding of the average, and the drop gathers at the accessed pages:
+The macro budget is spread evenly over the twelve macros. At the peak workload two pages are accessed at once, so with the four macros of the accessed pages at 4 mW and the other eight at 0.3 mW the load on run 21's finish stage was 97.50 mW at 1.25 times, the same but for the rounding of the average, and the drop gathers at the accessed pages:
 
 =================  ========  ========  ===========================================
 Accessed pages     VDD (mV)  VSS (mV)  Worst VSS place (um)
@@ -222,19 +235,19 @@ The drop is linear in the load, so the shares are the same at the workload's own
 Decoupling
 ~~~~~~~~~~
 
-The route stage fills every gap in the rows with decap cells before detailed routing, the largest first and in all three threshold flavours, and fills the rest with filler cells. The finish-stage database holds 80,489 decap cells with 20,774 um2 of area, which is 59% of the core area outside the macros. The kit's Liberty has no model of these cells, so their capacitance is not stated.
+The route stage fills every gap in the rows with decap cells before detailed routing, the largest first and in all three threshold flavours, and fills the rest with filler cells. The ECO round's database holds 93,031 decap cells with 21,319 um2 of area, which is 61% of the core area outside the macros. The kit's Liberty has no model of these cells, so their capacitance is not stated.
 
 =========  ======  ==========
 Cell       Count   Area (um2)
 =========  ======  ==========
-DECAPx10   55,677  17,859
-DECAPx6    6,095   1,244
-DECAPx4    4,068   593
-DECAPx2    7,669   671
-DECAPx1    6,980   407
+DECAPx10   48,990  15,714
+DECAPx6    13,209  2,696
+DECAPx4    8,314   1,212
+DECAPx2    13,150  1,150
+DECAPx1    9,368   546
 =========  ======  ==========
 
 Source of the figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every figure in this section is from the finish-stage database ``build/flow/6_final.odb`` of run 21 (flow of commit 231dd02), with the instance power table of sign-off run 23 (configuration of commit f7869cb) and the macro budget of the sign-off configuration's ``[power]`` table. The maps were drawn by ``make ir-maps IR_DB=build/flow/6_final.odb``, the cases of accessed pages by ``flow/ir.tcl`` with ``IR_ACTIVE_PAGES`` set, and the bump picture by ``make bump-picture BUMP_PICTURE_DB=build/flow/6_final.odb``. The maps must be drawn again from the ECO round's database once it exists.
+The drop table above and the maps are from the final database ``build/flow/7_eco.odb`` (ECO round of run 26, flow of commit 39d134b) with the instance power table of sign-off run 28, drawn by ``make ir-maps``. The cases of accessed pages and the budget shares below the drop table are from the finish stage of run 21 (``build/flow/6_final.odb``, commit 231dd02) with the power table of sign-off run 23, by ``flow/ir.tcl`` with ``IR_ACTIVE_PAGES`` set, and were not repeated on the final database. The bump picture is from ``make bump-picture``, and the decap counts are from the final database.
