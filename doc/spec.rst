@@ -234,12 +234,12 @@ The south row's origin is at y = 0 and the north row's at 136.8 um, which is 2,8
 Middle band and units
 ~~~~~~~~~~~~~~~~~~~~~
 
-Between the macro rows lies a band of 183.6 - 2 x 46.8 = 90.0 um over the full width. It carries the pipeline from the aggregator pins on the west edge to the controller pins on the east edge. No unit is fenced or grouped. Global placement, without timing and at a target density of 0.60, places each unit between the pins and the macro channels that it connects to.
+Between the macro rows lies a band of 183.6 - 2 x 46.8 = 90.0 um over the full width. It carries the pipeline from the aggregator pins on the west edge to the controller pins on the east edge. No unit is fenced or grouped. Global placement places each unit between the pins and the macro channels that it connects to, at a target density of 0.40: the routed cells of the earlier full pass took 11,400 of the 32,650 um2 that macros, halos and taps leave free (0.35), and a target of 0.60 had packed the west third and left the middle of the band empty. A first placement without timing gives the fanout trees their places, and a second one from scratch, timing- and routability-driven, places the netlist with those trees. The placer's own timing repair does not finish on the netlist without the trees.
 
 Pins
 ~~~~
 
-``flow/floorplan.tcl`` places the pins in rows at a pitch of 96 nm, each row centred on its place.
+``flow/floorplan.tcl`` places the pins in rows, each row centred on its place. The aggregator row takes the widest whole multiple of the 48 nm M4 pitch that fits between the macro halos, 144 nm, and the other rows a pitch of 96 nm.
 
 =====================================================  =====  =====  ==================================
 Pins                                                   Edge   Layer  Centre
@@ -251,7 +251,7 @@ Pins                                                   Edge   Layer  Centre
 ``clk``, ``rst_n``                                     South  M5     Channel of pages 2 and 3
 =====================================================  =====  =====  ==================================
 
-The aggregator and controller rows start with the handshake pins (``tvalid``, ``tready``, ``tlast``), and every row keeps the order in which the script lists its pins. The east edge has the longest row, 667 pins over 64 um of the 90.0 um band. The west edge has 567 pins over 54.4 um. The 90 APB pins take 8.6 um of their 30 um channel.
+The aggregator and controller rows start with the handshake pins (``tvalid``, ``tready``, ``tlast``), and every row keeps the order in which the script lists its pins. The east edge has the longest row, 667 pins over 64 um of the 90.0 um band. The west edge has 567 pins over 81.5 um of the 86 um between the halos. The 90 APB pins take 8.6 um of their 30 um channel.
 
 Keep-outs and taps
 ~~~~~~~~~~~~~~~~~~
@@ -353,7 +353,9 @@ Clock trees
 
 ``flow/cts.tcl`` builds one tree for ``clk`` and one below ``u_pclk_mux``, whose output ``pclk_int`` clocks the APB domain. The root buffer is a BUFx16f_ASAP7_75t_L and the tree uses BUFx12f_ASAP7_75t_L alone, with sink clustering and repair of the clock nets. Leaves of BUFx8 in the page channels gave up to 100 ps of clock-pin slew at the slow corner, so that size is not offered. Clock nets are routed on M4 to M7. Skew, latency and clock slew are reported in the run records.
 
-Once the tree exists, the port budgets are read again, because the SDC refers them to the mean clock arrival at the registers and can only find it with propagated clocks. Hold is then repaired at both corners with a margin of 5 ps. The HB delay cells fall under the exclusion of the xp cells but are the cheapest hold fix, so they are released for hold repair only.
+The tree builder can hang a leftover sink on a leaf whose other sinks lie in another row, 113 um away in one tree. Every sink more than 50 um (the builder's cluster diameter) from its leaf buffer therefore moves, with the sinks within 20 um of it, to a copy of that buffer placed among them and fed from the same parent net, so that it keeps its level in the tree.
+
+Once the tree exists, the port budgets are read again, because the SDC refers them to the mean clock arrival at the registers and can only find it with propagated clocks, and setup is repaired. Hold is left to the route stage.
 
 The shift mode gets a session of its own on the same tree, because the port delays of the first session are tied to reference pins and OpenSTA can neither replace nor remove them. In that session the ``clk`` input of ``u_pclk_mux`` is moved to the root buffer's output and the branch that the tree builder padded with delay buffers is removed. That branch clocked the APB domain about 600 ps after the core in test mode, and the functional mode never times this input. ``test_mode`` is held at the mux pins instead of the port. Held at the port, it also holds the test pin of every RTL clock gate high, and OpenSTA passes no rising edge through such a gate, so the registers behind it would go untimed.
 
@@ -402,11 +404,17 @@ The functional mode holds ``scan_en`` at 0. The shift mode holds ``test_mode`` a
 Repair after routing
 --------------------
 
-Placement repairs slew and load on estimated wires. The route stage repairs setup on global-route parasitics with a 20 ps margin, and hold with a 20 ps margin on placement parasitics, after which it routes the design globally again; hold repair on global-route parasitics re-counted the whole design's overflow for every buffer and was too slow. The routed design of the finish stage can therefore still break the slew limit and the timing. One ECO round follows it, a scripted stage of ``make eco`` (``flow/eco.tcl`` with the steps of ``flow/eco_steps.tcl``). It reads the finish stage's database with the parasitics of its hand-off views, and then:
+Placement repairs slew and load on estimated wires. The route stage repairs on global-route parasitics in two passes, each followed by legalization and a new global route. A pass runs ``repair_design`` with a longest wire of 145 um and a 20% slew margin, setup repair with a 20 ps margin, and hold repair at both corners with a 5 ps margin that keeps 20 ps of setup slack. The longest wire keeps a wire's own slew, 1.1 r c l^2 with the M2 and M3 values of 41 ohm and 0.17 fF a micron, within half the 320 ps limit at SS. The scan_en tree is kept out of the slew and setup repair, which spent over ten minutes on its 13,000 loads. Hold repair works on the global-route parasitics written to SPEF and read back, because with the global route live every hold buffer made the router count the whole design's overflow again. ``scan_en`` gets the shift mode's minimum input delay in this session, so that its hold paths are repaired with the rest. The HB delay cells fall under the exclusion of the xp cells but are the cheapest hold fix, so they are released for hold repair only.
+
+The routed design of the finish stage can still break the slew limit and the timing. One ECO round follows it, a scripted stage of ``make eco`` (``flow/eco.tcl``) in two sessions. The functional session reads the finish stage's database with the parasitics of its hand-off views, and then:
 
 - moves far clock sinks to a clone of their leaf buffer. Every clock pin of a register or clock gate over 55 ps at the slow corner is found. On each such leaf net, the farthest of them and the sinks within 20 um of it move to a copy of the net's buffer, placed at their centre and fed from the same parent net, so that they keep their level in the tree;
-- runs ``repair_design`` with 10% margins on slew and capacitance, setup repair with a 5 ps margin, and hold repair at both corners with a 10 ps margin, the HB delay cells released for it alone;
-- legalizes the new and resized cells with every other cell locked;
+- gives a clock gate whose enable misses setup the SL flavour of its size, whose setup time is shorter;
+- runs ``repair_design`` with 10% margins on slew and capacitance, setup repair with a 5 ps margin, and hold repair at both corners with a 5 ps margin that keeps 5 ps of setup slack;
+- legalizes the new and resized cells with every other cell locked.
+
+The shift session reads the result with the shift SDC, repairs hold in the same way and legalizes, and then:
+
 - keeps the wires of every net whose pins did not change and removes the others. A global route of a routed database routes only the nets without wires, so a plain global route gives the guides of the changed nets, and the detailed router routes them among the kept wires. The incremental global route stalled in its maze passes in three runs, so it is not used. If the detailed router stops on a pin without an access point (DRT-1231), the nets of the cells within 2 um of it lose their wires too and it runs again;
 - streams the GDS and extracts the result for its own report.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, and run 11 for the first run of the second round, which the detailed router stopped with DRT-1231; neither script variant was committed. Run 15 is a variant of the page reader that was not committed. Runs 19 and 20 were stopped in the route stage after global route. Run 21 gives the slack at global route and went on to detailed route and the finish stage, and runs 22 and 23 judged its database. Sign-off rows give the worst hold of either mode. Run 24 gives the slack that the ECO round read on the views' parasitics before its repair; it was stopped in detailed routing.
+Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, and run 11 for the first run of the second round, which the detailed router stopped with DRT-1231; neither script variant was committed. Run 15 is a variant of the page reader that was not committed. Runs 19 and 20 were stopped in the route stage after global route. Run 21 gives the slack at global route and went on to detailed route and the finish stage, and runs 22 and 23 judged its database. Sign-off rows give the worst hold of either mode. Run 24 gives the slack that the ECO round read on the views' parasitics before its repair; it was stopped in detailed routing. From run 25 on, every run uses 8 threads, make's default; run 25 gives the slack at the end of the route stage's global route, before detailed routing. Run 26 gives the hold that the ECO round's shift session read on its own extraction; the round reports in the shift mode, in which setup is met. Runs 27 and 28 judged run 26's database with the configuration of the commit that records them, run 27 with ``--record`` and a pending list without the electrical row.
 
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
 Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    Cells       Record
@@ -30,4 +30,8 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 22    231dd02   sign-off      -24.2 ps    -0.06 ns   -23.0 ps  0         pass   68,804      08-page-reader-and-outline
 23    f7869cb   sign-off      -24.2 ps    -0.06 ns   -23.0 ps  0         pass   68,804      08-page-reader-and-outline
 24    3c1daff   ECO           -10.2 ps    -12.5 ps   -1.6 ps   0         stop   none        08-page-reader-and-outline
+25    4d51611   detail route  -9.8 ps     -9.8 ps    -15.8 ps  0         0      none        09-closure
+26    39d134b   ECO           none        none       -4.7 ps   0         0      63,822      09-closure
+27    39d134b   sign-off      -8.6 ps     -0.18 ns   -4.7 ps   0         pass   63,822      09-closure
+28    39d134b   sign-off      -8.6 ps     -0.18 ns   -4.7 ps   0         pass   63,822      09-closure
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
