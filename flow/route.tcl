@@ -52,7 +52,7 @@ proc buffer_tree {net} {
 # the longest wire that a buffer may drive keeps the wire's own slew, 1.1 r c l^2 on
 # m2 and m3 (41 ohm and 0.17 ff a micron), within half the 320 ps limit at the slow
 # corner. while the global route is live, each hold buffer makes the router count the
-# whole design's overflow again (8,726 endpoints were not done after 25 minutes), so
+# whole design's overflow again (9,215 endpoints were not done after 25 minutes in run 19), so
 # the global-route parasitics are written out and read back as fixed values for the
 # hold repair, and only the nets that it changes fall back to placement estimates.
 # slew is repaired with a 20% margin, because the next global route can lengthen a

@@ -26,7 +26,7 @@ The same input's hold check at FF shows why an input register needs any hold del
 
 An input delay with a reference pin gets no common-path credit, so the derates act on the whole insertion of both clock paths, about 24 ps at FF and 40 ps at SS, and the gated subtree adds its own lead of some 30 ps. Two repairs on placement parasitics at different stages then stacked three delay cells on a path that needed one, and at SS the three cost 454 ps of a 400 ps margin.
 
-The clock tree itself was not changed. Built again on run 18's placement in a trial, the tree put 90% of the registers' arrivals at SS between 420 and 483 ps, with 5,599 hold endpoints under 5 ps on placement parasitics, and the tree builder's ``-balance_levels`` gave the same tree. What changed is where hold is repaired: once, after global routing, at both corners, with a 5 ps margin over the SDC's 8 ps (global route to sign-off moved the worst functional hold by 0.9 ps in runs 21 and 23) and 20 ps of setup slack kept on every path it touches. A hold repair while the global route is live re-routes for every buffer; a stack sample of a trial showed the same frames as run 19::
+The balance of the clock tree was not changed. Built again on run 18's placement in a trial, the tree put 90% of the registers' arrivals at SS between 420 and 483 ps, with 5,599 hold endpoints under 5 ps on placement parasitics, and the tree builder's ``-balance_levels`` gave the same tree. What changed is where hold is repaired: once, after global routing, at both corners, with a 5 ps margin over the SDC's 8 ps (global route to sign-off moved the worst functional hold by 0.9 ps in runs 21 and 23) and 20 ps of setup slack kept on every path it touches. A hold repair while the global route is live re-routes for every buffer; a stack sample of a trial showed the same frames as run 19::
 
     grt::FastRouteCore::getOverflow3D()
     grt::GlobalRouter::updateDirtyRoutes(bool)
