@@ -234,7 +234,7 @@ The south row's origin is at y = 0 and the north row's at 136.8 um, which is 2,8
 Middle band and units
 ~~~~~~~~~~~~~~~~~~~~~
 
-Between the macro rows lies a band of 183.6 - 2 x 46.8 = 90.0 um over the full width. It carries the pipeline from the aggregator pins on the west edge to the controller pins on the east edge. No unit is fenced or grouped. Global placement places each unit between the pins and the macro channels that it connects to, at a target density of 0.40: the routed cells of the earlier full pass took 11,400 of the 32,650 um2 that macros, halos and taps leave free (0.35), and a target of 0.60 had packed the west third and left the middle of the band empty. A first placement without timing gives the fanout trees their places, and a second one from scratch, timing- and routability-driven, places the netlist with those trees. The placer's own timing repair does not finish on the netlist without the trees.
+Between the macro rows lies a band of 183.6 - 2 x 46.8 = 90.0 um over the full width. It carries the pipeline from the aggregator pins on the west edge to the controller pins on the east edge. No unit is fenced or grouped. Global placement places each unit between the pins and the macro channels that it connects to, at a target density of 0.40: the routed cells of the earlier full pass took 11,165 of the 32,653 um2 that macros, halos and taps leave free (0.34), and a target of 0.60 had packed the west third and left the middle of the band empty. A first placement without timing gives the fanout trees their places, and a second one from scratch, timing- and routability-driven, places the netlist with those trees. The placer's own timing repair does not finish on the netlist without the trees.
 
 Pins
 ~~~~

@@ -4,8 +4,8 @@ source flow/settings.tcl
 read_sdc constraints/obb_func.sdc
 
 # first global placement
-# the target density follows the utilization plan. routed cells took 11,400 um2 of the
-# 32,650 um2 that the macros, halos and taps leave free (run 21), 0.35, and 0.40 spreads
+# the target density follows the utilization plan. routed cells took 11,165 um2 of the
+# 32,653 um2 that the macros, halos and taps leave free (run 21), 0.34, and 0.40 spreads
 # the pipeline over the band instead of packing the west third at 0.60.
 remove_buffers
 global_placement -density 0.40 -routability_driven
