@@ -71,7 +71,7 @@ The shift mode's misses (-23.0 ps at FF into the write-data scan enables) lay on
 Placement
 ---------
 
-Global placement at a density of 0.60 and without timing packed the west third and left the middle of the band empty. The density now follows the utilization plan: routed cells took 11,165 of the 32,653 um2 that macros, halos and taps leave free (0.34), and the target is 0.40. Timing-driven placement stalled as in run 02: the placer's own repair did not leave its first iteration in over five minutes, even with the 63 nets of over 100 pins set don't-touch, and an incremental timing-driven pass after the fanout trees skipped the design::
+Global placement at a density of 0.60 and without timing packed the west third and left the middle of the band empty. The density now follows the utilization plan: routed cells took 11,165 of the 32,653 um2 that macros, halos and taps leave free (0.34), and the target is 0.40. Timing-driven placement stalled as in run 02. With the 38 nets of over 500 pins set don't-touch, the placer's own repair had not left its first iteration after about four minutes, and a stack sample showed it in ``rsz::RepairDesign::repairNet`` re-estimating nets (``est::EstimateParasitics::updateParasitics``); a second try with the 63 nets of over 100 pins set don't-touch was stopped after about a minute in the same place. An incremental timing-driven pass after the fanout trees skipped the design::
 
     [INFO GPL-0156] Identified all instances as placed. Skipping incremental mode
 
