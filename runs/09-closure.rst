@@ -198,4 +198,6 @@ Not done, and weaknesses
 - The longest nets still take M2 to M4; M7 carries 1,224 um of signal wire.
 - The ECO round's shift session has no parasitics for the nets that its functional session added, and its detailed route takes an hour because the router's first passes cover the whole die.
 - The placement's second global placement starts from scratch, so the first one serves only to place the fanout trees; the stage took 6.5 minutes on 8 threads in run 25.
+- The own IR maps treat each macro as one node tied to its pin shapes, and sign-off spreads the macros' budget evenly over all twelve, which hides the local VSS drop when the east pages are accessed (1.90% with pages 4 and 5 on run 21's database, against 1.44% averaged). The accessed-page cases were not repeated on the final database.
+- The hand-off models leave out the SDC's derates (``write_timing_model`` drops them) and give one, late, clock-to-output arc; the integration notes state the share that the top must add.
 - Release 1.0 was not made, since the block is not signed off.
