@@ -1,7 +1,7 @@
 Closure: hold, slew, clock sinks, placement and the ECO round
 ==============================================================
 
-The finish stage of run 21 missed sign-off on slack, electrical and clocks (runs 22 and 23). This record follows each class to its cause on that database, gives the change to the flow, and the figures of run 25, the first pass with the changes (commits 1243480 and 4d51611, ``make finish THREADS=8``). Trials on a copy of the checkout, which judged the changes at placement and global route, are described but not numbered.
+The finish stage of run 21 missed sign-off on slack, electrical and clocks (runs 22 and 23). This record follows each class to its cause on that database, gives the change to the flow, and the figures of run 25, the first pass with the changes (commits 1243480 and 4d51611, ``make finish THREADS=8``). Trials on a copy of the checkout, which judged the changes at placement and global route, are runs 29 to 38 of the table.
 
 Hold buffers and the input-port setup miss
 ------------------------------------------

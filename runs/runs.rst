@@ -1,7 +1,7 @@
 Runs
 ====
 
-Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, and run 11 for the first run of the second round, which the detailed router stopped with DRT-1231; neither script variant was committed. Run 15 is a variant of the page reader that was not committed. Runs 19 and 20 were stopped in the route stage after global route. Run 21 gives the slack at global route and went on to detailed route and the finish stage, and runs 22 and 23 judged its database. Sign-off rows give the worst hold of either mode. Run 24 gives the slack that the ECO round read on the views' parasitics before its repair; it was stopped in detailed routing. From run 25 on, every run uses 8 threads, make's default; run 25 gives the slack at the end of the route stage's global route, before detailed routing. Run 26 gives the hold that the ECO round's shift session read on its own extraction; the round reports in the shift mode, in which setup is met. Runs 27 and 28 judged run 26's database with the configuration of the commit that records them, run 27 with ``--record`` and a pending list without the electrical row.
+Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, and run 11 for the first run of the second round, which the detailed router stopped with DRT-1231; neither script variant was committed. Run 15 is a variant of the page reader that was not committed. Runs 19 and 20 were stopped in the route stage after global route. Run 21 gives the slack at global route and went on to detailed route and the finish stage, and runs 22 and 23 judged its database. Sign-off rows give the worst hold of either mode. Run 24 gives the slack that the ECO round read on the views' parasitics before its repair; it was stopped in detailed routing. From run 25 on, every run uses 8 threads, make's default; run 25 gives the slack at the end of the route stage's global route, before detailed routing. Run 26 gives the hold that the ECO round's shift session read on its own extraction; the round reports in the shift mode, in which setup is met. Runs 27 and 28 judged run 26's database with the configuration of the commit that records them, run 27 with ``--record`` and a pending list without the electrical row. Runs 29 to 38 are trials on a copy of the checkout that decided the changes of runs 25 and later; they are numbered after run 28 because they were recorded after it. Runs 29 to 31 are the timing-driven placements that stalled (29, 30, stopped by hand) or skipped the design (31, GPL-0156); 32 is the two-pass placement that was committed. Run 33 is the tree built again on run 18's placement with and without ``-balance_levels`` (the same tree, no repair). Runs 34 to 37 are the route stage stopped at global route: 34 with hold repair on the live global route (stopped in the repair; the slack is before it), 35 with hold repair on the written-out parasitics and an incremental route after it (crashed in the legalizer; the slack is after the hold repair on those parasitics), 36 with a new global route after legalization, 37 with two repair passes (its slew misses and the scan_en tree cut at a delay cell led to commit 4d51611). Run 38 is the placement with the scan port buffers.
 
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
 Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    Cells       Record
@@ -34,4 +34,14 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 26    39d134b   ECO           none        none       -4.7 ps   0         0      63,822      09-closure
 27    39d134b   sign-off      -8.6 ps     -0.18 ns   -4.7 ps   0         pass   63,822      09-closure
 28    39d134b   sign-off      -8.6 ps     -0.18 ns   -4.7 ps   0         pass   63,822      09-closure
+29    none      placement     none        none       none      none      none   none        09-closure
+30    none      placement     none        none       none      none      none   none        09-closure
+31    none      placement     none        none       none      none      none   none        09-closure
+32    1243480   placement     +74.0 ps    0          -3.7 ps   none      none   52,297      09-closure
+33    none      clock tree    -225.3 ps   -7.56 ns   -84.2 ps  none      none   none        09-closure
+34    none      global route  -43.6 ps    none       -89.4 ps  0         none   none        09-closure
+35    none      global route  -21.0 ps    none       -22.3 ps  0         none   none        09-closure
+36    none      global route  -9.96 ps    -9.96 ps   -13.4 ps  0         none   none        09-closure
+37    none      global route  -9.93 ps    -9.93 ps   -16.2 ps  0         none   none        09-closure
+38    c74a93f   placement     +74.0 ps    0          +0.5 ps   none      none   52,329      09-closure
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
