@@ -280,8 +280,9 @@ model-test:
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-run ir-maps ci ci-function ci-flow
 
+SIGNOFF_ARGS ?=
 signoff-run: $(FINAL_DB)
-	signoff run signoff/obb.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/obb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # maps of the given database, which is not built here, so that a map never
 # starts the flow's stages

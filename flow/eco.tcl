@@ -22,11 +22,19 @@ proc stamp {what} {
 
 # extracted parasitics
 # the views' spef is read rather than extracted here, because extraction drops the
-# router's patches from the database that this stage writes back. in the shift
-# session the nets that the first session added have no parasitics.
-foreach corner {slow fast} {
-    read_spef -corner $corner build/views/obb_$corner.spef
+# router's patches from the database that this stage writes back. the nets that a
+# repair or a clone adds or changes fall back to placement estimates: with none, run
+# 26's round saw them as bare pins, met setup on a broadcast that a slew buffer had
+# split (-8.6 ps once routed) and missed the skew that two clock clones put on their
+# parent net (hold -4.7 ps at FF on the apb read registers). the clones are made in
+# the database, so the parasitics are read again after them.
+proc read_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner build/views/obb_$corner.spef
+    }
 }
+read_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -154,6 +162,7 @@ if {$mode eq "func"} {
         incr clones
     }
     global_connect
+    read_parasitics
     stamp "$clones clock leaf buffers cloned"
 
     # clock gates with a late enable
@@ -175,10 +184,10 @@ if {$mode eq "func"} {
     # until they are routed
     repair_design -slew_margin 10 -cap_margin 10
     stamp "repair_design"
-    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_timing -setup -setup_margin 10 -repair_tns 100
     stamp "setup repair"
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 40
+    repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40
     set_dont_use $delay_cells
     stamp "hold repair"
 
@@ -191,7 +200,7 @@ if {$mode eq "func"} {
 # shift-mode hold
 source build/flow/7_eco_nets.tcl
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40
 set_dont_use $delay_cells
 legalize_changed $masters
 stamp "shift-mode hold repair and legalization"
