@@ -6,14 +6,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set process [dict get {slow SS typical TT fast FF} $corner]
 
 # the model's figures are printed to five decimals, and its clock-to-output table is read
-# at the sdc's load by linear interpolation between the two neighbouring loads, where the
-# output buffer's own table is linear too
+# by linear interpolation between the two neighbouring loads, where the output buffer's
+# own table is linear too
 set tolerance 1.0
 
-# the model's clock-to-output lies above the timing at the sdc's load, by up to 17 ps at
-# the slow corner and never below it on the finish stage of run 21. an excess is
-# pessimistic for setup at the top, and
-# the early clock-to-output is stated for hold, so only the excess is bounded more loosely.
+# an excess of the clock-to-output is pessimistic for setup at the top, and the early
+# clock-to-output is stated for hold, so only the excess is bounded more loosely
 set output_excess 20.0
 set failures 0
 
@@ -42,13 +40,15 @@ proc interface {port} {
 
 # model
 # {port {kind {clock {rise|fall value}}}}, kinds setup, hold and output; output holds
-# the clock-to-output table as index and values
+# the clock-to-output table as index and values, and capacitances the capacitance of
+# each output pin
 if {[catch {open $model_file} source]} {
     report FAIL read "$model_file cannot be read"
     finish
 }
 set model {}
 set directions {}
+set capacitances {}
 set pin ""
 set arc ""
 set table ""
@@ -58,8 +58,12 @@ while {[gets $source line] >= 0} {
     set line [string trim $line]
     if {[regexp {^pin\("([^"]+)"\) \{$} $line -> pin]} {
         set arc ""
+    } elseif {[regexp {^bus\("[^"]+"\) \{$} $line]} {
+        set pin ""
     } elseif {[regexp {^direction : (\w+);$} $line -> direction] && $pin ne ""} {
         dict set directions $pin $direction
+    } elseif {[regexp {^capacitance : ([0-9.]+);$} $line -> capacitance] && $pin ne "" && $arc eq ""} {
+        dict set capacitances $pin $capacitance
     } elseif {$line eq "timing() \{"} {
         set arc [dict create clock "" type ""]
     } elseif {[regexp {^related_pin : "([^"]+)";$} $line -> clock]} {
@@ -125,10 +129,6 @@ if {[catch {
 set source [open constraints/obb_func.sdc]
 set text [read $source]
 close $source
-if {![regexp -line {^set_load (\S+) \[all_outputs\]$} $text -> load]} {
-    report FAIL read "constraints/obb_func.sdc sets no load on all outputs"
-    finish
-}
 regsub -all -line {^set_driving_cell .*$} $text {} text
 set copy [file tempfile undriven .sdc]
 puts -nonewline $copy $text
@@ -229,6 +229,11 @@ dict for {name direction} $directions {
 # comparison
 # write_timing_model leaves out the sdc's derates, so the model is compared with the
 # timing without them. the derated timing gives the share of on-chip variation.
+# a clock-to-output table is indexed by the whole load of the block's driver, of which the
+# output pin's capacitance is the block's own net, and a timer at the top adds the load
+# outside to it. the table is read at the pin capacitance alone: with the spef read, the
+# block's own timing gives the same arrival with the sdc's 5 fF on a port as with none
+# (scan_out[7] at 528.8 ps at SS on run 26's database, in either order of spef and sdc).
 set compared 0
 set worst [dict create setup {0 -} hold {0 -} output {0 -}]
 set variation [dict create setup {0 -} hold {0 -} output {0 -}]
@@ -254,7 +259,11 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $plain] [dict 
                 set sta [dict get $plain $name $kind $clock $rf]
                 set value [dict get $model $name $kind $clock $rf]
                 if {$kind eq "output"} {
-                    set value [at_load $value $load]
+                    if {![dict exists $capacitances $name]} {
+                        lappend offenders "$name has a clock-to-output table but no pin capacitance in the model"
+                        continue
+                    }
+                    set value [at_load $value [dict get $capacitances $name]]
                 }
                 incr compared
                 set difference [expr {$value - $sta}]
