@@ -96,6 +96,43 @@ proc legalize_changed {masters} {
 }
 
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# hold endpoints that the repair leaves
+# repair_timing -hold leaves some endpoints within its margin (RSZ-0064): in run 39
+# the first registers of two chains behind their scan port buffers, at -10.97 ps at FF.
+# each such pin gets a delay cell of its own, once a round, while its setup slack at
+# the slow corner keeps 100 ps.
+proc hold_leftovers {margin} {
+    set inserted 0
+    for {set round 0} {$round < 3} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+                -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[$pin is_top_level_port]} {
+                puts "eco: hold at port [get_full_name $pin] left to the repair"
+            } elseif {[get_property $pin slack_max] < 100} {
+                puts "eco: hold at [get_full_name $pin] left, its setup slack is under 100 ps"
+            } else {
+                lappend pins $pin
+            }
+        }
+        if {![llength $pins]} {
+            break
+        }
+        foreach pin $pins {
+            set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+                -location [lmap value $location {ord::dbu_to_microns $value}] \
+                -buffer_name eco_hold_$::eco_hold_cells -net_name eco_hold_net_$::eco_hold_cells
+            incr ::eco_hold_cells
+            incr inserted
+        }
+    }
+    puts "eco: $inserted delay cells on hold endpoints that the repair left"
+    report_worst_slack -min
+}
+set eco_hold_cells 0
 set clock_slew_limit 55
 proc clock_sinks_over {limit} {
     set over [dict create]
@@ -189,6 +226,7 @@ if {$mode eq "func"} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40
     set_dont_use $delay_cells
+    hold_leftovers 5
     stamp "hold repair"
 
     legalize_changed $masters
@@ -202,6 +240,8 @@ source build/flow/7_eco_nets.tcl
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40
 set_dont_use $delay_cells
+set eco_hold_cells 1000
+hold_leftovers 5
 legalize_changed $masters
 stamp "shift-mode hold repair and legalization"
 
