@@ -107,14 +107,16 @@ route_inputs := $(FLOW)/4_cts.odb flow/load.tcl flow/settings.tcl flow/route.tcl
 finish_inputs := $(FLOW)/5_route.odb flow/load.tcl flow/settings.tcl flow/finish.tcl flow/stream.tcl constraints/obb_func.sdc
 views_inputs := $(FLOW)/6_final.odb flow/views.tcl constraints/obb_func.sdc
 eco_inputs := $(FLOW)/6_final.odb flow/load.tcl flow/settings.tcl flow/eco.tcl flow/stream.tcl constraints/obb_func.sdc constraints/obb_shift.sdc
+hold_inputs := $(FLOW)/7_eco.odb flow/load.tcl flow/settings.tcl flow/hold_vt.tcl flow/stream.tcl constraints/obb_func.sdc constraints/obb_shift.sdc
 
 $(FLOW)/cts.hash: $(FLOW)/3_place.odb
 $(FLOW)/route.hash: $(FLOW)/4_cts.odb
 $(FLOW)/finish.hash: $(FLOW)/5_route.odb
 $(FLOW)/views.hash: $(FLOW)/6_final.odb
 $(FLOW)/eco.hash: $(FLOW)/6_final.odb
+$(FLOW)/hold.hash: $(FLOW)/7_eco.odb
 
-.PHONY: cts route finish views eco
+.PHONY: cts route finish views eco hold
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_route.odb
 finish: $(FLOW)/6_final.odb
@@ -148,11 +150,17 @@ $(FLOW)/7_eco.odb: $(FLOW)/eco.hash | $(VIEWS)/obb_slow.lib $(VIEWS)/obb_fast.li
 	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/7_eco_func.log; test $${PIPESTATUS[0]} -eq 0
 	ECO_MODE=shift $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
 
-# the design handed over and signed off: the eco stage's database and gds
-FINAL_DB := $(FLOW)/7_eco.odb
-FINAL_GDS := $(FLOW)/7_eco.gds
+# hold by threshold flavour on the eco stage's routed database, without routing
+hold: $(FLOW)/8_hold.odb
+$(FLOW)/8_hold.odb: $(FLOW)/hold.hash
+	$(RUN_OPENROAD) flow/hold_vt.tcl 2>&1 | tee $(FLOW)/8_hold_func.log; test $${PIPESTATUS[0]} -eq 0
+	HOLD_MODE=shift $(RUN_OPENROAD) flow/hold_vt.tcl 2>&1 | tee $(FLOW)/8_hold.log; test $${PIPESTATUS[0]} -eq 0
 
-# hand-off views of the eco stage's database: one session a corner, then one a mode
+# the design handed over and signed off: the hold stage's database and gds
+FINAL_DB := $(FLOW)/8_hold.odb
+FINAL_GDS := $(FLOW)/8_hold.gds
+
+# hand-off views of the final database: one session a corner, then one a mode
 # for its constraints, which reads every corner's parasitics
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift

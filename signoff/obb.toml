@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/7_eco.odb"
-gds = "build/flow/7_eco.gds"
+odb = "build/flow/8_hold.odb"
+gds = "build/flow/8_hold.gds"
 
 [[mode]]
 name = "func"
