@@ -406,11 +406,12 @@ Repair after routing
 
 Placement repairs slew and load on estimated wires. The route stage repairs on global-route parasitics in two passes, each followed by legalization and a new global route. A pass runs ``repair_design`` with a longest wire of 145 um and a 20% slew margin, setup repair with a 20 ps margin, and hold repair at both corners with a 5 ps margin that keeps 20 ps of setup slack. The longest wire keeps a wire's own slew, 1.1 r c l^2 with the M2 and M3 values of 41 ohm and 0.17 fF a micron, within half the 320 ps limit at SS. The scan_en tree is kept out of the slew and setup repair, which spent over ten minutes on its 13,000 loads. Hold repair works on the global-route parasitics written to SPEF and read back, because with the global route live every hold buffer made the router count the whole design's overflow again. ``scan_en`` gets the shift mode's minimum input delay in this session, so that its hold paths are repaired with the rest. The HB delay cells fall under the exclusion of the xp cells but are the cheapest hold fix, so they are released for hold repair only.
 
-The routed design of the finish stage can still break the slew limit and the timing. One ECO round follows it, a scripted stage of ``make eco`` (``flow/eco.tcl``) in two sessions. The functional session reads the finish stage's database with the parasitics of its hand-off views, and then:
+The routed design of the finish stage can still break the slew limit and the timing. One ECO round follows it, a scripted stage of ``make eco`` (``flow/eco.tcl``) in two sessions. The functional session reads the finish stage's database with the parasitics of its hand-off views over placement estimates, so that every net that the round adds or reconnects has an estimate until it is routed, and then:
 
 - moves far clock sinks to a clone of their leaf buffer. Every clock pin of a register or clock gate over 55 ps at the slow corner is found. On each such leaf net, the farthest of them and the sinks within 20 um of it move to a copy of the net's buffer, placed at their centre and fed from the same parent net, so that they keep their level in the tree;
 - gives a clock gate whose enable misses setup the SL flavour of its size, whose setup time is shorter;
-- runs ``repair_design`` with 10% margins on slew and capacitance, setup repair with a 5 ps margin, and hold repair at both corners with a 5 ps margin that keeps 5 ps of setup slack;
+- reads the parasitics again, since the clones are made in the database;
+- runs ``repair_design`` with 10% margins on slew and capacitance, setup repair with a 10 ps margin, and hold repair at both corners with a 5 ps margin that keeps 10 ps of setup slack. An endpoint that the hold repair leaves within its margin gets an HB1xp67 at its pin, up to three, if it keeps 100 ps of setup slack;
 - legalizes the new and resized cells with every other cell locked.
 
 The shift session reads the result with the shift SDC, repairs hold in the same way and legalizes, and then:
@@ -418,7 +419,7 @@ The shift session reads the result with the shift SDC, repairs hold in the same 
 - keeps the wires of every net whose pins did not change and removes the others. A global route of a routed database routes only the nets without wires, so a plain global route gives the guides of the changed nets, and the detailed router routes them among the kept wires. The incremental global route stalled in its maze passes in three runs, so it is not used. If the detailed router stops on a pin without an access point (DRT-1231), the nets of the cells within 2 um of it lose their wires too and it runs again;
 - streams the GDS and extracts the result for its own report.
 
-Its database and GDS are the design that is signed off and handed over. An earlier first round removed every wire after its repair and routed the whole design again, and the new wires broke what the repair had met (setup -315.4 ps), so a second round that kept the wires was needed; the single round replaces both (run record ECO rounds).
+A hold stage follows it (``make hold``, ``flow/hold_vt.tcl``), because a clone on a routed clock tree moves the other leaves of its parent net by more than the estimate shows. In a functional and a shift session it takes each hold endpoint within 5 ps to the next slower threshold flavour (SL to L, L to R) of its launching register and of the cells between, where every path out of the cell keeps 100 ps of setup slack at SS. A cell and its slower flavour share their layout, so no net is routed again. Its database and GDS are the design that is signed off and handed over. An earlier first round removed every wire after its repair and routed the whole design again, and the new wires broke what the repair had met (setup -315.4 ps), so a second round that kept the wires was needed; the single round replaces both (run record ECO rounds).
 
 Three routed versions of the earlier page reader missed setup by 92, 315 and 116 ps: its 512 bits gathered the read registers of six pages in the three channels into one output register near the east edge, so each path crossed most of the block's width on long wires. The read registers now stand one per channel, and the output register is split into a west and an east half that meet in one OR ahead of the egress registers (DMA writer and reader), with the pipeline's depth unchanged.
 
