@@ -96,6 +96,9 @@ Not done, and weaknesses
 - ``make signoff`` was not run from a clean checkout in one go. Run 39 ran it from placement until it was stopped in the ECO round's detailed route. A second ``make signoff`` on the same build folder ran the ECO round and was stopped after its sign-off run (run 44), and ``make hold handoff``, ``make update-views``, the sign-off runs 47 and 48 and the own checks then ran as separate targets.
 - The ECO round's placement estimates still missed the routed skew of the read-data clock by some 9 ps. The clone of a leaf on a routed tree moves its siblings, and the round repairs before it routes. The hold stage closes what is left by flavour, which serves only where the launching path has setup slack to spare.
 - The hold stage slows 37 cells to a higher threshold flavour. Its swaps keep 100 ps of setup slack on every path out of a swapped cell, so a path with less slack and a hold miss would be left, and reported.
+- The hold stage's shift session keeps 100 ps of setup slack by the shift SDC only, so its 9 swaps were not checked against functional setup in the flow. Sign-off run 48 judged functional setup afterwards (+31.4 ps at SS, the same as before the stage).
+- The hold stage writes ``build/flow/8_hold.spef``, which nothing reads (the hand-off views extract their own), and its session preamble (mode, database, settings, SDC, shift cases) repeats that of ``flow/eco.tcl``. A shared proc belongs in ``flow/settings.tcl``, which every stage's stamp covers, so it was left for the next full run.
+- The Liberty check now reads a clock-to-output table at the output pin's capacitance in place of the SDC's 5 fF. Its tolerances are unchanged, and its fault case still fails.
 - The route stage's hold repair leaves two chain heads behind their scan port buffers at -26 ps (RSZ-0064), and the ECO round's delay cells close them. The cause inside the repair is not known.
 - The block's own timing on extracted parasitics does not see the SDC's 5 fF on an output (the same arrival with 0 and 5 fF, cause not found), and sign-off reads timing the same way. Output slack at SS may therefore be up to some 30 ps better than with the load.
 - The tree spread, the long nets on M2 to M4 and the IR maps' treatment of the macros stand as in the previous record. The accessed-page IR cases were not repeated on the final database.
