@@ -242,13 +242,20 @@ sim-scan-fault:
 	SCAN_DB=$(CHECKS)/fault_scan.odb SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS)/scan_fault SCAN_JOBS=$(CHECK_THREADS) \
 		$(RUN_CHECK) scripts/scan_shift_sim.tcl
 
-# timing models against the block's own timing, one session a corner
+# timing models against the block's own timing, one session a corner and top load:
+# the whole model with no load at the top, its clock-to-output tables with 5 fF. the six
+# sessions run side by side, each case's output kept together.
+LIBERTY_TOP_LOADS := 0 5
+LIBERTY_CASES := $(foreach corner,$(VIEW_CORNERS),$(foreach load,$(LIBERTY_TOP_LOADS),$(corner)-$(load)))
 .PHONY: check-liberty check-abstract check-liberty-fault check-abstract-fault
 check-liberty:
-	@status=0; for corner in $(VIEW_CORNERS); do \
-		LIBERTY_CORNER=$$corner LIBERTY_MODEL=$(HANDOFF)/obb_$$corner.lib LIBERTY_DB=$(FINAL_DB) \
-			LIBERTY_SPEF=$(HANDOFF)/obb_$$corner.spef $(RUN_CHECK) scripts/check_liberty.tcl || status=1; \
-	done; exit $$status
+	$(MAKE) --no-print-directory -k -O -j $(words $(LIBERTY_CASES)) $(addprefix liberty-case-,$(LIBERTY_CASES))
+
+.PHONY: $(addprefix liberty-case-,$(LIBERTY_CASES))
+$(addprefix liberty-case-,$(LIBERTY_CASES)): liberty-case-%:
+	LIBERTY_CORNER=$(word 1,$(subst -, ,$*)) LIBERTY_TOP_LOAD=$(word 2,$(subst -, ,$*)) \
+		LIBERTY_MODEL=$(HANDOFF)/obb_$(word 1,$(subst -, ,$*)).lib LIBERTY_DB=$(FINAL_DB) \
+		LIBERTY_SPEF=$(HANDOFF)/obb_$(word 1,$(subst -, ,$*)).spef $(RUN_CHECK) scripts/check_liberty.tcl
 
 check-abstract:
 	$(PYTHON) scripts/check_abstract.py $(HANDOFF)/obb.lef flow/bumps.csv

@@ -14,7 +14,7 @@ View        File                                            Contents
 Layout      ``obb.gds``                                     Copy of the final GDS, streamed with the platform's layer map
 Abstract    ``obb.lef`` (committed)                         Outline, pins, obstructions, reserved M7 tracks left open
 Timing      ``obb_slow.lib``, ``obb_typical.lib``,          Functional mode at SS, TT and FF, one session a corner, from the
-            ``obb_fast.lib`` (committed)                    functional SDC without driving cells
+            ``obb_fast.lib`` (committed)                    functional SDC without driving cells and output load
 Netlist     ``obb.v``                                       Final netlist with scan chains
 Parasitics  ``obb_slow.spef``, ``obb_typical.spef``,        Extracted with the platform's rules, the same for every corner
             ``obb_fast.spef``
@@ -24,7 +24,7 @@ Bump map    ``flow/bumps.csv``                              Bump name, net, cent
 IR maps     ``doc/ir_vdd.png``, ``doc/ir_vss.png``          Static drop per rail at 1.25 times the peak workload's power
 ==========  ==============================================  ==================================================================
 
-The committed abstract and timing models were written by ``make handoff`` from ``build/flow/8_hold.odb``, the hold stage of run 46 (commit f891f01). That stage swaps cells to slower threshold flavours for hold on ``build/flow/7_eco.odb``, the routed database of the ECO round of run 43 (commit 5b70255), which was run on the placement, clock tree and route stage of run 39 (commit bf28ad1). Every figure below comes from that database and the hand-off views written from it, with the power table of sign-off run 48 for the power section. These views are those of release 1.0, commit 6c283eb, which ``signoff run --release`` passed (run 49).
+The committed abstract and timing models were written by ``make handoff`` from ``build/flow/8_hold.odb``, the hold stage of run 46 (commit f891f01). That stage swaps cells to slower threshold flavours for hold on ``build/flow/7_eco.odb``, the routed database of the ECO round of run 43 (commit 5b70255), which was run on the placement, clock tree and route stage of run 39 (commit bf28ad1). Every figure below comes from that database and the hand-off views written from it, with the power table of sign-off run 48 for the power section. The abstract is that of release 1.0 (commit 6c283eb, which ``signoff run --release`` passed in run 49). The timing models were written again from the same database by ``flow/views.tcl`` without the SDC's output load (run 50), for the reason given under timing models.
 
 Outline and pins
 ----------------
@@ -52,7 +52,7 @@ The abstract states this with obstructions. M1 to M6, M8 and M9 are obstructed o
 Clocks and port timing
 ----------------------
 
-``clk`` is the controller's user clock at 1.0 GHz. ``pclk`` is the APB clock at 100 MHz and is asynchronous to ``clk``. Port delays refer to the clock pin of the register nearest the mean clock arrival of their clock, so the block's clock latency is inside its own budget. The hand-off SDC of each mode names that pin and states the mean arrival at each corner. Each input is driven by a BUFx2 of the L flavour and each output sees 5 fF.
+``clk`` is the controller's user clock at 1.0 GHz. ``pclk`` is the APB clock at 100 MHz and is asynchronous to ``clk``. Port delays refer to the clock pin of the register nearest the mean clock arrival of their clock, so the block's clock latency is inside its own budget. The hand-off SDC of each mode names that pin and states the mean arrival at each corner. Each input is driven by a BUFx2 of the L flavour and each output sees 5 fF. The timing models leave both out, since the top brings its own.
 
 =========================  ==================  ==================  =====================
 Port group                 Input delay (max)   Output delay (max)  Clock
@@ -94,7 +94,7 @@ Scan 15     out        pclk   1          310.5              225.0              1
 Timing models
 -------------
 
-Each model is written by ``write_timing_model`` in a session with one corner, on the extracted parasitics and the functional SDC without its driving cells, so that no arc counts the driver of the clock pin. A model holds:
+Each model is written by ``write_timing_model`` in a session with one corner, on the extracted parasitics and the functional SDC without its driving cells and its output load, so that no arc counts the driver of the clock pin and no clock-to-output table holds the SDC's 5 fF. A top reads a clock-to-output table at the output pin's capacitance (the block's own net behind the port) plus its own load. Written with the SDC's load, the table held that load as well, so that a top counted it twice: every clock-to-output arc of the release 1.0 models at SS read over 1 ps late, up to 16.5 ps, which is pessimistic for setup and hides as much of a hold miss at the top. A model holds:
 
 =========================================  ==================================================================
 Pins                                       Arcs
@@ -110,33 +110,35 @@ Pins                                       Arcs
 
 The models leave out the SDC's on-chip variation (5% on cells and nets): ``write_timing_model`` drops the derates, and a model written without them is identical. At the top, the clock-to-output arcs take the top's own cell derate. The setup and hold values must be increased by the block's share in the table below, which is the derated timing of the block less the model. A model also holds one clock-to-output arc for each edge, the late one, which the top uses for hold as well. For hold at the top, the early clock-to-output of the table is used instead.
 
-Worst figures by interface at the sign-off corners, in ps against the clock pin's edge, with each clock-to-output read at its output pin's own capacitance (``make check-liberty`` on the views of run 46):
+Worst figures by interface at the sign-off corners, in ps against the clock pin's edge, with each clock-to-output read at its output pin's own capacitance, that is with no load at the top (``make check-liberty`` on the views of run 50):
 
 ==========  =====  ======  ======  ======  ===============  ================  ==========  =========
 Interface   Clock  Corner  Setup   Hold    Clock-to-output  Early clock-to-   OCV on      OCV on
                                            (model)          output (derated)  setup       hold
 ==========  =====  ======  ======  ======  ===============  ================  ==========  =========
-Aggregator  clk    SS      145.8   217.3   666.8            585.3             35.6        30.7
-Controller  clk    SS      25.4    224.2   685.1            380.4             27.3        27.8
-APB         pclk   SS      484.2   159.7   849.6            392.5             55.6        39.9
-Scan        clk    SS      -44.1   228.6   645.6            413.6             28.6        29.5
-Scan 15     pclk   SS      -124.3  187.1   563.7            496.1             23.9        25.0
+Aggregator  clk    SS      145.8   217.3   654.0            571.4             35.6        30.7
+Controller  clk    SS      25.4    224.2   668.6            368.6             27.3        27.8
+APB         pclk   SS      484.2   159.7   835.4            380.9             55.6        39.9
+Scan        clk    SS      -44.1   228.6   632.5            399.8             28.6        29.5
+Scan 15     pclk   SS      -124.3  187.1   547.2            482.3             23.9        25.0
 Resets      clk    SS      -188.8  --      --               --                21.6        --
 Resets      pclk   SS      -64.8   --      --               --                15.5        --
-Aggregator  clk    FF      87.9    149.6   406.3            338.0             19.6        17.7
-Controller  clk    FF      -4.0    153.3   374.4            228.6             15.4        15.8
-APB         pclk   FF      266.0   84.1    432.5            216.9             30.7        22.6
-Scan        clk    FF      -41.2   140.5   400.2            263.2             17.9        18.4
-Scan 15     pclk   FF      -89.9   122.7   312.9            278.5             13.3        13.9
+Aggregator  clk    FF      87.9    149.6   399.5            331.4             19.6        17.7
+Controller  clk    FF      -4.0    153.3   364.0            221.7             15.4        15.8
+APB         pclk   FF      266.0   84.1    424.9            210.3             30.7        22.6
+Scan        clk    FF      -41.2   140.5   393.1            256.9             17.9        18.4
+Scan 15     pclk   FF      -89.9   122.7   305.3            271.3             13.3        13.9
 Resets      clk    FF      -122.9  --      --               --                13.9        --
 Resets      pclk   FF      -29.1   --      --               --                9.3         --
 ==========  =====  ======  ======  ======  ===============  ================  ==========  =========
 
-``make check-liberty`` compares each model with the block's own timing at its corner, on the same database, parasitics and SDC without driving cells, with the derates lifted as in the model. For every input it finds the worst path from each edge at the port to each register, and takes the data delay less the capture clock's insertion plus the setup time, or the insertion less the data delay plus the hold time. For every output it takes the late arrival after the clock edge. Setup and hold must agree within 1 ps, which leaves room for the five decimals of the Liberty file only. The clock-to-output of a model is read at the output pin's own capacitance, which stands for the block's net behind the port, between its two neighbouring loads. A top reads the same table at that capacitance plus its own load. The model may lie up to 20 ps above the block's timing and 1 ps below it. The excess is pessimistic for setup at the top, and hold at the top uses the early figure of the table. A port without its arc, an arc without a timed path, or a model that cannot be read fails the check. ``make check-liberty-fault`` gives the slow corner the typical model and must fail.
+``make check-liberty`` compares each model with the block's own timing at its corner, on the same database, parasitics and SDC without driving cells and output load, with the derates lifted as in the model. For every input it finds the worst path from each edge at the port to each register, and takes the data delay less the capture clock's insertion plus the setup time, or the insertion less the data delay plus the hold time. For every output it takes the late arrival after the clock edge. Setup, hold and clock-to-output must agree within 1 ps, which leaves room for the five decimals of the Liberty file only; an excess of the clock-to-output is no longer allowed, since a top reads the one table for hold as well. The clock-to-output of a model is read at the output pin's own capacitance, which stands for the block's net behind the port, between its two neighbouring loads. A second session at each corner puts 5 fF on every output, set where the SDC sets its own load so that the extracted wire is kept, and reads each table at the pin capacitance plus 5 fF. There the model may also lie below the block's timing by the Elmore delay of that load through the block's wire from the output driver to the pin (the wire's resistance from the SPEF times 5 fF), since the table is the driver's delay into a lumped load and leaves that wire out. A port without its arc, an arc without a timed path, an output without its wire in the SPEF, or a model that cannot be read fails the check. ``make check-liberty-fault`` gives the slow corner the typical model and must fail.
 
-``make check-liberty`` passes on the models of run 46 at every corner. All 3,970 arcs of each model lie within the tolerance: setup and hold within 0.003 ps, and clock-to-output within 0.001 ps of the block's own timing at SS, TT and FF. The on-chip variation that the top must add is largest on the APB inputs (55.6 ps on setup and 39.9 ps on hold at SS) and on ``apb_ready`` (42.5 ps at SS).
+``make check-liberty`` passes on the models of run 50 at every corner. With no load at the top, all 3,970 arcs of each model lie within the tolerance: setup and hold within 0.003 ps, and clock-to-output within 0.001 ps of the block's own timing at SS, TT and FF. The on-chip variation that the top must add is largest on the APB inputs (55.6 ps on setup and 39.9 ps on hold at SS) and on ``apb_ready`` (41.8 ps at SS). The release 1.0 models, which held the SDC's 5 fF, fail this check on all 1,402 clock-to-output arcs at SS (up to 16.5 ps late at ``dma_tag[3]``).
 
-The block's own timing on extracted parasitics gives the same arrival at an output with the SDC's 5 fF as with none (``scan_out[7]`` at 528.8 ps at SS on run 26's database), and the cause is not found. The block's output slack at SS may therefore be up to some 30 ps better than with that load, on outputs that a register drives directly. The models carry the top's load through their tables.
+With 5 fF at the top, no clock-to-output arc lies more than 1 ps above the block's timing, and the worst lie below it by 3.7 ps at SS (``dma_tag[4]``), 4.2 ps at TT (``dma_tag[3]``) and 4.8 ps at FF (``dma_tdata[87]``), within their wires' Elmore share. These outputs have long wires between their port buffer and the pin: 27 outputs have over 1 kOhm (``dma_tdata[87]`` 2.12 kOhm, ``dma_tag[4]`` 2.06 kOhm with its buffer 63 um from the pin, ``apb_ready`` 1.23 kOhm with its buffer 89 um away), 126 over 500 Ohm. A top that times the block by its models adds the resistance of the port's wire times its own load to the clock-to-output for setup, or times the block flat with its SPEF.
+
+The block's own timing on the extracted parasitics counts the SDC's 5 fF (``scan_out[7]`` at 545.1 ps at SS with it, 531.9 ps without it, derated). Earlier notes said it did not: that reading set the load by hand after the SDC, whose ``at_mean_arrival`` updates the timing, and a load set after an update takes the place of the net's extracted parasitics instead of adding to them.
 
 Resets
 ------

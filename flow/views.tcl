@@ -82,14 +82,19 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/obb_$corner.spef
 read_spef $view_dir/obb_$corner.spef
 
-# constraints without drivers
+# constraints without drivers and loads
 # write_timing_model would count the driving cell of the clock port into every arc,
-# which makes hold at the top look better than it is. a run-time copy of the sdc
-# without set_driving_cell is read instead.
+# which makes hold at the top look better than it is. it would also keep the sdc's
+# 5 fF on each output inside the clock-to-output table, whose index is the load that
+# the top adds to the output pin's capacitance: the table read at the pin capacitance
+# gave the block's arrival with the 5 fF (scan_out[7] 464.6 ps rise at SS, 450.1 ps
+# without it), so the top would count that load twice, late for setup and late for
+# hold. a run-time copy of the sdc without set_driving_cell and set_load is read.
 set source [open constraints/obb_func.sdc]
 set text [read $source]
 close $source
 regsub -all -line {^set_driving_cell .*$} $text {} text
+regsub -all -line {^set_load .*$} $text {} text
 set copy [open $view_dir/obb_func_undriven.sdc w]
 puts -nonewline $copy $text
 close $copy

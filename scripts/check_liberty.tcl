@@ -2,6 +2,9 @@ set corner $::env(LIBERTY_CORNER)
 set model_file $::env(LIBERTY_MODEL)
 set database $::env(LIBERTY_DB)
 set parasitics $::env(LIBERTY_SPEF)
+# a load that the top puts on every output, in fF: with none the whole model is compared,
+# with one only its clock-to-output tables, read at the pin capacitance and that load
+set top_load [expr {[info exists ::env(LIBERTY_TOP_LOAD)] ? $::env(LIBERTY_TOP_LOAD) : 0}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set process [dict get {slow SS typical TT fast FF} $corner]
 
@@ -10,9 +13,12 @@ set process [dict get {slow SS typical TT fast FF} $corner]
 # own table is linear too
 set tolerance 1.0
 
-# an excess of the clock-to-output is pessimistic for setup at the top, and the early
-# clock-to-output is stated for hold, so only the excess is bounded more loosely
-set output_excess 20.0
+# the clock-to-output has the same bound: the model has one table, which a top reads for
+# hold too, so an excess is optimistic there. with a load at the top the model may lie
+# below the block's timing by the elmore delay of that load through the block's wire from
+# the driver to the pin, as well: the table is the output driver's delay into a lumped
+# load and leaves that wire out (dma_tag[4] at SS: 3.7 ps below with 5 fF, its port
+# buffer 63 um from its pin)
 set failures 0
 
 proc report {status name message} {
@@ -24,8 +30,8 @@ proc report {status name message} {
 }
 
 proc finish {} {
-    global failures corner
-    puts "liberty check $corner: [expr {$failures ? "FAIL" : "PASS"}]"
+    global failures corner top_load
+    puts "liberty check $corner, top load $top_load fF: [expr {$failures ? "FAIL" : "PASS"}]"
     exit [expr {$failures ? 1 : 0}]
 }
 
@@ -108,6 +114,89 @@ proc at_load {table load} {
     return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
+# resistance of the block's wire from the driver to each output pin, in ohm, from the spef:
+# the sum along the resistor tree's path between the net's driver and its port node
+proc port_resistances {file} {
+    set source [open $file]
+    set names {}
+    set found {}
+    set section ""
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> index name] && $section eq ""} {
+            dict set names *$index $name
+            continue
+        }
+        if {[regexp {^\*D_NET } $line]} {
+            set section conn
+            set port ""
+            set driver ""
+            set edges {}
+        } elseif {$line eq "*CONN" || $line eq "*CAP"} {
+            set section [string tolower [string range $line 1 end]]
+        } elseif {$line eq "*RES"} {
+            set section res
+        } elseif {$line eq "*END"} {
+            if {$port ne "" && $driver ne ""} {
+                # depth-first walk from the driver over the resistor tree
+                set stack [list [list $driver 0.0]]
+                set seen [dict create $driver 1]
+                set resistance ""
+                while {[llength $stack]} {
+                    lassign [lindex $stack end] node sum
+                    set stack [lrange $stack 0 end-1]
+                    if {$node eq $port} {
+                        set resistance $sum
+                        break
+                    }
+                    foreach {next value} [expr {[dict exists $edges $node] ? [dict get $edges $node] : {}}] {
+                        if {![dict exists $seen $next]} {
+                            dict set seen $next 1
+                            lappend stack [list $next [expr {$sum + $value}]]
+                        }
+                    }
+                }
+                if {$resistance ne ""} {
+                    dict set found $port $resistance
+                }
+            }
+            set section none
+        } elseif {$section eq "conn"} {
+            if {[regexp {^\*P (\S+) O} $line -> name]} {
+                set port $name
+            } elseif {[regexp {^\*I (\S+) O} $line -> name]} {
+                set driver $name
+            }
+        } elseif {$section eq "res" && [regexp {^\d+ (\S+) (\S+) ([0-9.eE+-]+)} $line -> from to value]} {
+            dict lappend edges $from $to $value
+            dict lappend edges $to $from $value
+        }
+    }
+    close $source
+    # ports are written by name, pins through the name map
+    set resolved {}
+    dict for {port value} $found {
+        dict set resolved [expr {[dict exists $names $port] ? [dict get $names $port] : $port}] $value
+    }
+    return $resolved
+}
+
+set resistances [expr {$top_load > 0 ? [port_resistances $parasitics] : {}}]
+
+# the shortfall allowed below the block's timing on an output: the tolerance, and with a
+# load at the top the elmore delay of that load through the port's wire (ohm times fF in
+# fs, so a thousandth of it in ps)
+proc wire_shortfall {port} {
+    global tolerance top_load resistances
+    if {$top_load == 0} {
+        return $tolerance
+    }
+    if {![dict exists $resistances $port]} {
+        report FAIL spef "$port has no wire from its driver in the spef"
+        return $tolerance
+    }
+    return [expr {$tolerance + [dict get $resistances $port] * $top_load / 1000.0}]
+}
+
 # design and parasitics
 source $platform_dir/liberty_suppressions.tcl
 set library_dates {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
@@ -125,11 +214,21 @@ if {[catch {
     finish
 }
 
-# functional constraints without drivers, as the model was written
+# functional constraints without drivers and loads, as the model was written, or with the
+# top's load in place of the sdc's. the load stands where the sdc sets its own, ahead of
+# the first timing update, which the sdc's at_mean_arrival makes: a load set after an
+# update takes the place of the net's extracted parasitics instead of adding to them
+# (scan_out[7] at SS: 5.29 fF with the wire when set ahead, 5.00 fF and no wire delay
+# when set after an update)
 set source [open constraints/obb_func.sdc]
 set text [read $source]
 close $source
 regsub -all -line {^set_driving_cell .*$} $text {} text
+set top_load_line [expr {$top_load > 0 ? "set_load $top_load \[all_outputs\]" : ""}]
+if {[regsub -all -line {^set_load .*$} $text $top_load_line text] != 1} {
+    report FAIL read "constraints/obb_func.sdc does not set one output load"
+    finish
+}
 set copy [file tempfile undriven .sdc]
 puts -nonewline $copy $text
 close $copy
@@ -152,7 +251,9 @@ foreach port [get_ports *] {
         continue
     }
     if {[get_property $port direction] eq "input"} {
-        lappend inputs $port
+        if {$top_load == 0} {
+            lappend inputs $port
+        }
     } else {
         lappend outputs $port
     }
@@ -231,16 +332,15 @@ dict for {name direction} $directions {
 # timing without them. the derated timing gives the share of on-chip variation.
 # a clock-to-output table is indexed by the whole load of the block's driver, of which the
 # output pin's capacitance is the block's own net, and a timer at the top adds the load
-# outside to it. the table is read at the pin capacitance alone: with the spef read, the
-# block's own timing gives the same arrival with the sdc's 5 fF on a port as with none
-# (scan_out[7] at 528.8 ps at SS on run 26's database, in either order of spef and sdc).
+# outside to it. the table is read at the pin capacitance and the top's load.
+set kinds [expr {$top_load == 0 ? {setup hold output} : {output}}]
 set compared 0
 set worst [dict create setup {0 -} hold {0 -} output {0 -}]
 set variation [dict create setup {0 -} hold {0 -} output {0 -}]
 set offenders {}
 set summary {}
 foreach name [lsort -dictionary [lsort -unique [concat [dict keys $plain] [dict keys $model]]]] {
-    foreach kind {setup hold output} {
+    foreach kind $kinds {
         set clocks [lsort -unique [concat \
             [expr {[dict exists $plain $name $kind] ? [dict keys [dict get $plain $name $kind]] : {}}] \
             [expr {[dict exists $model $name $kind] ? [dict keys [dict get $model $name $kind]] : {}}]]]
@@ -263,12 +363,12 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $plain] [dict 
                         lappend offenders "$name has a clock-to-output table but no pin capacitance in the model"
                         continue
                     }
-                    set value [at_load $value [dict get $capacitances $name]]
+                    set value [at_load $value [expr {[dict get $capacitances $name] + $top_load}]]
                 }
                 incr compared
                 set difference [expr {$value - $sta}]
-                set limit [expr {$kind eq "output" ? $output_excess : $tolerance}]
-                if {$difference < -$tolerance || $difference > $limit} {
+                set shortfall [expr {$kind eq "output" ? [wire_shortfall $name] : $tolerance}]
+                if {$difference < -$shortfall || $difference > $tolerance} {
                     lappend offenders [format "%s %s %s to %s: model %.2f ps, timing %.2f ps" $name $kind $rf $clock $value $sta]
                 }
                 if {abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
@@ -308,7 +408,11 @@ if {[llength $offenders]} {
 } elseif {$compared == 0} {
     report FAIL arcs "no arc was compared"
 } else {
-    report PASS arcs "$compared arcs of the model within $tolerance ps of the timing without derates, clock-to-output up to $output_excess ps above it"
+    if {$top_load == 0} {
+        report PASS arcs "$compared arcs of the model within $tolerance ps of the timing without derates"
+    } else {
+        report PASS arcs "$compared clock-to-output arcs with $top_load fF at the top within $tolerance ps of the timing without derates, or below it by no more than the wire's elmore share besides"
+    }
 }
 dict for {kind figure} $worst {
     lassign $figure difference where

@@ -1,0 +1,64 @@
+Timing models without the SDC's output load, and one make signoff from a clean checkout
+=======================================================================================
+
+The record of runs 39 to 48 listed that the block's timing on extracted parasitics gave the same arrival at an output with the SDC's 5 fF as with none, cause not found. This record finds that reading wrong, finds what the load did to the hand-off timing models instead, and gives the checks and figures of the models written again (run 50, on run 46's database ``build/flow/8_hold.odb``).
+
+The SDC's load in the block's timing
+------------------------------------
+
+Four OpenROAD sessions at SS on run 46's database and its SPEF, each reading the SPEF and the functional SDC once, with and without the SDC's ``set_load 5 [all_outputs]``, in either order, and no other load set (derated arrival at the output, ps)::
+
+    SPEF, then SDC           scan_out[7] 545.113   scan_out[4] 667.607   apb_ready 949.200   dma_tag[0] 667.753
+    SPEF, then SDC, no load  scan_out[7] 531.939   scan_out[4] 654.260   apb_ready 934.294   dma_tag[0] 650.839
+    SDC, then SPEF           scan_out[7] 545.113   scan_out[4] 667.607   apb_ready 949.200   dma_tag[0] 667.753
+    SDC, no load, then SPEF  scan_out[7] 531.939   scan_out[4] 654.260   apb_ready 934.294   dma_tag[0] 650.839
+
+The timing counts the 5 fF, on top of the extracted net (the port buffer of ``scan_out[7]`` drives 5.291 fF, 0.291 fF of it its own net, with 0.68 ps of wire delay). The earlier reading set loads by hand in one session after the SDC. Two behaviours of the timer make that misleading:
+
+- The SDC's ``at_mean_arrival`` updates the timing while the SDC is read, and a load set after an update takes the place of the net's extracted parasitics instead of adding to them. Set after an update, ``set_load 5`` gave the port buffer 5.000 fF and no wire delay (544.108 ps); ``set_load 20`` gave 20.000 fF and no wire delay.
+- In a session whose SDC had set 5 fF, a later ``set_load 0`` on the port changed nothing: the port buffer kept 5.291 fF with the wire, and the port 545.11 ps. Set to 0 and then to 5, as the earlier reading did, the arrival stays the same.
+
+The clock-to-output tables
+--------------------------
+
+``write_timing_model`` ran on the SDC with its 5 fF, and each clock-to-output table kept that load: the table read at the output pin's capacitance, which is the block's own net behind the port, gave the block's arrival with the 5 fF (``scan_out[7]`` rise at SS without derates)::
+
+    model table at the pin capacitance (0.291 fF)     464.565 ps
+    block's timing with the SDC's 5 fF                 464.565 ps
+    block's timing with no load                        450.053 ps
+
+A top adds its own load to the pin capacitance, so it counted a load twice: late by some 15 ps at SS and 7 ps at FF, pessimistic for setup and, since the model's one table is read for hold as well, optimistic for hold at the top by as much. ``flow/views.tcl`` now strips the SDC's ``set_load`` as it strips ``set_driving_cell``. Written again from run 46's database, every table moved down by the load's delay (``scan_out[7]`` rise at SS: 468.000 ps at the first index of 1.44 fF before, 453.488 ps after). The abstract is unchanged (same file).
+
+The Liberty check
+-----------------
+
+``scripts/check_liberty.tcl`` reads the SDC without its load as well, and its clock-to-output bound is now 1 ps either way: the 20 ps that it allowed above the block's timing would have passed the models with the load in them, and an excess is optimistic for hold at the top. A second session at each corner puts 5 fF on every output, in the SDC's own line so that it comes ahead of the first update, and reads each table at the pin capacitance plus 5 fF. There the model may also lie below the block's timing by the Elmore delay of the load through the block's wire from the driver to the pin (the resistance along the wire, summed from the SPEF, times 5 fF), since the table is the driver's delay into a lumped load and leaves that wire out.
+
+The first session with 5 fF set the load after the SDC was read, so the wire was lost as above, and the check failed a correct model (570 of 1,402 arcs, the block 5 ps below the model on ``apb_rdata[2]``). With the load in the SDC's line, the block read 672.59 ps there against the model's 671.95 ps.
+
+Figures on run 46's database (run 50):
+
+======  ========  =====================================  ============================================
+Corner  Top load  Release 1.0 models                     Models written without the load
+======  ========  =====================================  ============================================
+SS      0         FAIL: 1,402 of 3,970 arcs, up to        PASS: 3,970 arcs, worst 0.001 ps
+                  +16.5 ps (``dma_tag[3]``)
+SS      5 fF      FAIL: 1,402 of 1,402 arcs, up to        PASS: worst 3.7 ps below (``dma_tag[4]``)
+                  +16.1 ps (``scan_out[15]``)
+TT      0         not run                                PASS: 3,970 arcs, worst 0.003 ps
+TT      5 fF      not run                                PASS: worst 4.2 ps below (``dma_tag[3]``)
+FF      0         not run                                PASS: 3,970 arcs, worst 0.001 ps
+FF      5 fF      not run                                PASS: worst 4.8 ps below (``dma_tdata[87]``)
+======  ========  =====================================  ============================================
+
+The release 1.0 models at SS are the bad input that the new bound must fail, and it fails them at both loads. ``make check-liberty-fault`` (the typical model in place of the slow one) still fails.
+
+The outputs with the largest shortfall have long wires between their port buffer and the pin. Of 702 output nets in the SPEF, 27 have over 1 kOhm and 126 over 500 Ohm: ``dma_tdata[87]`` 2.12 kOhm, ``dma_tag[4]`` 2.06 kOhm with its buffer 63 um from the pin, ``apb_ready`` 1.23 kOhm with its buffer 89 um from it, against 126 Ohm for ``scan_out[7]``, whose buffer sits about 2 um from its pin. The placer draws the port buffers towards their logic. The integration notes give the top the Elmore rule for these outputs. Moving the buffers to their pins would need the flow to run again and is not done.
+
+What changed
+------------
+
+- ``flow/views.tcl``: the timing models are written from the functional SDC without ``set_load``.
+- ``scripts/check_liberty.tcl``: the block's timing without the SDC's load, clock-to-output within 1 ps either way, and with ``LIBERTY_TOP_LOAD`` a clock-to-output comparison at that load with the wire's Elmore share allowed below.
+- ``Makefile``: ``make check-liberty`` runs both loads at the three corners, six sessions side by side.
+- ``views/``: the three models written again from run 46's database.

@@ -16,7 +16,8 @@ Nothing of the specification's targets is open. What is not done or stays weak:
 
 - `make signoff` has not run from a clean checkout in one go. Run 39 ran it from placement until it was stopped in the ECO round's detailed route for a change to the round. A second `make signoff` on the same build folder ran the ECO round and was stopped after its sign-off run (run 44), and the hold stage, the hand-off views, the sign-off run and the own checks then ran as separate make targets.
 - The hold stage closes the last 3.57 ps of hold, left by the ECO round on four APB read-data registers, by threshold flavour (37 cells slowed) where the paths have setup slack to spare. The ECO round's own estimate of a routed clock clone's effect was some 9 ps short.
-- The block's own timing on extracted parasitics gives the same output arrival with the SDC's 5 fF as with none, and sign-off reads timing the same way. Output slack at SS may be up to some 30 ps better than with that load. The cause is not found.
+- The timing models of release 1.0 held the SDC's 5 fF inside their clock-to-output tables, so that a top adding its own load counted it twice (up to 16.5 ps late at SS, which hides as much of a hold miss at the top). The models in `views/` are written without it since run 50, and `make check-liberty` now bounds the clock-to-output at 1 ps either way and checks it with 5 fF at the top too (`runs/11-models-and-clean-run.rst`). The earlier note that the block's timing ignored the 5 fF was a misreading: it does count it.
+- Some output port buffers sit far from their pins (`dma_tag[4]` 63 um, `apb_ready` 89 um; 27 output wires over 1 kOhm). With 5 fF at the top the models read up to 3.7, 4.2 and 4.8 ps early at SS, TT and FF, within the wires' Elmore share, which the integration notes ask the top to add.
 - The clock tree's spread is not reduced, the longest nets take M2 to M4 (M7 carries about 1 mm of signal wire), and the own IR maps treat each macro as one node.
 
 | Target | Limit | Measured | Source | State |
@@ -32,7 +33,7 @@ Nothing of the specification's targets is open. What is not done or stays weak:
 | SLVT share | at most 28% of cells | 1.60% | `make check-vt` on run 46 | met |
 | Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.19% VDD (8.35 mV), 1.36% VSS (9.50 mV) at 96.40 mW, 1.25 times the workload's 58.76 mW and the macros' 18.36 mW; with pages 4 and 5 accessed, VSS 1.98% (13.86 mV); sign-off 0.95% and 1.09% at 1.0 times | `make ir-maps` and `flow/ir.tcl` with `IR_ACTIVE_PAGES` on run 46 with run 48's power table; signoff ir at 1.0 times, run 48 | met |
 | Reserved M7 tracks | nothing of the block on them | clear: 745 signal and 56,910 supply shapes on M7, V6 and V7 and 209 GDS polygons, none in the 1,530 reserved windows; abstract: every reserved track open | `make check-m7`, `make check-abstract` on run 46 | met |
-| Hand-off timing models | within the stated tolerance of the block's own timing | SS, TT and FF pass: 3,970 arcs each, setup and hold within 0.003 ps, clock-to-output within 0.001 ps at each output pin's own capacitance | `make check-liberty` on run 46's views | met |
+| Hand-off timing models | within the stated tolerance of the block's own timing | SS, TT and FF pass: 3,970 arcs each within 1 ps (worst 0.003 ps) with no load at the top; with 5 fF every clock-to-output within 1 ps above and the wire's Elmore share below (worst 3.7, 4.2 and 4.8 ps below) | `make check-liberty` on run 50's views | met |
 | Coverage | 90% of lines and branches | 100% and 100% (877 lines, 451 branches) | signoff coverage, run 48 | met |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, run 48 | met |
 | Equivalence, gate-level runs, LVS, routing, power | signoff | pass; power 77.12 mW on the workload at TT | run 48 | met |
