@@ -62,3 +62,29 @@ What changed
 - ``scripts/check_liberty.tcl``: the block's timing without the SDC's load, clock-to-output within 1 ps either way, and with ``LIBERTY_TOP_LOAD`` a clock-to-output comparison at that load with the wire's Elmore share allowed below.
 - ``Makefile``: ``make check-liberty`` runs both loads at the three corners, six sessions side by side.
 - ``views/``: the three models written again from run 46's database.
+
+One make signoff from a clean checkout
+--------------------------------------
+
+Run 51 is ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` in a fresh clone of the repository under ``/var/cache``, with an empty build folder, an empty ``HOME`` and only ``PATH`` set. It started at 23:18 on commit 236d11d and ended at 03:32 with exit status 0. At 00:42, during the route stage's detailed route, the clone was moved forward to commit c203896. That commit changes no input of the stages up to the hold stage: the finish stage's views, of which the ECO round reads only the SPEF, were written at 01:11 with its ``flow/views.tcl``, and the hand-off views, sign-off and the own checks all ran on it. The run is therefore that of a clean checkout of c203896.
+
+======================  =============  ===============================================================
+Stage                   Ended          Result
+======================  =============  ===============================================================
+Synthesis to scan       23:20          50,668 cells
+Placement               23:27          52,329 cells, setup +74.0 ps, hold +0.46 ps (as run 39)
+Clock tree              23:30
+Route stage             01:10          global route as run 39 (892,438 um, no overflow); detailed route
+                                       1 h 25 min, peak 37.2 GB, 0 markers, 791,373 um
+Finish, views           01:15
+ECO round               02:35          log as run 43 apart from times; 710 nets rerouted in 1 h 11 min,
+                                       peak 38.7 GB, 0 markers
+Hold stage              02:38          28 and 9 cells swapped, as run 46; own view +52.0 / +5.0 ps
+Hand-off views          02:48          models, abstract and SDC equal to the committed ones
+Sign-off                03:14          ``SIGNOFF PASS obb: 28 passed``, lock not applicable
+Own checks, IR maps     03:32          all pass
+======================  =============  ===============================================================
+
+Every stage's log equals that of runs 39, 43 and 46 apart from times and the order of a few lines, and the final DEF equals run 46's apart from its date. The sign-off run's figures and worst paths are those of run 48: setup +31.4 ps at SS, hold +6.0, +6.2 and +5.0 ps (functional) and +5.6, +6.2 and +5.0 ps (shift) at SS, TT and FF, power 77.12 mW, IR 1.09%, 791,048 um of wire; ``--record`` rewrote ``runs/signoff.csv`` unchanged. Its lock check had nothing to compare, since the clone has no lock beside it; ``signoff lock`` in the project's own checkout passed at the session's start, on the same limits file.
+
+The own checks in the run: M7 reservation, SLVT share (1.60%), utilization (48.90% and 54.35%), four-state simulation, scan shift through 16 chains, the six Liberty sessions (as in the table above, run 50), the abstract, the floorplan and scan check, and the IR maps (VDD 1.19%, VSS 1.36% at 96.40 mW), which rewrote ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` unchanged. ``make faults`` is not part of ``make signoff`` and did not run here; ``check-liberty-fault`` ran on run 46's database with the new check and failed as it must (3,927 of 3,970 arcs).

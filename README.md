@@ -4,17 +4,17 @@
 
 ![layout](doc/layout.png)
 
-The picture is the final design, the hold stage's database of run 46 (`build/flow/8_hold.odb`, commit f891f01), drawn by `make picture` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey. `doc/congestion.png` shows the track use per tile at the route stage's last global route (run 39), `doc/bumps.png` the bump map, `doc/ir_vdd.png` and `doc/ir_vss.png` the static drop at 1.25 times the peak workload's power, and `runs/paths.txt` the worst setup and hold path of each mode and corner of sign-off run 48.
+The picture is the final design, the hold stage's database (`build/flow/8_hold.odb`) of run 46, which run 51 rebuilt from a clean checkout with the same DEF, drawn by `make picture` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey. `doc/congestion.png` shows the track use per tile at the route stage's last global route (run 39), `doc/bumps.png` the bump map, `doc/ir_vdd.png` and `doc/ir_vss.png` the static drop at 1.25 times the peak workload's power, and `runs/paths.txt` the worst setup and hold path of each mode and corner of run 51's sign-off.
 
 ## Status
 
-The design is **signed off**, and release 1.0 is commit 6c283eb: sign-off run 48 ended `SIGNOFF PASS obb: 29 passed; not applicable: frozen, antenna, levels, faults, record`, in both modes at SS, TT and FF, and every own check passes on the final database. RTL freeze is declared: the RTL of commit 3f330c8, the page count of six and the outline of 293.76 by 183.6 um are fixed, and the outline is one of the specification's locked limits.
+The design is **signed off**. One `make signoff` from a clean checkout of commit c203896 (run 51: every stage from synthesis through the ECO round and the hold stage, the hand-off views, the whole sign-off run with `--record`, and the own checks) ended `SIGNOFF PASS obb: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` in both modes at SS, TT and FF, and every own check passed. Its lock check had nothing to compare in the clone, and `signoff lock` passes in this checkout. RTL freeze is declared: the RTL of commit 3f330c8, the page count of six and the outline of 293.76 by 183.6 um are fixed, and the outline is one of the specification's locked limits.
 
-The final design comes from the flow of this revision in four parts. Run 39 (`make signoff THREADS=8`, commit bf28ad1) placed the design with every scan port buffered, built the tree, routed it (no DRC marker, 1 h 27 min at a peak of 37.3 GB) and wrote the finish stage. Run 43 (commit 5b70255, a second `make signoff` on the same build folder) is the ECO round, which now gives the nets that it adds or changes placement estimates and puts a delay cell on any hold endpoint that its repair leaves (`runs/10-eco-parasitics.rst`). Run 46 (commit f891f01, `make hold handoff`) is a last hold stage that swaps 37 cells to a slower threshold flavour without routing, and `make handoff` and `make update-views` wrote the views. Sign-off run 48 (`signoff run signoff/obb.toml -j 8 --record`, which wrote `runs/signoff.csv`) judged the hold stage's database and GDS in both modes at all three corners.
+Run 51 took 4 h 14 min on 8 threads, 1 h 25 min of it in the route stage's detailed route (peak 37.2 GB) and 1 h 11 min in the ECO round's. Its stage logs equal those of runs 39, 43 and 46, which built the design step by step, and its figures equal those of sign-off run 48 (`runs/11-models-and-clean-run.rst`). Release 1.0 (commit 6c283eb) handed over timing models that held the SDC's output load. The models were written again without it (run 50), and run 51 rebuilt them equal to the committed ones.
 
 Nothing of the specification's targets is open. What is not done or stays weak:
 
-- `make signoff` has not run from a clean checkout in one go. Run 39 ran it from placement until it was stopped in the ECO round's detailed route for a change to the round. A second `make signoff` on the same build folder ran the ECO round and was stopped after its sign-off run (run 44), and the hold stage, the hand-off views, the sign-off run and the own checks then ran as separate make targets.
+- Run 51 started on commit 236d11d and was moved to c203896 during the route stage, before any stage that reads the change (the models, their check and records).
 - The hold stage closes the last 3.57 ps of hold, left by the ECO round on four APB read-data registers, by threshold flavour (37 cells slowed) where the paths have setup slack to spare. The ECO round's own estimate of a routed clock clone's effect was some 9 ps short.
 - The timing models of release 1.0 held the SDC's 5 fF inside their clock-to-output tables, so that a top adding its own load counted it twice (up to 16.5 ps late at SS, which hides as much of a hold miss at the top). The models in `views/` are written without it since run 50, and `make check-liberty` now bounds the clock-to-output at 1 ps either way and checks it with 5 fF at the top too (`runs/11-models-and-clean-run.rst`). The earlier note that the block's timing ignored the 5 fF was a misreading: it does count it.
 - Some output port buffers sit far from their pins (`dma_tag[4]` 63 um, `apb_ready` 89 um; 27 output wires over 1 kOhm). With 5 fF at the top the models read up to 3.7, 4.2 and 4.8 ps early at SS, TT and FF, within the wires' Elmore share, which the integration notes ask the top to add.
@@ -22,24 +22,24 @@ Nothing of the specification's targets is open. What is not done or stays weak:
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sustained throughput within an orbit block | at least 64 in 66 beats a cycle (0.9696) | 0.9846 | signoff bench `test=workload`, run 48 | met |
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 | +31.4 ps (ingress clock gate's enable from `agg_tvalid`); shift mode +837.2 ps | signoff slack, run 48 | met |
-| Hold at SS, TT and FF, both modes | slack at least 0 | functional +6.0, +6.2 and +5.0 ps; shift +5.6, +6.2 and +5.0 ps at SS, TT and FF | signoff slack, run 48 | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | no pin over a limit; every switching port buffered | signoff electrical, run 48 | met |
-| Clock-pin slew at TT, port-register skew | at most 60 ps; within 50 ps of the mean | none over 60 ps, worst 39.9 ps; port-register skew 38.6, 29.5 and 24.3 ps at SS, TT and FF | signoff clocks, run 48 | met |
-| Cells | about 48,000 planned, at most 96,000 | 50,668 synthesized, 64,026 routed | signoff size, run 48; `make check-vt` on run 46 | met |
-| Outline | at most 53,935 um2 (293.76 by 183.6 um) | 53,934 um2 | signoff goals, run 48 | met |
-| Starting utilization | 50% | 48.9% at the floorplan (54.35% routed) | `make check-util` on run 46 | met |
-| SLVT share | at most 28% of cells | 1.60% | `make check-vt` on run 46 | met |
-| Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.19% VDD (8.35 mV), 1.36% VSS (9.50 mV) at 96.40 mW, 1.25 times the workload's 58.76 mW and the macros' 18.36 mW; with pages 4 and 5 accessed, VSS 1.98% (13.86 mV); sign-off 0.95% and 1.09% at 1.0 times | `make ir-maps` and `flow/ir.tcl` with `IR_ACTIVE_PAGES` on run 46 with run 48's power table; signoff ir at 1.0 times, run 48 | met |
-| Reserved M7 tracks | nothing of the block on them | clear: 745 signal and 56,910 supply shapes on M7, V6 and V7 and 209 GDS polygons, none in the 1,530 reserved windows; abstract: every reserved track open | `make check-m7`, `make check-abstract` on run 46 | met |
-| Hand-off timing models | within the stated tolerance of the block's own timing | SS, TT and FF pass: 3,970 arcs each within 1 ps (worst 0.003 ps) with no load at the top; with 5 fF every clock-to-output within 1 ps above and the wire's Elmore share below (worst 3.7, 4.2 and 4.8 ps below) | `make check-liberty` on run 50's views | met |
-| Coverage | 90% of lines and branches | 100% and 100% (877 lines, 451 branches) | signoff coverage, run 48 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, run 48 | met |
-| Equivalence, gate-level runs, LVS, routing, power | signoff | pass; power 77.12 mW on the workload at TT | run 48 | met |
-| DRC | no class of error beyond a stock block's | pass: the flow's deck, 258 rules; GDS matches the database | signoff drc, run 48 | met |
+| Sustained throughput within an orbit block | at least 64 in 66 beats a cycle (0.9696) | 0.9846 | signoff bench `test=workload`, run 51 | met |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 | +31.4 ps (ingress clock gate's enable from `agg_tvalid`); shift mode +837.2 ps | signoff slack, run 51 | met |
+| Hold at SS, TT and FF, both modes | slack at least 0 | functional +6.0, +6.2 and +5.0 ps; shift +5.6, +6.2 and +5.0 ps at SS, TT and FF | signoff slack, run 51 | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | no pin over a limit; every switching port buffered | signoff electrical, run 51 | met |
+| Clock-pin slew at TT, port-register skew | at most 60 ps; within 50 ps of the mean | none over 60 ps, worst 39.9 ps; port-register skew 38.6, 29.5 and 24.3 ps at SS, TT and FF | signoff clocks, run 51 | met |
+| Cells | about 48,000 planned, at most 96,000 | 50,668 synthesized, 64,026 routed | signoff size and `make check-vt`, run 51 | met |
+| Outline | at most 53,935 um2 (293.76 by 183.6 um) | 53,934 um2 | signoff goals, run 51 | met |
+| Starting utilization | 50% | 48.9% at the floorplan (54.35% routed) | `make check-util`, run 51 | met |
+| SLVT share | at most 28% of cells | 1.60% | `make check-vt`, run 51 | met |
+| Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.19% VDD (8.35 mV), 1.36% VSS (9.50 mV) at 96.40 mW, 1.25 times the workload's 58.76 mW and the macros' 18.36 mW; with pages 4 and 5 accessed, VSS 1.98% (13.86 mV); sign-off 0.95% and 1.09% at 1.0 times | `make ir-maps`, run 51; `flow/ir.tcl` with `IR_ACTIVE_PAGES` on run 46, whose DEF run 51 reproduced; signoff ir at 1.0 times, run 51 | met |
+| Reserved M7 tracks | nothing of the block on them | clear: 745 signal and 56,910 supply shapes on M7, V6 and V7 and 209 GDS polygons, none in the 1,530 reserved windows; abstract: every reserved track open | `make check-m7`, `make check-abstract`, run 51 | met |
+| Hand-off timing models | within the stated tolerance of the block's own timing | SS, TT and FF pass: 3,970 arcs each within 1 ps (worst 0.003 ps) with no load at the top; with 5 fF every clock-to-output within 1 ps above and the wire's Elmore share below (worst 3.7, 4.2 and 4.8 ps below) | `make check-liberty`, runs 50 and 51 | met |
+| Coverage | 90% of lines and branches | 100% and 100% (877 lines, 451 branches) | signoff coverage, run 51 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, run 51 | met |
+| Equivalence, gate-level runs, LVS, routing, power | signoff | pass; power 77.12 mW on the workload at TT | run 51 | met |
+| DRC | no class of error beyond a stock block's | pass: the flow's deck, 258 rules; GDS matches the database | signoff drc, run 51 | met |
 
-Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. Runs 39, 43 and 46 are the flow of commits bf28ad1 (placement to finish), 5b70255 (ECO round) and f891f01 (hold stage), and run 48 judged the hold stage's database and GDS with the sign-off configuration of this revision. The own checks on the final database (`make checks`, `make check-floorplan`, `make check-abstract`, `make check-liberty`) pass, and each of the eight fault cases of `make faults` failed its check. Release 1.0 is commit 6c283eb, the views, pending list and sign-off record of the hold stage's database on the flow of f891f01: `signoff run signoff/obb.toml --release` on it (run 49) ended `SIGNOFF PASS obb: 30 passed; not applicable: frozen, antenna, levels, faults`, the record check included. Later commits change only this file, the run records and the documents.
+Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. Run 51 is `make signoff` from a clean checkout of c203896, with the sign-off configuration of this revision, and its own checks (`make checks`, `make check-liberty`, `make check-abstract`, `make check-floorplan`, `make ir-maps`) pass. Each of the eight fault cases of `make faults` failed its check on run 46's database, and the Liberty check's fault case failed again with the new check (run 50). Release 1.0 is commit 6c283eb: `signoff run signoff/obb.toml --release` on it (run 49) ended `SIGNOFF PASS obb: 30 passed; not applicable: frozen, antenna, levels, faults`, the record check included.
 
 ## Building
 
