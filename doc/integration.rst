@@ -24,7 +24,7 @@ Bump map    ``flow/bumps.csv``                              Bump name, net, cent
 IR maps     ``doc/ir_vdd.png``, ``doc/ir_vss.png``          Static drop per rail at 1.25 times the peak workload's power
 ==========  ==============================================  ==================================================================
 
-The committed abstract and timing models were written by ``make handoff`` from ``build/flow/8_hold.odb``, the hold stage of run 46 (commit f891f01). That stage swaps cells to slower threshold flavours for hold on ``build/flow/7_eco.odb``, the routed database of the ECO round of run 43 (commit 5b70255), which was run on the placement, clock tree and route stage of run 39 (commit bf28ad1). Every figure below comes from that database and the hand-off views written from it, with the power table of sign-off run 48 for the power section. The abstract is that of release 1.0 (commit 6c283eb, which ``signoff run --release`` passed in run 49). The timing models were written again from the same database by ``flow/views.tcl`` without the SDC's output load (run 50), for the reason given under timing models. Run 51, one ``make signoff`` from a clean checkout, built the database again with the same DEF and every view equal to the committed ones.
+The committed abstract and timing models were written by ``make handoff`` from ``build/flow/8_hold.odb``, the hold stage of run 46 (commit f891f01). That stage swaps cells to slower threshold flavours for hold on ``build/flow/7_eco.odb``, the routed database of the ECO round of run 43 (commit 5b70255), which was run on the placement, clock tree and route stage of run 39 (commit bf28ad1). Every figure below comes from that database and the hand-off views written from it, with the power table of sign-off run 48 for the power section. The abstract is that of release 1.0 (commit 6c283eb, which ``signoff run --release`` passed in run 49). The timing models were written again from the same database by ``flow/views.tcl`` without the SDC's output load (run 50), for the reason given under timing models. Run 51, one ``make signoff`` from a clean checkout, built the database again with the same DEF and every view equal to the committed ones. These views are those of release 1.1, commit bc6d10f, which ``signoff run --release`` passed (run 52). Release 1.1 supersedes release 1.0.
 
 Outline and pins
 ----------------

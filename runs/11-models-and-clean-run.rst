@@ -88,3 +88,14 @@ Own checks, IR maps     03:32          all pass
 Every stage's log equals that of runs 39, 43 and 46 apart from times and the order of a few lines, and the final DEF equals run 46's apart from its date. The sign-off run's figures and worst paths are those of run 48: setup +31.4 ps at SS, hold +6.0, +6.2 and +5.0 ps (functional) and +5.6, +6.2 and +5.0 ps (shift) at SS, TT and FF, power 77.12 mW, IR 1.09%, 791,048 um of wire; ``--record`` rewrote ``runs/signoff.csv`` unchanged. Its lock check had nothing to compare, since the clone has no lock beside it; ``signoff lock`` in the project's own checkout passed at the session's start, on the same limits file.
 
 The own checks in the run: M7 reservation, SLVT share (1.60%), utilization (48.90% and 54.35%), four-state simulation, scan shift through 16 chains, the six Liberty sessions (as in the table above, run 50), the abstract, the floorplan and scan check, and the IR maps (VDD 1.19%, VSS 1.36% at 96.40 mW), which rewrote ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` unchanged. ``make faults`` is not part of ``make signoff`` and did not run here; ``check-liberty-fault`` ran on run 46's database with the new check and failed as it must (3,927 of 3,970 arcs).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit bc6d10f, the records of run 51 on the models of c203896. ``signoff run signoff/obb.toml --release -j 8`` ran on it in the project's own checkout, whose build folder was pointed at run 51's, so that the lock was compared too (run 52)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS obb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``.ci/run`` on a clean clone of bc6d10f, with an empty ``HOME`` and only ``PATH``, passed in 20 min 36 s beside that run.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, and run 11 for the first run of the second round, which the detailed router stopped with DRT-1231; neither script variant was committed. Run 15 is a variant of the page reader that was not committed. Runs 19 and 20 were stopped in the route stage after global route. Run 21 gives the slack at global route and went on to detailed route and the finish stage, and runs 22 and 23 judged its database. Sign-off rows give the worst hold of either mode. Run 24 gives the slack that the ECO round read on the views' parasitics before its repair; it was stopped in detailed routing. From run 25 on, every run uses 8 threads, make's default; run 25 gives the slack at the end of the route stage's global route, before detailed routing. Run 26 gives the hold that the ECO round's shift session read on its own extraction; the round reports in the shift mode, in which setup is met. Runs 27 and 28 judged run 26's database with the configuration of the commit that records them, run 27 with ``--record`` and a pending list without the electrical row. Runs 29 to 38 are trials on a copy of the checkout that decided the changes of runs 25 and later; they are numbered after run 28 because they were recorded after it. Runs 29 to 31 are the timing-driven placements that stalled (29, 30, stopped by hand) or skipped the design (31, GPL-0156); 32 is the two-pass placement that was committed. Run 33 is the tree built again on run 18's placement with and without ``-balance_levels`` (the same tree, no repair). Runs 34 to 37 are the route stage stopped at global route: 34 with hold repair on the live global route (stopped in the repair; the slack is before it), 35 with hold repair on the written-out parasitics and an incremental route after it (crashed in the legalizer; the slack is after the hold repair on those parasitics), 36 with a new global route after legalization, 37 with two repair passes (its slew misses and the scan_en tree cut at a delay cell led to commit 4d51611). Run 38 is the placement with the scan port buffers. Run 39 is ``make signoff`` from placement with the scan port buffers; it gives the slack at the end of the route stage's global route, and its ECO round was stopped in the shift session's detailed route, so that a change could join it. Runs 40 to 42 are trials of the ECO round's functional session on a copy of the checkout: 40 and 41 on run 26's finish database (40 stopped with EST-0104, 41 gives the slack in the session's own view after its setup repair), 42 on run 39's (hold in the session's own view). Run 43 is the ECO round on run 39's finish database, with the round's own extraction in the shift mode, and run 44 judged it with ``--record`` before the views were updated (rebuilt failed). Run 45 is a trial of the hold stage on a copy of run 43's database and run 46 the hold stage, whose row gives its own view in the functional mode. Run 47 judged run 46's database with the slack row of run 44 still in the pending list, and was stopped once its slack check had failed only that row, under which nothing failed any more. Run 48 repeated it with an empty pending list and ``--record``, with the configuration of the commit that records it. Run 49 is ``signoff run --release`` on commit 6c283eb, release 1.0. Run 50 is the timing models written again by ``flow/views.tcl`` of commit c203896 from run 46's database, with ``scripts/check_liberty.tcl`` on them and on the release 1.0 models, run by hand with the make target's settings. Run 51 is ``make signoff`` from a clean checkout, moved from commit 236d11d to c203896 before any stage that the change reads; its row gives its sign-off run.
+Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, and run 11 for the first run of the second round, which the detailed router stopped with DRT-1231; neither script variant was committed. Run 15 is a variant of the page reader that was not committed. Runs 19 and 20 were stopped in the route stage after global route. Run 21 gives the slack at global route and went on to detailed route and the finish stage, and runs 22 and 23 judged its database. Sign-off rows give the worst hold of either mode. Run 24 gives the slack that the ECO round read on the views' parasitics before its repair; it was stopped in detailed routing. From run 25 on, every run uses 8 threads, make's default; run 25 gives the slack at the end of the route stage's global route, before detailed routing. Run 26 gives the hold that the ECO round's shift session read on its own extraction; the round reports in the shift mode, in which setup is met. Runs 27 and 28 judged run 26's database with the configuration of the commit that records them, run 27 with ``--record`` and a pending list without the electrical row. Runs 29 to 38 are trials on a copy of the checkout that decided the changes of runs 25 and later; they are numbered after run 28 because they were recorded after it. Runs 29 to 31 are the timing-driven placements that stalled (29, 30, stopped by hand) or skipped the design (31, GPL-0156); 32 is the two-pass placement that was committed. Run 33 is the tree built again on run 18's placement with and without ``-balance_levels`` (the same tree, no repair). Runs 34 to 37 are the route stage stopped at global route: 34 with hold repair on the live global route (stopped in the repair; the slack is before it), 35 with hold repair on the written-out parasitics and an incremental route after it (crashed in the legalizer; the slack is after the hold repair on those parasitics), 36 with a new global route after legalization, 37 with two repair passes (its slew misses and the scan_en tree cut at a delay cell led to commit 4d51611). Run 38 is the placement with the scan port buffers. Run 39 is ``make signoff`` from placement with the scan port buffers; it gives the slack at the end of the route stage's global route, and its ECO round was stopped in the shift session's detailed route, so that a change could join it. Runs 40 to 42 are trials of the ECO round's functional session on a copy of the checkout: 40 and 41 on run 26's finish database (40 stopped with EST-0104, 41 gives the slack in the session's own view after its setup repair), 42 on run 39's (hold in the session's own view). Run 43 is the ECO round on run 39's finish database, with the round's own extraction in the shift mode, and run 44 judged it with ``--record`` before the views were updated (rebuilt failed). Run 45 is a trial of the hold stage on a copy of run 43's database and run 46 the hold stage, whose row gives its own view in the functional mode. Run 47 judged run 46's database with the slack row of run 44 still in the pending list, and was stopped once its slack check had failed only that row, under which nothing failed any more. Run 48 repeated it with an empty pending list and ``--record``, with the configuration of the commit that records it. Run 49 is ``signoff run --release`` on commit 6c283eb, release 1.0. Run 50 is the timing models written again by ``flow/views.tcl`` of commit c203896 from run 46's database, with ``scripts/check_liberty.tcl`` on them and on the release 1.0 models, run by hand with the make target's settings. Run 51 is ``make signoff`` from a clean checkout, moved from commit 236d11d to c203896 before any stage that the change reads; its row gives its sign-off run. Run 52 is ``signoff run --release`` on commit bc6d10f, release 1.1, in the project's checkout on run 51's build folder.
 
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
 Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    Cells       Record
@@ -57,4 +57,5 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 49    6c283eb   release       +31.4 ps    0          +5.0 ps   0         pass   64,026      10-eco-parasitics
 50    c203896   views         none        none       none      none      none   none        11-models-and-clean-run
 51    c203896   make signoff  +31.4 ps    0          +5.0 ps   0         pass   64,026      11-models-and-clean-run
+52    bc6d10f   release       +31.4 ps    0          +5.0 ps   0         pass   64,026      11-models-and-clean-run
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================

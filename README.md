@@ -8,9 +8,9 @@ The picture is the final design, the hold stage's database (`build/flow/8_hold.o
 
 ## Status
 
-The design is **signed off**. One `make signoff` from a clean checkout of commit c203896 (run 51: every stage from synthesis through the ECO round and the hold stage, the hand-off views, the whole sign-off run with `--record`, and the own checks) ended `SIGNOFF PASS obb: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` in both modes at SS, TT and FF, and every own check passed. Its lock check had nothing to compare in the clone, and `signoff lock` passes in this checkout. RTL freeze is declared: the RTL of commit 3f330c8, the page count of six and the outline of 293.76 by 183.6 um are fixed, and the outline is one of the specification's locked limits.
+The design is **signed off**, and release 1.1 is commit bc6d10f. One `make signoff` from a clean checkout of commit c203896 (run 51: every stage from synthesis through the ECO round and the hold stage, the hand-off views, the whole sign-off run with `--record`, and the own checks) ended `SIGNOFF PASS obb: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` in both modes at SS, TT and FF, and every own check passed. Its lock check had nothing to compare in the clone, and `signoff run signoff/obb.toml --release` on bc6d10f in this checkout, on run 51's build, ended `SIGNOFF PASS obb: 30 passed; not applicable: frozen, antenna, levels, faults`, the lock and the record included (run 52). RTL freeze is declared: the RTL of commit 3f330c8, the page count of six and the outline of 293.76 by 183.6 um are fixed, and the outline is one of the specification's locked limits.
 
-Run 51 took 4 h 14 min on 8 threads, 1 h 25 min of it in the route stage's detailed route (peak 37.2 GB) and 1 h 11 min in the ECO round's. Its stage logs equal those of runs 39, 43 and 46, which built the design step by step, and its figures equal those of sign-off run 48 (`runs/11-models-and-clean-run.rst`). Release 1.0 (commit 6c283eb) handed over timing models that held the SDC's output load. The models were written again without it (run 50), and run 51 rebuilt them equal to the committed ones.
+Run 51 took 4 h 14 min on 8 threads, 1 h 25 min of it in the route stage's detailed route (peak 37.2 GB) and 1 h 11 min in the ECO round's. Its stage logs equal those of runs 39, 43 and 46, which built the design step by step, and its figures equal those of sign-off run 48 (`runs/11-models-and-clean-run.rst`). Release 1.0 (commit 6c283eb) handed over timing models that held the SDC's output load. The models were written again without it (run 50), and run 51 rebuilt them equal to the committed ones. Release 1.1 carries them and supersedes release 1.0 for integration.
 
 Nothing of the specification's targets is open. What is not done or stays weak:
 
@@ -18,6 +18,8 @@ Nothing of the specification's targets is open. What is not done or stays weak:
 - The hold stage closes the last 3.57 ps of hold, left by the ECO round on four APB read-data registers, by threshold flavour (37 cells slowed) where the paths have setup slack to spare. The ECO round's own estimate of a routed clock clone's effect was some 9 ps short.
 - The timing models of release 1.0 held the SDC's 5 fF inside their clock-to-output tables, so that a top adding its own load counted it twice (up to 16.5 ps late at SS, which hides as much of a hold miss at the top). The models in `views/` are written without it since run 50, and `make check-liberty` now bounds the clock-to-output at 1 ps either way and checks it with 5 fF at the top too (`runs/11-models-and-clean-run.rst`). The earlier note that the block's timing ignored the 5 fF was a misreading: it does count it.
 - Some output port buffers sit far from their pins (`dma_tag[4]` 63 um, `apb_ready` 89 um; 27 output wires over 1 kOhm). With 5 fF at the top the models read up to 3.7, 4.2 and 4.8 ps early at SS, TT and FF, within the wires' Elmore share, which the integration notes ask the top to add.
+- The Liberty check's bound with a load at the top is the Elmore share of each port's wire, which is loose against what was measured (10.6 ps allowed and 4.8 ps found on `dma_tdata[87]` at FF).
+- `make faults` is not part of `make signoff` and was not run on run 51's database. It ran on run 46's, whose DEF is the same.
 - The clock tree's spread is not reduced, the longest nets take M2 to M4 (M7 carries about 1 mm of signal wire), and the own IR maps treat each macro as one node.
 
 | Target | Limit | Measured | Source | State |
@@ -39,7 +41,7 @@ Nothing of the specification's targets is open. What is not done or stays weak:
 | Equivalence, gate-level runs, LVS, routing, power | signoff | pass; power 77.12 mW on the workload at TT | run 51 | met |
 | DRC | no class of error beyond a stock block's | pass: the flow's deck, 258 rules; GDS matches the database | signoff drc, run 51 | met |
 
-Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. Run 51 is `make signoff` from a clean checkout of c203896, with the sign-off configuration of this revision, and its own checks (`make checks`, `make check-liberty`, `make check-abstract`, `make check-floorplan`, `make ir-maps`) pass. Each of the eight fault cases of `make faults` failed its check on run 46's database, and the Liberty check's fault case failed again with the new check (run 50). Release 1.0 is commit 6c283eb: `signoff run signoff/obb.toml --release` on it (run 49) ended `SIGNOFF PASS obb: 30 passed; not applicable: frozen, antenna, levels, faults`, the record check included.
+Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. Run 51 is `make signoff` from a clean checkout of c203896, with the sign-off configuration of this revision, and its own checks (`make checks`, `make check-liberty`, `make check-abstract`, `make check-floorplan`, `make ir-maps`) pass. Each of the eight fault cases of `make faults` failed its check on run 46's database, and the Liberty check's fault case failed again with the new check (run 50). Release 1.0 is commit 6c283eb: `signoff run signoff/obb.toml --release` on it (run 49) ended `SIGNOFF PASS obb: 30 passed; not applicable: frozen, antenna, levels, faults`, the record check included. Release 1.1 is commit bc6d10f (run 52, as above). Later commits change only this file, the run records and the integration notes.
 
 ## Building
 
