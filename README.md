@@ -19,7 +19,6 @@ Nothing of the specification's targets is open. What is not done or stays weak:
 - The timing models of release 1.0 held the SDC's 5 fF inside their clock-to-output tables, so that a top adding its own load counted it twice (up to 16.5 ps late at SS, which hides as much of a hold miss at the top). The models in `views/` are written without it since run 50, and `make check-liberty` now bounds the clock-to-output at 1 ps either way and checks it with 5 fF at the top too (`runs/11-models-and-clean-run.rst`). The earlier note that the block's timing ignored the 5 fF was a misreading: it does count it.
 - Some output port buffers sit far from their pins (`dma_tag[4]` 63 um, `apb_ready` 89 um; 27 output wires over 1 kOhm). With 5 fF at the top the models read up to 3.7, 4.2 and 4.8 ps early at SS, TT and FF, within the wires' Elmore share, which the integration notes ask the top to add.
 - The Liberty check's bound with a load at the top is the Elmore share of each port's wire, which is loose against what was measured (10.6 ps allowed and 4.8 ps found on `dma_tdata[87]` at FF).
-- `make faults` is not part of `make signoff` and was not run on run 51's database. It ran on run 46's, whose DEF is the same.
 - The clock tree's spread is not reduced, the longest nets take M2 to M4 (M7 carries about 1 mm of signal wire), and the own IR maps treat each macro as one node.
 
 | Target | Limit | Measured | Source | State |
@@ -41,7 +40,7 @@ Nothing of the specification's targets is open. What is not done or stays weak:
 | Equivalence, gate-level runs, LVS, routing, power | signoff | pass; power 77.12 mW on the workload at TT | run 51 | met |
 | DRC | no class of error beyond a stock block's | pass: the flow's deck, 258 rules; GDS matches the database | signoff drc, run 51 | met |
 
-Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. Run 51 is `make signoff` from a clean checkout of c203896, with the sign-off configuration of this revision, and its own checks (`make checks`, `make check-liberty`, `make check-abstract`, `make check-floorplan`, `make ir-maps`) pass. Each of the eight fault cases of `make faults` failed its check on run 46's database, and the Liberty check's fault case failed again with the new check (run 50). Release 1.0 is commit 6c283eb: `signoff run signoff/obb.toml --release` on it (run 49) ended `SIGNOFF PASS obb: 30 passed; not applicable: frozen, antenna, levels, faults`, the record check included. Release 1.1 is commit bc6d10f (run 52, as above). Later commits change only this file, the run records and the integration notes.
+Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. Run 51 is `make signoff` from a clean checkout of c203896, with the sign-off configuration of this revision, and its own checks (`make checks`, `make check-liberty`, `make check-abstract`, `make check-floorplan`, `make ir-maps`) pass. `make faults`, which is not part of `make signoff`, ran on run 51's database after it, and each of its eight fault cases failed its check (the Liberty case on 3,927 of 3,970 arcs). Release 1.0 is commit 6c283eb: `signoff run signoff/obb.toml --release` on it (run 49) ended `SIGNOFF PASS obb: 30 passed; not applicable: frozen, antenna, levels, faults`, the record check included. Release 1.1 is commit bc6d10f (run 52, as above). Later commits change only this file, the run records and the integration notes.
 
 ## Building
 
