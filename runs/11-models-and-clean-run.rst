@@ -16,7 +16,7 @@ Four OpenROAD sessions at SS on run 46's database and its SPEF, each reading the
 The timing counts the 5 fF, on top of the extracted net (the port buffer of ``scan_out[7]`` drives 5.291 fF, 0.291 fF of it its own net, with 0.68 ps of wire delay). The earlier reading set loads by hand in one session after the SDC. Two behaviours of the timer make that misleading:
 
 - The SDC's ``at_mean_arrival`` updates the timing while the SDC is read, and a load set after an update takes the place of the net's extracted parasitics instead of adding to them. Set after an update, ``set_load 5`` gave the port buffer 5.000 fF and no wire delay (544.108 ps); ``set_load 20`` gave 20.000 fF and no wire delay.
-- In a session whose SDC had set 5 fF, a later ``set_load 0`` on the port changed nothing: the port buffer kept 5.291 fF with the wire, and the port 545.11 ps. Set to 0 and then to 5, as the earlier reading did, the arrival stays the same.
+- In a session whose SDC had set 5 fF, a later ``set_load 0`` on the port changed nothing: the port buffer kept 5.291 fF with the wire, and the port 545.11 ps. Set to 0 and then to 5 in such a session, the arrival stays the same, which matches the earlier reading.
 
 The clock-to-output tables
 --------------------------
