@@ -51,7 +51,7 @@ FF      0         not run                                PASS: 3,970 arcs, worst
 FF      5 fF      not run                                PASS: worst 4.8 ps below (``dma_tdata[87]``)
 ======  ========  =====================================  ============================================
 
-The release 1.0 models at SS are the bad input that the new bound must fail, and it fails them at both loads. ``make check-liberty-fault`` (the typical model in place of the slow one) still fails.
+The release 1.0 models at SS are the bad input that the new bound must fail, and it fails them at both loads. ``make check-liberty-fault`` (the typical model in place of the slow one) still fails. Those models lie above the block's timing. The bound below, with its wire allowance, was seen to fail on the fast model read as the slow one with 5 fF at the top, on run 51's database (1,402 of 1,402 arcs, up to 419 ps below at ``apb_ready``); that case is not a make target.
 
 The outputs with the largest shortfall have long wires between their port buffer and the pin. Of 702 output nets in the SPEF, 27 have over 1 kOhm and 126 over 500 Ohm: ``dma_tdata[87]`` 2.12 kOhm, ``dma_tag[4]`` 2.06 kOhm with its buffer 63 um from the pin, ``apb_ready`` 1.23 kOhm with its buffer 89 um from it, against 126 Ohm for ``scan_out[7]``, whose buffer sits about 2 um from its pin. The placer draws the port buffers towards their logic. The integration notes give the top the Elmore rule for these outputs. Moving the buffers to their pins would need the flow to run again and is not done.
 
