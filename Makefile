@@ -156,9 +156,22 @@ $(FLOW)/8_hold.odb: $(FLOW)/hold.hash
 	$(RUN_OPENROAD) flow/hold_vt.tcl 2>&1 | tee $(FLOW)/8_hold_func.log; test $${PIPESTATUS[0]} -eq 0
 	HOLD_MODE=shift $(RUN_OPENROAD) flow/hold_vt.tcl 2>&1 | tee $(FLOW)/8_hold.log; test $${PIPESTATUS[0]} -eq 0
 
-# the design handed over and signed off: the hold stage's database and gds
-FINAL_DB := $(FLOW)/8_hold.odb
-FINAL_GDS := $(FLOW)/8_hold.gds
+# port eco on the hold stage's database: every signal port's first cell at its pin,
+# the changed nets routed again (functional session, then the shift session)
+ports_inputs := $(FLOW)/8_hold.odb $(FLOW)/8_hold.spef flow/load.tcl flow/settings.tcl flow/ports.tcl flow/stream.tcl constraints/obb_func.sdc constraints/obb_shift.sdc
+$(FLOW)/ports.hash: $(FLOW)/8_hold.odb
+.PHONY: ports
+ports: $(FLOW)/9_ports.odb
+$(FLOW)/9_ports.odb: $(FLOW)/ports.hash
+	$(RUN_OPENROAD) flow/ports.tcl 2>&1 | tee $(FLOW)/9_ports_func.log; test $${PIPESTATUS[0]} -eq 0
+	PORTS_MODE=shift $(RUN_OPENROAD) flow/ports.tcl 2>&1 | tee $(FLOW)/9_ports.log; test $${PIPESTATUS[0]} -eq 0
+
+# the base design, released as 1.1 and judged by signoff/obb.toml, and the design
+# handed over and signed off by signoff/obb_ports.toml: the port eco's database and gds
+BASE_DB := $(FLOW)/8_hold.odb
+FINAL_DB := $(FLOW)/9_ports.odb
+FINAL_GDS := $(FLOW)/9_ports.gds
+FINAL_SPEF := $(FLOW)/9_ports.spef
 
 # hand-off views of the final database: one session a corner, then one a mode
 # for its constraints, which reads every corner's parasitics
@@ -260,6 +273,25 @@ $(addprefix liberty-case-,$(LIBERTY_CASES)): liberty-case-%:
 check-abstract:
 	$(PYTHON) scripts/check_abstract.py $(HANDOFF)/obb.lef flow/bumps.csv
 
+# port wires: every signal port's wire from its pin to its first cell within the bound
+# (integration notes, "Port wires"), in the port eco's extraction
+PORT_WIRES_BOUND := 250
+PORT_WIRES_ARGS = PORT_WIRES_BOUND=$(PORT_WIRES_BOUND) PORT_WIRES_CLOCKS="clk pclk" PORT_WIRES_UNREAD="apb_prot*"
+.PHONY: check-port-wires check-port-wires-fault
+# (the stage writes the spef and def before it names its database)
+check-port-wires: $(FINAL_DB)
+	$(PORT_WIRES_ARGS) PORT_WIRES_SPEF=$(FINAL_SPEF) PORT_WIRES_DEF=$(FLOW)/9_ports.def tclsh scripts/check_port_wires.tcl
+
+# expected to fail on its bound: the base design's extraction, with its port cells where
+# placement left them. any other failure of the check passes this target, which the
+# faults target then reports.
+check-port-wires-fault: $(BASE_DB)
+	mkdir -p $(CHECKS)
+	$(PORT_WIRES_ARGS) PORT_WIRES_SPEF=$(FLOW)/8_hold.spef PORT_WIRES_DEF=$(FLOW)/8_hold.def \
+		tclsh scripts/check_port_wires.tcl > $(CHECKS)/port_wires_fault.txt; \
+		status=$$?; cat $(CHECKS)/port_wires_fault.txt; \
+		! { test $$status -ne 0 && grep -q '^FAIL [0-9]* signal ports over' $(CHECKS)/port_wires_fault.txt; }
+
 # expected to fail: the typical model stands in for the slow one
 check-liberty-fault:
 	mkdir -p $(CHECKS)
@@ -277,7 +309,7 @@ check-abstract-fault:
 .PHONY: faults
 faults:
 	@for target in check-floorplan-fault check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault \
-		check-liberty-fault check-abstract-fault; do \
+		check-liberty-fault check-abstract-fault check-port-wires-fault; do \
 		if $(MAKE) --no-print-directory $$target > $(CHECKS)/$$target.log 2>&1; then \
 			echo "FAIL $$target: the check passed on a bad input"; exit 1; \
 		else echo "PASS $$target: the check failed on its bad input"; fi; \
@@ -296,24 +328,36 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-run ir-maps ci ci-function ci-flow
 
 SIGNOFF_ARGS ?=
-signoff-run: $(FINAL_DB)
-	signoff run signoff/obb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+# both configurations side by side, each on half the jobs
+signoff-run: $(BASE_DB) $(FINAL_DB)
+	$(MAKE) --no-print-directory -k -O -j 2 signoff-run-obb signoff-run-obb_ports
+
+.PHONY: signoff-run-obb signoff-run-obb_ports
+signoff-run-obb signoff-run-obb_ports: signoff-run-%:
+	signoff run signoff/$*.toml -j $$(( $(SIGNOFF_JOBS) > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )) $(SIGNOFF_ARGS)
 
 # maps of the given database, which is not built here, so that a map never
-# starts the flow's stages
+# starts the flow's stages, with the instance power of the final design's sign-off
+# run and the macro budget of the shared configuration
 IR_DB ?= $(FINAL_DB)
 ir-maps:
-	IR_ODB=$(IR_DB) IR_DIR=build/ir $(RUN_OPENROAD) flow/ir.tcl
+	IR_ODB=$(IR_DB) IR_DIR=build/ir POWER_TABLE=build/signoff/obb_ports/power/instances.tsv \
+		SIGNOFF_CONFIG=signoff/obb.design.toml $(RUN_OPENROAD) flow/ir.tcl
 	cp build/ir/VDD.png doc/ir_vdd.png
 	cp build/ir/VSS.png doc/ir_vss.png
 
+# after the hand-off views, the two sign-off runs and the own checks go side by side;
+# the drop maps then take the final design's power from its sign-off run
+.PHONY: signoff-checks
 signoff: $(FINAL_DB)
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory check-liberty check-abstract
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory -k -O -j 2 signoff-run signoff-checks
 	$(MAKE) --no-print-directory ir-maps
+
+signoff-checks: $(FINAL_DB)
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory check-liberty check-abstract check-port-wires
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(FINAL_DB)
 
 # continuous integration: function checks, then the flow through placement
 ci: ci-function ci-flow
@@ -339,6 +383,13 @@ PICTURE_DB ?= $(FINAL_DB)
 picture:
 	MAP_DB=$(PICTURE_DB) MAP_OUT=build/map/instances.txt $(RUN_OPENROAD) scripts/unit_map.tcl
 	$(PYTHON_EXE) scripts/unit_map.py build/map/instances.txt doc/layout.png
+
+# port picture: each signal port's first cell in the base design and after the port eco
+.PHONY: port-picture
+port-picture:
+	MAP_DB=$(BASE_DB) MAP_OUT=build/map/ports_before.txt $(RUN_OPENROAD) scripts/port_cells.tcl
+	MAP_DB=$(FINAL_DB) MAP_OUT=build/map/ports_after.txt $(RUN_OPENROAD) scripts/port_cells.tcl
+	$(PYTHON_EXE) scripts/port_map.py build/map/ports_before.txt build/map/ports_after.txt doc/ports.png
 
 # bump map over the outline and macros of the given database
 BUMP_PICTURE_DB ?= $(FINAL_DB)

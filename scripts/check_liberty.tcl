@@ -114,70 +114,18 @@ proc at_load {table load} {
     return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# resistance of the block's wire from the driver to each output pin, in ohm, from the spef:
-# the sum along the resistor tree's path between the net's driver and its port node
+# resistance of the block's wire from the driver to each output pin, in ohm, from the spef
+# (scripts/port_wires.tcl)
+source [file join [file dirname [info script]] port_wires.tcl]
 proc port_resistances {file} {
-    set source [open $file]
-    set names {}
-    set found {}
-    set section ""
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\*(\d+) (\S+)$} $line -> index name] && $section eq ""} {
-            dict set names *$index $name
-            continue
-        }
-        if {[regexp {^\*D_NET } $line]} {
-            set section conn
-            set port ""
-            set driver ""
-            set edges {}
-        } elseif {$line eq "*CONN" || $line eq "*CAP"} {
-            set section [string tolower [string range $line 1 end]]
-        } elseif {$line eq "*RES"} {
-            set section res
-        } elseif {$line eq "*END"} {
-            if {$port ne "" && $driver ne ""} {
-                # depth-first walk from the driver over the resistor tree
-                set stack [list [list $driver 0.0]]
-                set seen [dict create $driver 1]
-                set resistance ""
-                while {[llength $stack]} {
-                    lassign [lindex $stack end] node sum
-                    set stack [lrange $stack 0 end-1]
-                    if {$node eq $port} {
-                        set resistance $sum
-                        break
-                    }
-                    foreach {next value} [expr {[dict exists $edges $node] ? [dict get $edges $node] : {}}] {
-                        if {![dict exists $seen $next]} {
-                            dict set seen $next 1
-                            lappend stack [list $next [expr {$sum + $value}]]
-                        }
-                    }
-                }
-                if {$resistance ne ""} {
-                    dict set found $port $resistance
-                }
-            }
-            set section none
-        } elseif {$section eq "conn"} {
-            if {[regexp {^\*P (\S+) O} $line -> name]} {
-                set port $name
-            } elseif {[regexp {^\*I (\S+) O} $line -> name]} {
-                set driver $name
-            }
-        } elseif {$section eq "res" && [regexp {^\d+ (\S+) (\S+) ([0-9.eE+-]+)} $line -> from to value]} {
-            dict lappend edges $from $to $value
-            dict lappend edges $to $from $value
+    set resistances {}
+    dict for {port wire} [spef_port_wires $file] {
+        lassign $wire direction ohm
+        if {$direction eq "O" && $ohm ne ""} {
+            dict set resistances $port $ohm
         }
     }
-    close $source
-    # ports are written by name, pins through the name map
-    set resolved {}
-    dict for {port value} $found {
-        dict set resolved [expr {[dict exists $names $port] ? [dict get $names $port] : $port}] $value
-    }
-    return $resolved
+    return $resistances
 }
 
 set resistances [expr {$top_load > 0 ? [port_resistances $parasitics] : {}}]
