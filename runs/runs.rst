@@ -1,61 +1,166 @@
 Runs
 ====
 
-Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless stated. Placement figures use ideal clocks and placement parasitics. Cells exclude macros, taps and fill. ECO rows give the figures of the round's own extraction after its detailed route; run 09 stands for the three incremental-route attempts, and run 11 for the first run of the second round, which the detailed router stopped with DRT-1231; neither script variant was committed. Run 15 is a variant of the page reader that was not committed. Runs 19 and 20 were stopped in the route stage after global route. Run 21 gives the slack at global route and went on to detailed route and the finish stage, and runs 22 and 23 judged its database. Sign-off rows give the worst hold of either mode. Run 24 gives the slack that the ECO round read on the views' parasitics before its repair; it was stopped in detailed routing. From run 25 on, every run uses 8 threads, make's default; run 25 gives the slack at the end of the route stage's global route, before detailed routing. Run 26 gives the hold that the ECO round's shift session read on its own extraction; the round reports in the shift mode, in which setup is met. Runs 27 and 28 judged run 26's database with the configuration of the commit that records them, run 27 with ``--record`` and a pending list without the electrical row. Runs 29 to 38 are trials on a copy of the checkout that decided the changes of runs 25 and later; they are numbered after run 28 because they were recorded after it. Runs 29 to 31 are the timing-driven placements that stalled (29, 30, stopped by hand) or skipped the design (31, GPL-0156); 32 is the two-pass placement that was committed. Run 33 is the tree built again on run 18's placement with and without ``-balance_levels`` (the same tree, no repair). Runs 34 to 37 are the route stage stopped at global route: 34 with hold repair on the live global route (stopped in the repair; the slack is before it), 35 with hold repair on the written-out parasitics and an incremental route after it (crashed in the legalizer; the slack is after the hold repair on those parasitics), 36 with a new global route after legalization, 37 with two repair passes (its slew misses and the scan_en tree cut at a delay cell led to commit 4d51611). Run 38 is the placement with the scan port buffers. Run 39 is ``make signoff`` from placement with the scan port buffers; it gives the slack at the end of the route stage's global route, and its ECO round was stopped in the shift session's detailed route, so that a change could join it. Runs 40 to 42 are trials of the ECO round's functional session on a copy of the checkout: 40 and 41 on run 26's finish database (40 stopped with EST-0104, 41 gives the slack in the session's own view after its setup repair), 42 on run 39's (hold in the session's own view). Run 43 is the ECO round on run 39's finish database, with the round's own extraction in the shift mode, and run 44 judged it with ``--record`` before the views were updated (rebuilt failed). Run 45 is a trial of the hold stage on a copy of run 43's database and run 46 the hold stage, whose row gives its own view in the functional mode. Run 47 judged run 46's database with the slack row of run 44 still in the pending list, and was stopped once its slack check had failed only that row, under which nothing failed any more. Run 48 repeated it with an empty pending list and ``--record``, with the configuration of the commit that records it. Run 49 is ``signoff run --release`` on commit 6c283eb, release 1.0. Run 50 is the timing models written again by ``flow/views.tcl`` of commit c203896 from run 46's database, with ``scripts/check_liberty.tcl`` on them and on the release 1.0 models, run by hand with the make target's settings. Run 51 is ``make signoff`` from a clean checkout, moved from commit 236d11d to c203896 before any stage that the change reads; its row gives its sign-off run. Run 52 is ``signoff run --release`` on commit bc6d10f, release 1.1, in the project's checkout on run 51's build folder.
+Setup and hold slack are at the slow corner (hold also at the fast one after the tree), in the functional mode unless a note states otherwise. Cells exclude macros, taps and fill.
 
-====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
-Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    Cells       Record
-====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
-01    0d13966   synthesis     none        none       none      none      none   49,980      01-first-synthesis
-02    02a5c45   placement     -286.9 ps   -102.7 ns  +0.3 ps   none      none   48,103      02-first-placement
-03    eeabefe   placement     +0.6 ps     0          +0.5 ps   none      none   47,917      02-first-placement
-04    d97ef54   placement     +1.6 ps     0          +0.3 ps   none      none   50,576      03-placement-repair-stall
-05    d97ef54   clock tree    -42.9 ps    -68.9 ps   +2.7 ps   none      none   59,957      04-first-full-pass
-06    d97ef54   global route  -35.0 ps    -143 ps    -16.2 ps  0         none   none        04-first-full-pass
-07    d97ef54   detail route  none        none       none      0         0      none        04-first-full-pass
-08    d97ef54   sign-off      -92.4 ps    -1.33 ns   -24.8 ps  0         open   61,128      05-first-signoff
-09    none      ECO attempts  none        none       none      stalled   none   none        06-eco-rounds
-10    4edbca8   ECO round 1   -315.4 ps   -5.90 ns   -70.1 ps  0         0      64,376      06-eco-rounds
-11    none      ECO round 2   none        none       none      0         stop   none        06-eco-rounds
-12    4f2288d   ECO round 2   -116.5 ps   -0.92 ns   -16.3 ps  0         0      65,795      06-eco-rounds
-13    4f2288d   sign-off      -116.5 ps   -0.84 ns   -16.3 ps  0         pass   65,795      07-second-signoff
-14    311dfe4   sign-off      -116.5 ps   -0.84 ns   -16.3 ps  0         pass   65,795      07-second-signoff
-15    none      bench         none        none       none      none      none   none        08-page-reader-and-outline
-16    3f330c8   bench         none        none       none      none      none   50,668      08-page-reader-and-outline
-17    dd89da5   clock tree    -25.0 ps    -45.2 ps   +3.4 ps   none      none   none        08-page-reader-and-outline
-18    085c3ad   clock tree    +1.9 ps     0          +4.7 ps   none      none   60,315      08-page-reader-and-outline
-19    085c3ad   global route  -163.6 ps   -16.6 ns   -34.0 ps  0         none   none        08-page-reader-and-outline
-20    085c3ad   global route  -89.2 ps    -670 ps    -0.7 ps   0         none   none        08-page-reader-and-outline
-21    231dd02   detail route  +3.7 ps     0          -0.7 ps   0         0      68,804      08-page-reader-and-outline
-22    231dd02   sign-off      -24.2 ps    -0.06 ns   -23.0 ps  0         pass   68,804      08-page-reader-and-outline
-23    f7869cb   sign-off      -24.2 ps    -0.06 ns   -23.0 ps  0         pass   68,804      08-page-reader-and-outline
-24    3c1daff   ECO           -10.2 ps    -12.5 ps   -1.6 ps   0         stop   none        08-page-reader-and-outline
-25    4d51611   detail route  -9.8 ps     -9.8 ps    -15.8 ps  0         0      none        09-closure
-26    39d134b   ECO           none        none       -4.7 ps   0         0      63,822      09-closure
-27    39d134b   sign-off      -8.6 ps     -0.18 ns   -4.7 ps   0         pass   63,822      09-closure
-28    39d134b   sign-off      -8.6 ps     -0.18 ns   -4.7 ps   0         pass   63,822      09-closure
-29    none      placement     none        none       none      none      none   none        09-closure
-30    none      placement     none        none       none      none      none   none        09-closure
-31    none      placement     none        none       none      none      none   none        09-closure
-32    1243480   placement     +74.0 ps    0          -3.7 ps   none      none   52,297      09-closure
-33    none      clock tree    -225.3 ps   -7.56 ns   -84.2 ps  none      none   none        09-closure
-34    none      global route  -43.6 ps    none       -89.4 ps  0         none   none        09-closure
-35    none      global route  -21.0 ps    none       -22.3 ps  0         none   none        09-closure
-36    none      global route  -9.96 ps    -9.96 ps   -13.4 ps  0         none   none        09-closure
-37    none      global route  -9.93 ps    -9.93 ps   -16.2 ps  0         none   none        09-closure
-38    c74a93f   placement     +74.0 ps    0          +0.5 ps   none      none   52,329      09-closure
-39    bf28ad1   global route  +12.5 ps    0          -26.2 ps  0         0      none        10-eco-parasitics
-40    none      ECO trial     none        none       none      none      none   none        10-eco-parasitics
-41    none      ECO trial     +39.6 ps    0          +5.0 ps   none      none   none        10-eco-parasitics
-42    none      ECO trial     +52.6 ps    0          none      none      none   none        10-eco-parasitics
-43    5b70255   ECO           none        none       -3.6 ps   0         0      64,026      10-eco-parasitics
-44    5b70255   sign-off      +31.4 ps    0          -3.6 ps   0         pass   64,026      10-eco-parasitics
-45    none      hold trial    +52.0 ps    0          +5.0 ps   none      none   none        10-eco-parasitics
-46    f891f01   hold stage    +52.0 ps    0          +5.0 ps   none      none   64,026      10-eco-parasitics
-47    f891f01   sign-off      +31.4 ps    0          +5.0 ps   none      stop   64,026      10-eco-parasitics
-48    f891f01   sign-off      +31.4 ps    0          +5.0 ps   0         pass   64,026      10-eco-parasitics
-49    6c283eb   release       +31.4 ps    0          +5.0 ps   0         pass   64,026      10-eco-parasitics
-50    c203896   views         none        none       none      none      none   none        11-models-and-clean-run
-51    c203896   make signoff  +31.4 ps    0          +5.0 ps   0         pass   64,026      11-models-and-clean-run
-52    bc6d10f   release       +31.4 ps    0          +5.0 ps   0         pass   64,026      11-models-and-clean-run
-====  ========  ============  ==========  =========  ========  ========  =====  ==========  ==================
+Area is the standard-cell area in um2, rounded to the whole um2. Like Cells, it leaves out the twelve fakeram7_64x256 macros, the tap and end-cap cells (TAPCELL_ASAP7_75t_L) and the fill and decap cells. Synthesis rows give the synthesized netlist's cell area. Sign-off rows give sign-off's placement figure ``cell_area_um2``, which leaves out fill, decap and taps. Placement, clock-tree and route rows give OpenROAD's design area (``report_design_area``) at the end of the stage, before fill, less the macros and the taps. That design area counts every instance: on the outline of runs 18 and later the floorplan's design area is 26,298 um2, which is the 7,476.4 um2 of cells, 148.7 um2 of taps and 18,673.2 um2 of macros that ``make check-util`` lists for the same floorplan. The macros take 18,673.2 um2, 12 times the 33.25 by 46.8 um of the macro's LEF; sign-off's ``macro_area_um2`` gives the same figure. A tap cell is 0.108 by 0.27 um in the cell library's LEF. The floorplan put in 5,174, 5,159 or 5,099 taps and end caps (150.9, 150.4 or 148.7 um2), as its log (TAP-0004 and TAP-0005) or the placer's fixed instances less the 12 macros give them. Each such row's note gives the design area and the tap count. OpenROAD prints the design area to the whole um2, so these rows are within 1 um2. A flow row whose own logs give no area gives the figure that a later check or sign-off run read on the database that the row wrote; its note names that run. ``none`` means that the run made no area or that no report of its area remains; the row's note says which.
+
+The Notes column gives the numbers of the notes under the table that apply to the row. Notes 1 to 4 apply to a class of rows. A new row takes those that apply to it and a note of its own, numbered after the last.
+
+====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
+Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    Cells       Area      Notes       Record
+====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
+01    0d13966   synthesis     none        none       none      none      none   49,980      7,061     5           01-first-synthesis
+02    02a5c45   placement     -286.9 ps   -102.7 ns  +0.3 ps   none      none   48,103      none      1, 6        02-first-placement
+03    eeabefe   placement     +0.6 ps     0          +0.5 ps   none      none   47,917      8,662     1, 7        02-first-placement
+04    d97ef54   placement     +1.6 ps     0          +0.3 ps   none      none   50,576      9,390     1, 8        03-placement-repair-stall
+05    d97ef54   clock tree    -42.9 ps    -68.9 ps   +2.7 ps   none      none   59,957      10,644    9           04-first-full-pass
+06    d97ef54   global route  -35.0 ps    -143 ps    -16.2 ps  0         none   none        none      10          04-first-full-pass
+07    d97ef54   detail route  none        none       none      0         0      none        10,764    11          04-first-full-pass
+08    d97ef54   sign-off      -92.4 ps    -1.33 ns   -24.8 ps  0         open   61,128      10,764    3           05-first-signoff
+09    none      ECO attempts  none        none       none      stalled   none   none        none      12          06-eco-rounds
+10    4edbca8   ECO round 1   -315.4 ps   -5.90 ns   -70.1 ps  0         0      64,376      none      2, 13       06-eco-rounds
+11    none      ECO round 2   none        none       none      0         stop   none        none      14          06-eco-rounds
+12    4f2288d   ECO round 2   -116.5 ps   -0.92 ns   -16.3 ps  0         0      65,795      11,200    2, 15       06-eco-rounds
+13    4f2288d   sign-off      -116.5 ps   -0.84 ns   -16.3 ps  0         pass   65,795      11,200    3           07-second-signoff
+14    311dfe4   sign-off      -116.5 ps   -0.84 ns   -16.3 ps  0         pass   65,795      none      3, 16       07-second-signoff
+15    none      bench         none        none       none      none      none   none        none      17          08-page-reader-and-outline
+16    3f330c8   bench         none        none       none      none      none   50,668      7,012     18          08-page-reader-and-outline
+17    dd89da5   clock tree    -25.0 ps    -45.2 ps   +3.4 ps   none      none   none        none      19          08-page-reader-and-outline
+18    085c3ad   clock tree    +1.9 ps     0          +4.7 ps   none      none   60,315      10,297    20          08-page-reader-and-outline
+19    085c3ad   global route  -163.6 ps   -16.6 ns   -34.0 ps  0         none   none        none      21          08-page-reader-and-outline
+20    085c3ad   global route  -89.2 ps    -670 ps    -0.7 ps   0         none   none        none      21          08-page-reader-and-outline
+21    231dd02   detail route  +3.7 ps     0          -0.7 ps   0         0      68,804      11,164    22          08-page-reader-and-outline
+22    231dd02   sign-off      -24.2 ps    -0.06 ns   -23.0 ps  0         pass   68,804      11,164    3, 23       08-page-reader-and-outline
+23    f7869cb   sign-off      -24.2 ps    -0.06 ns   -23.0 ps  0         pass   68,804      11,164    3, 23       08-page-reader-and-outline
+24    3c1daff   ECO           -10.2 ps    -12.5 ps   -1.6 ps   0         stop   none        none      24          08-page-reader-and-outline
+25    4d51611   detail route  -9.8 ps     -9.8 ps    -15.8 ps  0         0      none        10,295    25          09-closure
+26    39d134b   ECO           none        none       -4.7 ps   0         0      63,822      10,381    2, 26       09-closure
+27    39d134b   sign-off      -8.6 ps     -0.18 ns   -4.7 ps   0         pass   63,822      10,381    3, 27       09-closure
+28    39d134b   sign-off      -8.6 ps     -0.18 ns   -4.7 ps   0         pass   63,822      10,381    3, 27       09-closure
+29    none      placement     none        none       none      none      none   none        none      1, 4, 28    09-closure
+30    none      placement     none        none       none      none      none   none        none      1, 4, 28    09-closure
+31    none      placement     none        none       none      none      none   none        none      1, 4, 28    09-closure
+32    1243480   placement     +74.0 ps    0          -3.7 ps   none      none   52,297      8,830     1, 4, 29    09-closure
+33    none      clock tree    -225.3 ps   -7.56 ns   -84.2 ps  none      none   none        none      4, 30       09-closure
+34    none      global route  -43.6 ps    none       -89.4 ps  0         none   none        none      4, 31       09-closure
+35    none      global route  -21.0 ps    none       -22.3 ps  0         none   none        none      4, 31       09-closure
+36    none      global route  -9.96 ps    -9.96 ps   -13.4 ps  0         none   none        none      4, 31       09-closure
+37    none      global route  -9.93 ps    -9.93 ps   -16.2 ps  0         none   none        10,257    4, 31       09-closure
+38    c74a93f   placement     +74.0 ps    0          +0.5 ps   none      none   52,329      8,833     1, 4, 32    09-closure
+39    bf28ad1   global route  +12.5 ps    0          -26.2 ps  0         0      none        10,321    33          10-eco-parasitics
+40    none      ECO trial     none        none       none      none      none   none        none      34          10-eco-parasitics
+41    none      ECO trial     +39.6 ps    0          +5.0 ps   none      none   none        none      34          10-eco-parasitics
+42    none      ECO trial     +52.6 ps    0          none      none      none   none        none      34          10-eco-parasitics
+43    5b70255   ECO           none        none       -3.6 ps   0         0      64,026      10,404    2, 35       10-eco-parasitics
+44    5b70255   sign-off      +31.4 ps    0          -3.6 ps   0         pass   64,026      10,404    3, 35       10-eco-parasitics
+45    none      hold trial    +52.0 ps    0          +5.0 ps   none      none   none        none      36          10-eco-parasitics
+46    f891f01   hold stage    +52.0 ps    0          +5.0 ps   none      none   64,026      10,404    37          10-eco-parasitics
+47    f891f01   sign-off      +31.4 ps    0          +5.0 ps   none      stop   64,026      none      3, 38       10-eco-parasitics
+48    f891f01   sign-off      +31.4 ps    0          +5.0 ps   0         pass   64,026      10,404    3, 39       10-eco-parasitics
+49    6c283eb   release       +31.4 ps    0          +5.0 ps   0         pass   64,026      10,404    3, 40       10-eco-parasitics
+50    c203896   views         none        none       none      none      none   none        none      41          11-models-and-clean-run
+51    c203896   make signoff  +31.4 ps    0          +5.0 ps   0         pass   64,026      10,404    3, 42       11-models-and-clean-run
+52    bc6d10f   release       +31.4 ps    0          +5.0 ps   0         pass   64,026      10,404    3, 43       11-models-and-clean-run
+53    none      port ECO      +19.4 ps    0          +5.0 ps   none      none   none        none      44          12-port-eco
+54    none      port ECO      +45.9 ps    0          +5.0 ps   none      stop   none        none      45          12-port-eco
+55    4eb384d   port ECO      none        none       +0.8 ps   0         0      64,075      10,414    2, 46       12-port-eco
+56    4eb384d   sign-off      +32.3 ps    0          +0.8 ps   0         pass   64,075      10,414    3, 47       12-port-eco
+====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
+
+Notes
+-----
+
+1. Placement row: the figures use ideal clocks and placement parasitics.
+
+2. ECO row: the figures are those of the round's own extraction after its detailed route.
+
+3. Sign-off row: Hold is the worst hold of either mode, and Area is sign-off's own placement figure.
+
+4. Runs 29 to 38 are trials on a copy of the checkout that decided the changes of runs 25 and later. They are numbered after run 28 because they were recorded after it.
+
+5. Run 01. Area: the standard-cell area of the synthesized netlist in the record First synthesis of the full design (25,734 um2 with the macros, less 18,673 um2 for them). That record counts the twelve macros in this row's 49,980 cells.
+
+6. Run 02. No area: the run's logs are gone, and its record gives none.
+
+7. Run 03. Area: design area 27,486 um2 at the end of placement, less the macros and 5,174 taps.
+
+8. Run 04. Area: design area 28,214 um2 at the end of placement, less the macros and 5,159 taps.
+
+9. Run 05. Area: design area 29,468 um2 at the end of the tree stage's shift session, less the macros and 5,159 taps.
+
+10. Run 06. No area: the route stage of commit d97ef54 reports none, and no check read the design at global route. Run 07 gives the routed design's area.
+
+11. Run 07. Area: sign-off run 08's figure on this run's finished database. The route stage of commit d97ef54 reports no area.
+
+12. Run 09 stands for the three incremental-route attempts; their script variants were not committed. No area: none of the attempts finished.
+
+13. Run 10. No area: the round's logs are gone, and its record gives 54.29% utilization but no area.
+
+14. Run 11 is the first run of the second round, which the detailed router stopped with DRT-1231; its script variant was not committed. No area: the round reports none, and the run's logs are gone.
+
+15. Run 12. Area: sign-off run 13's figure on this round's database. The round reports no area.
+
+16. Run 14. No area: its sign-off report is gone, and its record gives none. It judged the same database as run 13.
+
+17. Run 15 is a variant of the page reader that was not committed. No area: its logs are gone, and its record gives none.
+
+18. Run 16. Cells and Area are those of the synthesis of commit 3f330c8. Area: the synthesized cell area, 7,012.12 um2, in the record Page reader change, new outline and the second full pass, section Channel registers and a split output register.
+
+19. Run 17. No area: its logs are gone, and its record gives none.
+
+20. Run 18. Area: design area 29,119 um2 at the end of the tree stage's shift session, less the macros and 5,099 taps.
+
+21. Runs 19 and 20 were stopped in the route stage after global route. No area: the route stage of their commit reports none.
+
+22. Run 21 gives the slack at global route and went on to detailed route and the finish stage. Area: ``make check-util`` on its finished database read 11,164.5 um2, and sign-off runs 22 and 23 read 11,164 um2. The record Closure: hold, slew, clock sinks, placement and the ECO round (section Placement) rounds it to 11,165 um2. The route stage of commit 231dd02 reports no area.
+
+23. Runs 22 and 23 judged run 21's database.
+
+24. Run 24 gives the slack that the ECO round read on the views' parasitics before its repair; it was stopped in detailed routing. No area: the round reports none.
+
+25. From run 25 on, every run uses 8 threads, make's default. Run 25 gives the slack at the end of the route stage's global route, before detailed routing. Area: design area 29,117 um2 at the same point, less the macros and 5,099 taps. Its record gives the 29,117 um2 as cell area; it includes the macros and taps.
+
+26. Run 26 gives the hold that the ECO round's shift session read on its own extraction; the round reports in the shift mode, in which setup is met. Area: ``make check-util`` on the round's database (10,380.6 um2), the figure that sign-off runs 27 and 28 read too. The round reports no area.
+
+27. Runs 27 and 28 judged run 26's database with the configuration of the commit that records them, run 27 with ``--record`` and a pending list without the electrical row.
+
+28. Runs 29 to 31 are the timing-driven placements that stalled (29, 30, stopped by hand) or skipped the design (31, GPL-0156). No area: 29 and 30 were stopped before the stage's reports, and the logs of all three are gone.
+
+29. Run 32 is the two-pass placement that was committed. Area: design area 27,652 um2 at the end of placement, less the macros and 5,099 taps.
+
+30. Run 33 is the tree built again on run 18's placement with and without ``-balance_levels`` (the same tree, no repair). No area: its logs are gone, and its record gives none.
+
+31. Runs 34 to 37 are the route stage stopped at global route: 34 with hold repair on the live global route (stopped in the repair; the slack is before it), 35 with hold repair on the written-out parasitics and an incremental route after it (crashed in the legalizer; the slack is after the hold repair on those parasitics), 36 with a new global route after legalization, 37 with two repair passes (its slew misses and the scan_en tree cut at a delay cell led to commit 4d51611). Area of run 37: design area 29,079 um2 at the end of the stage's global route, less the macros and 5,099 taps. No area for runs 34 to 36: 34 and 35 stopped before the stage reports one, and the logs of all three are gone.
+
+32. Run 38 is the placement with the scan port buffers. Area: design area 27,655 um2 at the end of placement, less the macros and 5,099 taps.
+
+33. Run 39 is ``make signoff`` from placement with the scan port buffers. It gives the slack at the end of the route stage's global route, and its ECO round was stopped in the shift session's detailed route, so that a change could join it. Area: design area 29,143 um2 at the same point, less the macros and 5,099 taps.
+
+34. Runs 40 to 42 are trials of the ECO round's functional session on a copy of the checkout: 40 and 41 on run 26's finish database (40 stopped with EST-0104, 41 gives the slack in the session's own view after its setup repair), 42 on run 39's (hold in the session's own view). No area: the session reports none.
+
+35. Run 43 is the ECO round on run 39's finish database, with the round's own extraction in the shift mode, and run 44 judged it with ``--record`` before the views were updated (rebuilt failed). Area of run 43: run 44's figure on the round's database. The round reports no area.
+
+36. Run 45 is a trial of the hold stage on a copy of run 43's database. No area: the trial reports none.
+
+37. Run 46 is the hold stage, whose row gives its own view in the functional mode. Area: ``make check-util`` on its database (10,404.3 um2), the figure that sign-off run 48 read too. The stage reports no area.
+
+38. Run 47 judged run 46's database with the slack row of run 44 still in the pending list, and was stopped once its slack check had failed only that row, under which nothing failed any more. No area: it was stopped before sign-off printed its figures, and run 48 wrote its report over run 47's.
+
+39. Run 48 repeated run 47 with an empty pending list and ``--record``, with the configuration of the commit that records it.
+
+40. Run 49 is ``signoff run --release`` on commit 6c283eb, release 1.0.
+
+41. Run 50 is the timing models written again by ``flow/views.tcl`` of commit c203896 from run 46's database, with ``scripts/check_liberty.tcl`` on them and on the release 1.0 models, run by hand with the make target's settings. No area: these steps report none.
+
+42. Run 51 is ``make signoff`` from a clean checkout, moved from commit 236d11d to c203896 before any stage that the change reads; its row gives its sign-off run.
+
+43. Run 52 is ``signoff run --release`` on commit bc6d10f, release 1.1, in the project's checkout on run 51's build folder.
+
+44. Run 53 is the port ECO's functional session on run 51's database with the ECO round's setup margin of 10 ps. Its row gives the session's own view after the port cells were moved, where setup repair found nothing under its margin. Its shift session was stopped by hand in global route. No area: the session reports none.
+
+45. Run 54 is the port ECO with a setup margin of 45 ps; its row gives the functional session's own view after repair. The shift session's placement check stopped it before the route (DPL-0033), since the moved cells had not been legalized. No area: the session reports none.
+
+46. Run 55 is the port ECO stage of commit 4eb384d on run 51's database, in the project's checkout; its row gives the stage's own extraction in the shift mode after its detailed route. Area: sign-off run 56's figure on its database.
+
+47. Run 56 is the sign-off part of ``make signoff`` on run 55's database: the hand-off views, sign-off of the base design (``signoff/obb.toml``, SIGNOFF PASS, 28 passed) and of the port ECO (``signoff/obb_ports.toml``, SIGNOFF PASS, 30 passed) side by side with ``--record``, and the own checks. Its row gives the port ECO's sign-off. The drop maps failed in it and ran by hand after it.

@@ -1,0 +1,122 @@
+Port ECO: every signal port's first cell at its pin
+===================================================
+
+Release 1.1 left port buffers far from their pins: the placement stage runs ``buffer_ports`` before its timing-driven placement, and the placer put each buffer anywhere on the line from its register to the pin (``dma_tag[4]`` 63 um away, ``apb_ready`` 89 um). A top sees that wire only through the abstract and the timing models, which hold it as a lumped capacitance. This record gives the ECO that moves every signal port's first cell to its pin on the released database, its own sign-off configuration and the figures before and after (runs 53 to 56). The RTL, the base flow's scripts, the page count and the outline are unchanged, so ``make`` still rebuilds the release 1.1 database as before.
+
+The stage
+---------
+
+``flow/ports.tcl`` (``make ports``) runs on the hold stage's database ``build/flow/8_hold.odb`` in two sessions, as the ECO round does. Timing uses the hold stage's own extraction (``build/flow/8_hold.spef``, which no stage read before) for every net whose pins stayed, and placement estimates for the nets whose pins moved or that a repair adds.
+
+- The functional session removes the filler and, for every signal port, takes the first cell found on the port's net: an input's load or an output's driver. A buffer or delay cell on a net of its own is moved to the pin's centre, pulled inside the core by the cell's size. The ten constant outputs shared one tie cell with a scan flop's input; each gets a copy of the tie cell at its pin. The clock ports ``clk`` and ``pclk`` are left out, since their trees are frozen, and the three ``apb_prot`` inputs reach no cell.
+- The legalizer then runs with every other cell locked, so that only the moved and new cells find sites. The stage stops if a port's cell ends more than 5 um from its pin, or if a port no longer reaches the cell that was put there.
+- Repair: ``repair_design`` with the ECO round's 10% margins, then setup repair with a margin of 45 ps and without buffer removal (which could take a port's buffer away from its pin), then hold repair with a 5 ps margin, and legalization again.
+- The shift session repairs hold with the shift SDC, removes the wires of every net whose pins changed, routes them globally and in detail, and writes the database, DEF, GDS and its own SPEF. The database takes its name last, so that a session that stops after the route leaves no ``9_ports.odb`` for make to take as done.
+
+Run 55 (the committed stage, on run 51's database):
+
+=====================================================  =============================================================
+Step                                                   Result
+=====================================================  =============================================================
+Port cells                                             1,345 moved (584 HB4 delay cells, 732 BUFx2, 29 larger buffers), 10 tie cells added; 6 ended on their old site, so sign-off counts 1,339 moved
+Legalization                                           worst 2.12 um from its pin (``apb_addr[6]``); 49 cells legalized after repair, the farthest moved 23.6 um (a repair buffer)
+Functional session, its own view                       setup +52.0 ps before, +20.0 ps after the move, +45.9 ps after repair; hold +5.0 ps throughout
+``repair_design``                                      21 slew misses: 39 buffers in 20 nets, 1 cell resized
+Setup repair (margin 45 ps)                            4 endpoints, 3 cells to a faster threshold flavour
+Hold repair, both modes                                no endpoint under 5 ps on the session's parasitics
+Global route                                           2,673 nets, overflow 0, 9 s
+Detailed route                                         1 h 8 min on 8 threads, peak 38.4 GB, 0 markers
+Own extraction, shift mode                             setup +832.0 ps, hold +0.8 ps (``apb_rdata[2]$_SDFF_PN0_/D`` at FF)
+=====================================================  =============================================================
+
+Trials before it, on the same database:
+
+- Run 53: setup repair with the ECO round's margin of 10 ps. Moving an output's buffer to its pin hands the long wire to the cell ahead of it: the inverter ahead of ``dma_tag[4]``'s buffer then drove 12.2 fF at a slew of 190 ps, and the worst setup slack in the session's view fell from 52.0 to 19.4 ps, over the repair's margin, so nothing was repaired. The shift session was stopped by hand in its global route. The margin was raised to 45 ps, under the release's worst of 52.0 ps in that view, so that only paths that the move made slower are repaired.
+- Run 54: the legalizer locked every cell that kept its name and master, and a moved cell keeps both, so it moved only the ten new tie cells. The moved cells stayed where they were put, off their sites; the shift session's ``check_placement`` stopped it before the route (DPL-0033: 1,341 cells off their sites, 3 overlaps). The distance report had read each cell before it was legalized, so it showed 0.2 to 0.4 um. The moved cells are now named to the legalizer, and the distances are taken after it.
+
+Port wires
+----------
+
+``make check-port-wires`` (``scripts/check_port_wires.tcl``) reads a SPEF and takes, for every signal port, the resistance along the resistor tree from the port's node to its first cell: an input's farthest load, an output's driver. The bound is 250 Ohm (integration notes, Port wires). Each signal pin of the DEF must be in the SPEF; a resistance unit other than the ohm, an inout port, a loop of resistors on a port's net or an unread resistor line stops it. ``make check-port-wires-fault`` runs it on the base design's extraction and passes only if the check fails on its bound. The check's SPEF reader (``scripts/port_wires.tcl``) also replaces the Liberty check's own reader; on ``8_hold.spef`` both gave the same resistance for each of the 702 outputs that the old reader found, and the new one finds the ten constant outputs on the shared tie net as well.
+
+==============================  ==========================  ==========================
+Signal ports (1,355)            Release 1.1 (8_hold.spef)   Port ECO (run 55)
+==============================  ==========================  ==========================
+Over 250 Ohm                    368                         0
+Over 500 Ohm                    171                         0
+Over 1,000 Ohm                  50                          0
+Worst                           2,296.8 (``dma_tready``)    173.6 (``apb_wdata[4]``)
+``clk`` pin (not judged)        2,236.9                     2,231.3
+``pclk`` pin (not judged)       2,031.4                     2,031.4
+==============================  ==========================  ==========================
+
+The worst ten, in Ohm::
+
+    release 1.1                                   port ECO (run 55)
+    dma_tready      I  2296.8  input624/A         apb_wdata[4]    I  173.6  wire8055/A
+    dma_tdata[87]   O  2117.7  output1231/Y       apb_wdata[28]   I  143.0  input605/A
+    dma_tag[3]      O  2085.7  output732/Y        agg_tdata[369]  I  141.5  hold12213/A
+    dma_tag[4]      O  2057.7  output733/Y        apb_strb[3]     I  141.2  wire8071/A
+    dma_tdata[467]  O  1862.5  output1141/Y       agg_tdata[74]   I  141.0  hold12610/A
+    rst_n           I  1753.5  input626/A         agg_tdata[76]   I  139.9  hold13579/A
+    apb_wdata[14]   I  1729.6  wire12202/A        agg_tdata[465]  I  135.2  hold12367/A
+    dma_tag[0]      O  1722.1  output729/Y        agg_tdata[441]  I  134.9  hold13299/A
+    apb_wdata[27]   I  1652.8  input604/A         apb_strb[2]     I  134.2  wire8073/A
+    apb_wdata[28]   I  1643.0  input605/A         scan_en         I  134.0  hold15499/A
+
+With the wires short, the Liberty check's allowance with 5 fF at the top (each output's wire resistance times 5 fF) shrinks with them. The worst clock-to-output below the block's timing with 5 fF is now 0.31, 0.30 and 0.32 ps at SS, TT and FF (``dma_tdata[390]``), against 3.7, 4.2 and 4.8 ps on the release 1.1 models (``make check-liberty``, run 56).
+
+``doc/ports.png`` (``make port-picture``) shows each signal port's first cell in release 1.1 (red, with a line to its pin) and after the ECO (blue, at the pins), over the outline and the macros. Cells are drawn at least 1 um wide.
+
+.. image:: ../doc/ports.png
+
+Sign-off
+--------
+
+``signoff/obb.toml`` still judges the base design, and ``signoff/obb_ports.toml`` the ECO's database: both include ``signoff/obb.design.toml``, which holds what they share. The ECO's configuration adds a ``[frozen]`` table with the release database as its start, keeping logic, ports, pins, outline and the clock tree, two goals on the frozen figures, and the ``[[rebuilt]]`` entries of the hand-off views, which now follow the ECO's database.
+
+Run 56 is the sign-off part of ``make signoff`` on run 55's database in this checkout's build folder: ``make handoff``, ``make update-views``, then ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``, which ran both sign-off runs side by side with four jobs each and the own checks beside them. Both ended PASS::
+
+    SIGNOFF PASS obb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS obb_ports: 30 passed; not applicable: antenna, levels, faults, record
+
+Each run took about 52 minutes side by side (a run alone took 26 minutes in run 51). The drop maps at the end failed once: they read the power table of sign-off's run, which the parallel run had not yet written, and the base configuration, which no longer holds the macros' budget. ``make ir-maps`` now reads the ECO's power table and the shared configuration after both runs, and ran so by hand after run 56.
+
+===========================================  ==========================  ==========================
+Figure (limit)                               Release 1.1 (run 51)        Port ECO (run 56)
+===========================================  ==========================  ==========================
+Setup, func SS / TT / FF (0)                 +31.4 / +155.6 / +224.2 ps  +32.3 / +159.5 / +225.7 ps
+Output setup, func SS                        +102.9 ps (``dma_tag[4]``)  +87.4 ps (``dma_tag[1]``)
+Hold, func SS / TT / FF (0)                  +6.0 / +6.2 / +5.0 ps       +6.1 / +6.4 / +0.8 ps
+Setup, shift SS                              +837.2 ps                   +832.0 ps
+Hold, shift SS / TT / FF (0)                 +5.6 / +6.2 / +5.0 ps       +3.6 / +6.4 / +0.8 ps
+Clock-pin slew at TT (60 ps)                 39.9 ps                     58.0 ps (``apb_rdata[2]$_SDFF_PN0_/CLK``)
+Port-register skew, clk SS / TT / FF (50)    38.6 / 29.5 / 24.3 ps       38.6 / 29.5 / 24.3 ps
+Slew, capacitance, port buffers              pass                        pass (worst slew 289.1 ps at ``input619/A``, 320 limit)
+Cells placed                                 64,026                      64,075
+Cell area, utilization                       10,404.3 um2, 54.35%        10,414.3 um2, 54.37%
+Wire length, M7 signal wire                  791,048 um, 1,053 um        792,157 um, 737 um
+Power (workload, TT)                         77.12 mW                    77.17 mW
+IR drop at 1.0 times, VDD / VSS (2.4%)       0.95% / 1.09%               0.95% / 1.09%
+DRC, LVS, routing, equivalence, gatesim      pass                        pass
+Frozen (logic, ports, pins, outline, tree)   not judged                  pass
+===========================================  ==========================  ==========================
+
+Frozen figures (sign-off, run 56): 49 cells added (the 39 repair buffers and 10 tie cells), none removed, 4 resized (1 by ``repair_design``, 3 by threshold flavour), 1,339 moved, 3,082 nets routed again. The goals hold ``cells_moved`` at 1,345, one for each signal port with a cell of its own, and ``nets_rerouted`` at 3,082: the 2,673 nets whose pins the ECO changed and 409 that the detailed router routed again around them. A comparison of the two DEFs (each net's routing text) finds 252 of the 1,628 clock nets and 173 signal nets with other routing beyond the 2,624 whose wires the stage removed. The goals were checked with ``signoff run signoff/obb_ports.toml --only frozen,goals``: both passed (the limits' two goals need figures from checks that such a run leaves out).
+
+Figures that moved, and why:
+
+- Hold at FF fell from +5.0 to +0.8 ps in both modes, and the clock-pin slew rose from 39.9 to 58.0 ps at TT, both at ``apb_rdata[2]$_SDFF_PN0_``. Its clock leaf ``clknet_2_0_0_u_control.u_regs.rdata_clk`` kept its routing (the same text in both DEFs), but its capacitance rose from 19.7 to 25.2 fF. The likely cause is coupling: the APB read-data registers now drive their output wires all the way to the pins on the north edge, near that leaf. This is reasoned from the unchanged routing; the coupling was not measured net by net. At FF the leaf's wire delay rose from 11.5 to 17.6 ps, the register's clock slew from 37.5 to 55.2 ps and its hold time from 3.2 to 5.1 ps. The data path to its input is unchanged apart from 0.9 ps. Its cells are all of the slowest flavour already, so the hold stage's remedy does not apply.
+- Hold in the shift mode at SS fell from +5.6 to +3.6 ps, at the same endpoint as in release 1.1 (``u_control.status_held[6]$_SDFF_PP0_/D``); its cause was not examined.
+- Setup rose by 0.9 ps at SS; the worst output setup moved from ``dma_tag[4]`` to ``dma_tag[1]`` (+87.4 ps), whose register now drives the wire to the pin.
+
+Every figure stays within its limit. The hold margin of 5 ps that the flow kept for flat timing at the top is no longer there at ``apb_rdata[2]``.
+
+What failed or was not checked
+------------------------------
+
+- Runs 53 and 54 failed as above. In run 56 the drop maps failed in ``make signoff`` and ran by hand after it; the Makefile now runs them after both sign-off runs.
+- Not rerun on the ECO's database: the accessed-page drop cases (``flow/ir.tcl`` with ``IR_ACTIVE_PAGES``), which stand from run 46's database.
+- The ECO's detailed route re-routed 252 clock nets and 173 signal nets that the ECO did not change. ``[frozen]`` keeps the clock tree's cells, places and sinks, not its wires. Holding the clock wires during the route (as special nets in a scratch session) was not tried.
+- Repairs ran on placement estimates for the changed nets, and nothing is repaired after the detailed route: the routed hold of +0.8 ps was found by sign-off and the stage's own report, not repaired.
+- The release 1.2 run, one ``make signoff`` from a clean checkout with both configurations and every own check, was not run in this record; the figures above come from the ECO run on run 51's database in the project's checkout.
