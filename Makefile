@@ -346,13 +346,17 @@ ir-maps:
 	cp build/ir/VDD.png doc/ir_vdd.png
 	cp build/ir/VSS.png doc/ir_vss.png
 
-# after the hand-off views, the two sign-off runs and the own checks go side by side;
-# the drop maps then take the final design's power from its sign-off run
-.PHONY: signoff-checks
+# the base design's sign-off run goes beside the rest: the hand-off views, then the
+# port eco's sign-off run beside the own checks. the drop maps then take the final
+# design's power from its sign-off run.
+.PHONY: signoff-checks signoff-final
 signoff: $(FINAL_DB)
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -k -O -j 2 signoff-run signoff-checks
+	$(MAKE) --no-print-directory -k -O -j 2 signoff-run-obb signoff-final
 	$(MAKE) --no-print-directory ir-maps
+
+signoff-final: $(FINAL_DB)
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -k -O -j 2 signoff-run-obb_ports signoff-checks
 
 signoff-checks: $(FINAL_DB)
 	$(MAKE) --no-print-directory checks
