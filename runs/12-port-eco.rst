@@ -102,7 +102,7 @@ DRC, LVS, routing, equivalence, gatesim      pass                        pass
 Frozen (logic, ports, pins, outline, tree)   not judged                  pass
 ===========================================  ==========================  ==========================
 
-Frozen figures (sign-off, run 56): 49 cells added (the 39 repair buffers and 10 tie cells), none removed, 4 resized (1 by ``repair_design``, 3 by threshold flavour), 1,339 moved, 3,082 nets routed again. The goals hold ``cells_moved`` at 1,345, one for each signal port with a cell of its own, and ``nets_rerouted`` at 3,082: the 2,673 nets whose pins the ECO changed and 409 that the detailed router routed again around them. A comparison of the two DEFs (each net's routing text) finds 252 of the 1,628 clock nets and 173 signal nets with other routing beyond the 2,624 whose wires the stage removed. The goals were checked with ``signoff run signoff/obb_ports.toml --only frozen,goals``: both passed (the limits' two goals need figures from checks that such a run leaves out).
+Frozen figures (sign-off, run 56): 49 cells added (the 39 repair buffers and 10 tie cells), none removed, 4 resized (1 by ``repair_design``, 3 by threshold flavour), 1,339 moved, 3,082 nets routed again. The goals hold ``cells_moved`` at 1,345, one for each signal port with a cell of its own, and ``nets_rerouted`` at 3,082: the 2,673 nets whose pins the ECO changed and 409 that the detailed router routed again around them. A comparison of the two DEFs (each net's routing text) finds 252 of the 1,628 clock nets and 173 signal nets with other routing beyond the 2,624 whose wires the stage removed. The goals were first checked with ``signoff run signoff/obb_ports.toml --only frozen,goals`` (both passed; the limits' two goals need figures from checks that such a run leaves out), and then in run 57, where all four passed.
 
 Figures that moved, and why:
 
@@ -112,6 +112,16 @@ Figures that moved, and why:
 
 Every figure stays within its limit. The hold margin of 5 ps that the flow kept for flat timing at the top is no longer there at ``apb_rdata[2]``.
 
+The release bars on the same build (run 57)
+--------------------------------------------
+
+The Makefile's ``signoff`` target now starts the base design's sign-off run beside the hand-off views, since that run reads only the hold stage's database; the port ECO's run and the own checks follow the views, and the drop maps come last. Run 57 tried that order, and the release bars, on commit 36e1446 in the project's checkout with the build folder of runs 51 and 55: ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release``. Every stage was up to date, so only the sign-off part ran, from 12:31 to 13:24 UTC. Both runs passed, with the lock compared and the record within its bounds::
+
+    SIGNOFF PASS obb_ports: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS obb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal run 56's (setup +32.3 ps, hold +0.8 ps, clock-pin slew 58.0 ps, 1,339 cells moved, 3,082 nets routed again), the own checks passed, and the drop maps were rewritten unchanged. Run 57 is not release 1.2: it is not a clean checkout, and its database was built by runs 51 and 55 rather than by the same ``make``.
+
 What failed or was not checked
 ------------------------------
 
@@ -119,4 +129,5 @@ What failed or was not checked
 - Not rerun on the ECO's database: the accessed-page drop cases (``flow/ir.tcl`` with ``IR_ACTIVE_PAGES``), which stand from run 46's database.
 - The ECO's detailed route re-routed 252 clock nets and 173 signal nets that the ECO did not change. ``[frozen]`` keeps the clock tree's cells, places and sinks, not its wires. Holding the clock wires during the route (as special nets in a scratch session) was not tried.
 - Repairs ran on placement estimates for the changed nets, and nothing is repaired after the detailed route: the routed hold of +0.8 ps was found by sign-off and the stage's own report, not repaired.
-- The release 1.2 run, one ``make signoff`` from a clean checkout with both configurations and every own check, was not run in this record; the figures above come from the ECO run on run 51's database in the project's checkout.
+- The release 1.2 run, one ``make signoff`` from a clean checkout of the release commit with both configurations and every own check, was not run in this record; the figures above come from the ECO run on run 51's database in the project's checkout. By the stage times of runs 51, 55 and 57 it would take about 5 h 30 min on 8 threads.
+- ``make faults`` ran on run 55's database after run 56: all nine cases failed their checks, the port wire case on its bound.

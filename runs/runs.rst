@@ -66,6 +66,7 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 54    none      port ECO      +45.9 ps    0          +5.0 ps   none      stop   none        none      45          12-port-eco
 55    4eb384d   port ECO      none        none       +0.8 ps   0         0      64,075      10,414    2, 46       12-port-eco
 56    4eb384d   sign-off      +32.3 ps    0          +0.8 ps   0         pass   64,075      10,414    3, 47       12-port-eco
+57    36e1446   sign-off      +32.3 ps    0          +0.8 ps   0         pass   64,075      10,414    3, 48       12-port-eco
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
 
 Notes
@@ -164,3 +165,5 @@ Notes
 46. Run 55 is the port ECO stage of commit 4eb384d on run 51's database, in the project's checkout; its row gives the stage's own extraction in the shift mode after its detailed route. Area: sign-off run 56's figure on its database.
 
 47. Run 56 is the sign-off part of ``make signoff`` on run 55's database: the hand-off views, sign-off of the base design (``signoff/obb.toml``, SIGNOFF PASS, 28 passed) and of the port ECO (``signoff/obb_ports.toml``, SIGNOFF PASS, 30 passed) side by side with ``--record``, and the own checks. Its row gives the port ECO's sign-off. The drop maps failed in it and ran by hand after it.
+
+48. Run 57 is ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` on commit 36e1446 in the project's checkout, on the build folder of runs 51 and 55, where every stage was up to date, so that only the sign-off part ran: the base design's sign-off beside the hand-off views, then the port ECO's sign-off beside the own checks, then the drop maps. Both sign-off runs passed the release bars (``signoff/obb_ports.toml``: 31 passed, lock, record and the frozen goals included; ``signoff/obb.toml``: 29 passed), with the figures of run 56. It is not a clean checkout, so it is not release 1.2. Its row gives the port ECO's sign-off.

@@ -16,7 +16,7 @@ This revision adds a port ECO on that database, which is to become release 1.2. 
 - `signoff run signoff/obb.toml`, the base design: `SIGNOFF PASS obb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
 - Every own check passed on the ECO's database, the new port wire check among them; the hand-off views in `views/` are now the ECO's.
 
-Open: release 1.2 itself. It needs one `make signoff` from a clean checkout of the release commit, which now builds the base design, the ECO and both sign-off runs (about 5 h 45 min by the stage times of runs 51, 55 and 56), then `signoff run signoff/obb_ports.toml --release` on that commit. Neither was run for this revision. Until then release 1.1 is the one to integrate, and its notes on port wires stand for it.
+Open: release 1.2 itself. It needs one `make signoff` from a clean checkout of the release commit, not moved while it runs, which builds the base design and the ECO, runs both sign-off runs and every own check (about 5 h 30 min on 8 threads by the stage times of runs 51, 55 and 57), and the release bars on the ECO's configuration (`SIGNOFF_ARGS=--release`, tried in run 57). It was not run for this revision. Until then release 1.1 is the one to integrate, and its notes on port wires stand for it.
 
 What is not done or stays weak:
 
@@ -42,13 +42,13 @@ What is not done or stays weak:
 | Reserved M7 tracks | nothing of the block on them | clear: 830 signal and 56,910 supply shapes on M7, V6 and V7 and 226 GDS polygons, none in the 1,530 reserved windows; abstract: every reserved track open | `make check-m7`, `make check-abstract`, run 56 | met |
 | Hand-off timing models | within the stated tolerance of the block's own timing | SS, TT and FF pass: 3,970 arcs each within 1 ps (worst 0.002 ps) with no load at the top; with 5 fF every clock-to-output within 1 ps above and the wire's Elmore share below (worst 0.31, 0.30 and 0.32 ps below) | `make check-liberty`, run 56 | met |
 | Port wires (the ECO's own target) | no signal port over 250 Ohm from its pin to its first cell | 0 of 1,355 over; worst 173.6 Ohm (`apb_wdata[4]`); release 1.1: 368 over, worst 2,296.8 Ohm | `make check-port-wires`, run 56 | met |
-| ECO frozen against release 1.1 | logic, ports, pins, outline and clock tree unchanged; at most 1,345 cells moved and 3,082 nets routed again | pass; 1,339 moved, 3,082 routed again, 49 added, 4 resized | signoff frozen, run 56; goals with `--only frozen,goals` | met |
+| ECO frozen against release 1.1 | logic, ports, pins, outline and clock tree unchanged; at most 1,345 cells moved and 3,082 nets routed again | pass; 1,339 moved, 3,082 routed again, 49 added, 4 resized | signoff frozen, run 56; goals, run 57 | met |
 | Coverage | 90% of lines and branches | 100% and 100% (877 lines, 451 branches) | signoff coverage, run 56 | met |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, run 56 | met |
 | Equivalence, gate-level runs, LVS, routing, power | signoff | pass; power 77.17 mW on the workload at TT | run 56 | met |
 | DRC | no class of error beyond a stock block's | pass: the flow's deck, 258 rules; GDS matches the database | signoff drc, run 56 | met |
 
-Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. Run 55 is the port ECO stage of commit 4eb384d on run 51's database in this checkout's build folder, and run 56 the rest of `make signoff` on it (hand-off views, both sign-off runs side by side, the own checks; the drop maps, which failed there on the order of the steps, ran by hand after it with `make ir-maps`). The goals on the frozen figures were added after run 56 and checked with `signoff run signoff/obb_ports.toml --only frozen,goals`. `make faults`, which is not part of `make signoff`, ran on run 55's database after run 56, and each of its nine fault cases failed its check (the port wire case on its bound, 368 signal ports over 250 Ohm on the base design). Release 1.0 is commit 6c283eb (run 49); release 1.1 superseded it, since its models held the SDC's output load.
+Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. Run 55 is the port ECO stage of commit 4eb384d on run 51's database in this checkout's build folder, and run 56 the rest of `make signoff` on it (hand-off views, both sign-off runs side by side, the own checks; the drop maps, which failed there on the order of the steps, ran by hand after it with `make ir-maps`). The goals on the frozen figures were added after run 56. Run 57 ran `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` on commit 36e1446 in this checkout, with every stage up to date, so that only the sign-off part ran: `SIGNOFF PASS obb_ports: 31 passed; not applicable: antenna, levels, faults` (lock, record and all four goals included) and `SIGNOFF PASS obb: 29 passed`, with run 56's figures. It is not a clean checkout, so it is not release 1.2. `make faults`, which is not part of `make signoff`, ran on run 55's database after run 56, and each of its nine fault cases failed its check (the port wire case on its bound, 368 signal ports over 250 Ohm on the base design). Release 1.0 is commit 6c283eb (run 49); release 1.1 superseded it, since its models held the SDC's output load.
 
 ## Building
 
