@@ -17,8 +17,8 @@ set tolerance 1.0
 # hold too, so an excess is optimistic there. with a load at the top the model may lie
 # below the block's timing by the elmore delay of that load through the block's wire from
 # the driver to the pin, as well: the table is the output driver's delay into a lumped
-# load and leaves that wire out (dma_tag[4] at SS: 3.7 ps below with 5 fF, its port
-# buffer 63 um from its pin)
+# load and leaves that wire out (on the base design dma_tag[4] at SS: 3.7 ps below with
+# 5 fF, its port buffer 63 um from its pin; after the port eco 0.3 ps at most)
 set failures 0
 
 proc report {status name message} {

@@ -7,7 +7,8 @@ the listings are written by scripts/port_cells.tcl
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture import save_picture
 
 
 def read(path):
@@ -46,24 +47,9 @@ def main():
     for pin, box in after:
         top.shapes(after_layer).insert(box.enlarged(grow, grow))
 
-    view = lay.LayoutView()
-    view.show_layout(layout, False)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.clear_layers()
-    for index, colour in ((0, 0xffffff), (1, 0x808080), (2, 0xf4a6a6), (3, 0xd62728), (4, 0x1f77b4)):
-        node = lay.LayerPropertiesNode()
-        node.source = f"{index}/0@1"
-        node.fill_color = colour
-        node.frame_color = 0x000000 if index == 0 else colour
-        node.dither_pattern = 0
-        view.insert_layer(view.end_layers(), node)
-    view.max_hier()
-    box = top.dbbox()
-    height = int(width * box.height() / box.width())
-    view.resize(width, height)
-    view.zoom_box(box)
-    view.save_image(png_path, width, height)
+    colours = (0xffffff, 0x808080, 0xf4a6a6, 0xd62728, 0x1f77b4)
+    layers = [(f"{index}/0@1", colour, 0x000000 if index == 0 else colour) for index, colour in enumerate(colours)]
+    save_picture(layout, top, layers, png_path, width)
     print(f"{len(before)} port cells before, {len(after)} after")
 
 

@@ -2,7 +2,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture import save_picture
 
 listing, png_path = sys.argv[1:3]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
@@ -39,30 +40,8 @@ with open(listing) as source:
         top.shapes(layers[index]).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
         counts[index] += 1
 
-view = lay.LayoutView()
-view.show_layout(layout, False)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.clear_layers()
-for index, (label, _, colour) in enumerate(units):
-    node = lay.LayerPropertiesNode()
-    node.source = f"{index}/0@1"
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = 0
-    node.name = label
-    view.insert_layer(view.end_layers(), node)
-outline = lay.LayerPropertiesNode()
-outline.source = "100/0@1"
-outline.fill_color = 0xffffff
-outline.frame_color = 0x000000
-outline.dither_pattern = 0
-view.insert_layer(view.begin_layers(), outline)
-view.max_hier()
-box = top.dbbox()
-height = int(width * box.height() / box.width())
-view.resize(width, height)
-view.zoom_box(box)
-view.save_image(png_path, width, height)
+layers = [("100/0@1", 0xffffff, 0x000000)]
+layers += [(f"{index}/0@1", colour, colour) for index, (_, _, colour) in enumerate(units)]
+save_picture(layout, top, layers, png_path, width)
 for (label, _, colour), count in zip(units, counts):
     print(f"{label:28s} #{colour:06x} {count:7d} instances")
