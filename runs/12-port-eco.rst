@@ -106,9 +106,25 @@ Frozen figures (sign-off, run 56): 49 cells added (the 39 repair buffers and 10 
 
 Figures that moved, and why:
 
-- Hold at FF fell from +5.0 to +0.8 ps in both modes, and the clock-pin slew rose from 39.9 to 58.0 ps at TT, both at ``apb_rdata[2]$_SDFF_PN0_``. Its clock leaf ``clknet_2_0_0_u_control.u_regs.rdata_clk`` kept its routing (the same text in both DEFs), but its capacitance rose from 19.7 to 25.2 fF. The likely cause is coupling: the APB read-data registers now drive their output wires all the way to the pins on the north edge, near that leaf. This is reasoned from the unchanged routing; the coupling was not measured net by net. At FF the leaf's wire delay rose from 11.5 to 17.6 ps, the register's clock slew from 37.5 to 55.2 ps and its hold time from 3.2 to 5.1 ps. The data path to its input is unchanged apart from 0.9 ps. Its cells are all of the slowest flavour already, so the hold stage's remedy does not apply.
-- Hold in the shift mode at SS fell from +5.6 to +3.6 ps, at the same endpoint as in release 1.1 (``u_control.status_held[6]$_SDFF_PP0_/D``); its cause was not examined.
+- Hold at FF fell from +5.0 to +0.8 ps in both modes, and the clock-pin slew rose from 39.9 to 58.0 ps at TT, both at ``apb_rdata[2]$_SDFF_PN0_``. Its clock leaf ``clknet_2_0_0_u_control.u_regs.rdata_clk`` kept its routing (the same text in both DEFs), but its capacitance rose from 19.7 to 25.2 fF. At FF the leaf's wire delay rose from 11.5 to 17.6 ps, the register's clock slew from 37.5 to 55.2 ps and its hold time from 3.2 to 5.1 ps. The data path to its input is unchanged apart from 0.9 ps. Its cells are all of the slowest flavour already, so the hold stage's remedy does not apply. The cause is coupling to a net that the ECO's own repair made, as sign-off's extraction shows (below).
+- Hold in the shift mode at SS fell from +5.6 to +3.6 ps, at the same endpoint as in release 1.1 (``u_control.status_held[6]$_SDFF_PP0_/D``). The launch path is the same to 0.1 ps, and the capture clock arrives 2.0 ps later. The ECO's detailed route re-routed the capture clock's trunk ``clknet_0_u_control.u_status_cdc.capture_clk`` (its routing differs between the two DEFs), which added 73 Ohm from its driver to four of its eight leaf buffers, ``clkbuf_3_1__f`` among them, at an unchanged 5.6 fF.
 - Setup rose by 0.9 ps at SS; the worst output setup moved from ``dma_tag[4]`` to ``dma_tag[1]`` (+87.4 ps), whose register now drives the wire to the pin.
+
+Both causes were read from sign-off's extraction of the two databases (``build/signoff/obb/parasitics`` and ``build/signoff/obb_ports/parasitics`` of run 56) with ``scripts/net_coupling.py``, which gives a net's ground and coupling capacitance, the aggressors whose coupling changed most and the resistance from the driver to each load::
+
+    net clknet_2_0_0_u_control.u_regs.rdata_clk, fF   before   after    (TT)
+      total              13.71   19.16
+      ground              7.67    6.13
+      coupling            6.04   13.03
+      net20987                                   0.000   8.380
+      apb_wdata[16]                              1.296   0.000
+
+    net clknet_0_u_control.u_status_cdc.capture_clk, fF   before   after    (SS)
+      total               5.61    5.60
+    driver to load, ohm
+      clkbuf_3_1__f_u_control.u_status_cdc.capture_clk:A   508.0   580.9
+
+``net20987`` joins two buffers that ``repair_design`` put on ``apb_wdata[29]`` after its input buffer had moved to its pin on the north edge: ``wire21049`` at (60.9, 177.1) um and ``wire21048`` at (134.0, 155.0) um. Its 72 um of M6 run on the track beside the read-data clock leaf's 83 um on M6 (y = 176.464 and 176.400 um in the DEF). This record first named the read-data wires to the north pins as the likely cause, but none of them is among the aggressors that gained. Apart from ``net20987`` these gain 1.2 fF together, 0.96 fF of it on ``apb_enable``'s input net.
 
 Every figure stays within its limit. The hold margin of 5 ps that the flow kept for flat timing at the top is no longer there at ``apb_rdata[2]``.
 

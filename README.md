@@ -20,7 +20,7 @@ Open: release 1.2 itself. It needs one `make signoff` from a clean checkout of t
 
 What is not done or stays weak:
 
-- The port ECO cost hold margin at one register: hold at FF fell from +5.0 to +0.8 ps in both modes, and its clock pin's slew rose from 39.9 to 58.0 ps at TT (limit 60), both at `apb_rdata[2]$_SDFF_PN0_`. Its clock leaf kept its routing but gained 5.5 fF, most likely by coupling to the wires that the APB read-data registers now drive to their pins (reasoned from the unchanged routing, not measured net by net). The data path's cells are of the slowest flavour already, and nothing is repaired after the ECO's detailed route. Shift-mode hold at SS fell from +5.6 to +3.6 ps, cause not examined.
+- The port ECO cost hold margin at one register: hold at FF fell from +5.0 to +0.8 ps in both modes, and its clock pin's slew rose from 39.9 to 58.0 ps at TT (limit 60), both at `apb_rdata[2]$_SDFF_PN0_`. Its clock leaf kept its routing, but its coupling capacitance rose from 6.0 to 13.0 fF at TT, 8.4 fF of it now to a wire that the ECO's own repair put on `apb_wdata[29]`, which runs 72 um on the next M6 track (sign-off's extraction, `scripts/net_coupling.py`). The data path's cells are of the slowest flavour already, and nothing is repaired after the ECO's detailed route. Shift-mode hold at SS fell from +5.6 to +3.6 ps because the ECO's route re-routed a clock trunk of the status capture registers, which added 73 Ohm ahead of their leaf buffer.
 - The ECO's detailed route also re-routed 252 clock nets and 173 signal nets that the ECO did not change; the frozen check keeps the tree's cells, places and sinks, not its wires.
 - The ECO's repairs ran on placement estimates for the changed nets; `flow/ports.tcl` repeats the net snapshot, legalization and parasitics steps of `flow/eco.tcl` rather than sharing them.
 - The hold stage closes the last 3.57 ps of hold, left by the ECO round on four APB read-data registers, by threshold flavour (37 cells slowed) where the paths have setup slack to spare. The ECO round's own estimate of a routed clock clone's effect was some 9 ps short.
