@@ -234,30 +234,30 @@ VSS   9.51 mV     1.36%        (257.39, 6.75), at the south edge under page 5, w
 
 ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` show the drop per rail from blue at none to red at 21 mV, the pads of the rail as black squares, and a ring at the worst node. A macro is drawn in the colour of its own node.
 
-The macro budget is spread evenly over the twelve macros. At the peak workload two pages are accessed at once. The accessed-page cases were not run again on the port ECO's database: the table below stands from run 46's database, the base design, with the instance power table of sign-off run 48. There, with the four macros of the accessed pages at 4 mW and the other eight at 0.3 mW, the load is 96.45 mW at 1.25 times, the same as the base design's averaged case (96.40 mW) but for the rounding of the average, and the drop gathers at the accessed pages:
+The macro budget is spread evenly over the twelve macros. At the peak workload two pages are accessed at once. With the four macros of the accessed pages at 4 mW and the other eight at 0.3 mW, the load is 96.51 mW at 1.25 times, the same as the averaged case (96.46 mW) but for the rounding of the average, and the drop gathers at the accessed pages:
 
 =================  ========  ========  ===========================================
 Accessed pages     VDD (mV)  VSS (mV)  Worst VSS place (um)
 =================  ========  ========  ===========================================
-Budget averaged    8.35      9.50      (257.39, 6.75), south edge under page 5
-0 and 1            9.15      9.56      (17.33, 23.09), page 0's south macro
-2 and 3            9.29      8.55      (278.64, 87.21), egress clock buffer
-4 and 5            8.03      13.86     (276.47, 23.09), page 5's south macro
+Budget averaged    8.33      9.51      (257.39, 6.75), south edge under page 5
+0 and 1            9.16      9.56      (17.33, 23.09), page 0's south macro
+2 and 3            9.21      8.59      (278.64, 87.21), egress clock buffer
+4 and 5            8.03      13.88     (276.47, 23.09), page 5's south macro
 =================  ========  ========  ===========================================
 
-On the port ECO's database the averaged case gives 8.33 mV on VDD and 9.51 mV on VSS, with the VSS worst at the same place. On the base design the worst case is VSS with pages 4 and 5 accessed (``IR_ACTIVE_PAGES="4 5"`` on ``flow/ir.tcl``), because the east columns of the bump map carry only VDD and page 5's south macro is about 70 um from the nearest VSS bump (B1_4).
+The base design gave the same places and drops within 0.08 mV (VSS 13.86 mV with pages 4 and 5). The worst case is VSS with pages 4 and 5 accessed (``IR_ACTIVE_PAGES="4 5"`` on ``flow/ir.tcl``), because the east columns of the bump map carry only VDD and page 5's south macro is about 70 um from the nearest VSS bump (B1_4).
 
 Drop budget
 ~~~~~~~~~~~
 
-The specification's limit is 3% of 0.7 V, 21 mV, on each rail at 1.25 times the peak workload's power (specification, Power grid, Drop budget). The drops of the block, the package and the top level's grid add, so the limit is shared between them. The block's own drop is taken from its feed points, which the solver holds at the ideal supply. The share below is taken at the worst pair of accessed pages, since completions return out of order and the free list can put any two pages in use at once, one filling and one draining. The averaged drop is that of the port ECO's database. The worst pages, their drop and the shares are those of the base design (run 46's database), since the accessed-page cases were not run again on the port ECO's database.
+The specification's limit is 3% of 0.7 V, 21 mV, on each rail at 1.25 times the peak workload's power (specification, Power grid, Drop budget). The drops of the block, the package and the top level's grid add, so the limit is shared between them. The block's own drop is taken from its feed points, which the solver holds at the ideal supply. The share below is taken at the worst pair of accessed pages, since completions return out of order and the free list can put any two pages in use at once, one filling and one draining.
 
-====  =======================  ===========  ======================  ===================  =================================
-Rail  Averaged, port ECO (mV)  Worst pages  Drop, base design (mV)  Share of the limit   Left for the package and the top
-====  =======================  ===========  ======================  ===================  =================================
-VDD   8.33                     2 and 3      9.29                    44%                  11.71 mV (1.67% of 0.7 V)
-VSS   9.51                     4 and 5      13.86                   66%                  7.14 mV (1.02% of 0.7 V)
-====  =======================  ===========  ======================  ===================  =================================
+====  =============  ===========  =========  ===================  =================================
+Rail  Averaged (mV)  Worst pages  Drop (mV)  Share of the limit   Left for the package and the top
+====  =============  ===========  =========  ===================  =================================
+VDD   8.33           2 and 3      9.21       44%                  11.79 mV (1.68% of 0.7 V)
+VSS   9.51           4 and 5      13.88      66%                  7.12 mV (1.02% of 0.7 V)
+====  =============  ===========  =========  ===================  =================================
 
 The drop is linear in the load, so the shares are the same at the workload's own power: the sign-off IR check, which uses the averaged budget, gives 6.66 mV on VDD (0.95%) and 7.61 mV on VSS (1.09%) at 1.0 times on the port ECO's database (sign-off run 56). Its limit of 2.4% at 1.0 times holds the block alone to the whole budget, so the share left for the package and the top is not checked by the block's sign-off.
 
@@ -279,4 +279,4 @@ DECAPx1    9,310   543
 Source of the figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-The worst drop table and the maps are from the final database ``build/flow/9_ports.odb`` (port ECO of run 55 on run 51's ``build/flow/8_hold.odb``) with the instance power table of sign-off run 56 of the port ECO's configuration, by ``make ir-maps``. The accessed-page table and the worst-page drops of the drop budget are from the base design, run 46's ``build/flow/8_hold.odb`` (commit f891f01), with the instance power table of sign-off run 48, by ``flow/ir.tcl`` with ``IR_ACTIVE_PAGES`` set; they were not run again on the port ECO's database. The 1.0 times figures are from the IR check of sign-off run 56. The bump picture is from ``make bump-picture``, and the decap counts are from the final database ``build/flow/9_ports.odb``.
+The worst drop table and the maps are from the final database ``build/flow/9_ports.odb`` (port ECO of run 55 on run 51's ``build/flow/8_hold.odb``) with the instance power table of sign-off run 56 of the port ECO's configuration, by ``make ir-maps``. The accessed-page table and the worst-page drops of the drop budget are from the same database and power table, by ``flow/ir.tcl`` with ``IR_ACTIVE_PAGES`` set to each pair (the make target's settings, 4 threads); the base design's figures are from run 46's ``build/flow/8_hold.odb`` with the power table of sign-off run 48. The 1.0 times figures are from the IR check of sign-off run 56. The bump picture is from ``make bump-picture``, and the decap counts are from the final database ``build/flow/9_ports.odb``.

@@ -142,7 +142,7 @@ What failed or was not checked
 ------------------------------
 
 - Runs 53 and 54 failed as above. In run 56 the drop maps failed in ``make signoff`` and ran by hand after it; the Makefile now runs them after both sign-off runs.
-- Not rerun on the ECO's database: the accessed-page drop cases (``flow/ir.tcl`` with ``IR_ACTIVE_PAGES``), which stand from run 46's database.
+- The accessed-page drop cases (``flow/ir.tcl`` with ``IR_ACTIVE_PAGES``) were not run in runs 55 to 57. They ran afterwards on run 55's database with run 56's power table (integration notes, Static drop at 1.25 times load): worst VSS 13.88 mV (1.98%) with pages 4 and 5, against 13.86 mV on the base design.
 - The ECO's detailed route re-routed 252 clock nets and 173 signal nets that the ECO did not change. ``[frozen]`` keeps the clock tree's cells, places and sinks, not its wires. Holding the clock wires during the route (as special nets in a scratch session) was not tried.
 - Repairs ran on placement estimates for the changed nets, and nothing is repaired after the detailed route: the routed hold of +0.8 ps was found by sign-off and the stage's own report, not repaired.
 - The release 1.2 run, one ``make signoff`` from a clean checkout of the release commit with both configurations and every own check, was not run in this record; the figures above come from the ECO run on run 51's database in the project's checkout. By the stage times of runs 51, 55 and 57 it would take about 5 h 30 min on 8 threads.

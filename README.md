@@ -25,7 +25,7 @@ What is not done or stays weak:
 - The ECO's repairs ran on placement estimates for the changed nets; `flow/ports.tcl` repeats the net snapshot, legalization and parasitics steps of `flow/eco.tcl` rather than sharing them.
 - The hold stage closes the last 3.57 ps of hold, left by the ECO round on four APB read-data registers, by threshold flavour (37 cells slowed) where the paths have setup slack to spare. The ECO round's own estimate of a routed clock clone's effect was some 9 ps short.
 - The timing models of release 1.0 held the SDC's 5 fF inside their clock-to-output tables (up to 16.5 ps late at SS); the models since run 50 are written without it.
-- The clock tree's spread is not reduced, the longest nets take M2 to M4 (M7 carries about 0.7 mm of signal wire), the own IR maps treat each macro as one node, and the accessed-page drop cases were not rerun on the ECO's database.
+- The clock tree's spread is not reduced, the longest nets take M2 to M4 (M7 carries about 0.7 mm of signal wire), and the own IR maps treat each macro as one node.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -38,7 +38,7 @@ What is not done or stays weak:
 | Outline | at most 53,935 um2 (293.76 by 183.6 um) | 53,934 um2 | signoff goals, run 56 | met |
 | Starting utilization | 50% | 48.9% at the floorplan (54.37% routed) | `make check-util`, run 56 | met |
 | SLVT share | at most 28% of cells | 1.60% | `make check-vt`, run 56 | met |
-| Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.19% VDD (8.33 mV), 1.36% VSS (9.51 mV) at 96.46 mW, 1.25 times the workload's 58.81 mW and the macros' 18.36 mW; with pages 4 and 5 accessed, VSS 1.98% (13.86 mV) on the base design; sign-off 0.95% and 1.09% at 1.0 times | `make ir-maps` after run 56; `flow/ir.tcl` with `IR_ACTIVE_PAGES` on run 46, not rerun; signoff ir at 1.0 times, run 56 | met |
+| Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.19% VDD (8.33 mV), 1.36% VSS (9.51 mV) at 96.46 mW, 1.25 times the workload's 58.81 mW and the macros' 18.36 mW; with pages 4 and 5 accessed, VSS 1.98% (13.88 mV); sign-off 0.95% and 1.09% at 1.0 times | `make ir-maps` after run 56; `flow/ir.tcl` with `IR_ACTIVE_PAGES` on run 55's database; signoff ir at 1.0 times, run 56 | met |
 | Reserved M7 tracks | nothing of the block on them | clear: 830 signal and 56,910 supply shapes on M7, V6 and V7 and 226 GDS polygons, none in the 1,530 reserved windows; abstract: every reserved track open | `make check-m7`, `make check-abstract`, run 56 | met |
 | Hand-off timing models | within the stated tolerance of the block's own timing | SS, TT and FF pass: 3,970 arcs each within 1 ps (worst 0.002 ps) with no load at the top; with 5 fF every clock-to-output within 1 ps above and the wire's Elmore share below (worst 0.31, 0.30 and 0.32 ps below) | `make check-liberty`, run 56 | met |
 | Port wires (the ECO's own target) | no signal port over 250 Ohm from its pin to its first cell | 0 of 1,355 over; worst 173.6 Ohm (`apb_wdata[4]`); release 1.1: 368 over, worst 2,296.8 Ohm | `make check-port-wires`, run 56 | met |
