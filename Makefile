@@ -191,6 +191,7 @@ $(HANDOFF)/obb_%.sdc: $(HANDOFF_LIBS) constraints/obb_%.sdc
 		tee $(HANDOFF)/obb_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 $(HANDOFF)/obb.gds: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF)
 	cp $< $@
 
 # the committed abstract and timing models, which sign-off holds equal to the rebuilt ones
