@@ -138,6 +138,44 @@ The Makefile's ``signoff`` target now starts the base design's sign-off run besi
 
 The figures equal run 56's (setup +32.3 ps, hold +0.8 ps, clock-pin slew 58.0 ps, 1,339 cells moved, 3,082 nets routed again), the own checks passed, and the drop maps were rewritten unchanged. Run 57 is not release 1.2: it is not a clean checkout, and its database was built by runs 51 and 55 rather than by the same ``make``.
 
+The clean run for release 1.2 (runs 58 and 59)
+-----------------------------------------------
+
+Run 58 was meant to make release 1.2: ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` in a fresh clone of commit 7e3df66 beside the lock, with an empty build folder and an empty HOME, from 14:26 to 18:28 UTC. Nothing else heavy ran beside it. Every stage ran and reproduced the earlier databases exactly. The DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal those of runs 51 and 55 apart from their date line. So do the logs of those stages apart from times, and the final SPEF apart from its header. The hand-off abstract and timing models equal the committed ones.
+
+=====================  ===========  ==========================================
+Stage                  Ended (UTC)  Note
+=====================  ===========  ==========================================
+Synthesis to scan      14:29        50,668 cells
+Placement, tree        14:40
+Route and finish       16:01        detailed route 1 h 5 min, peak 37.5 GB
+ECO round              17:04        detailed route 54 min, peak 37.5 GB
+Hold stage             17:07
+Port ECO               17:58        detailed route 45 min, peak 37.9 GB, 0 markers
+Base design sign-off   18:28        beside the hand-off views
+=====================  ===========  ==========================================
+
+The base design's sign-off passed with the release bars::
+
+    SIGNOFF PASS obb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off failed before that run ended::
+
+    cp build/flow/9_ports.gds build/handoff/obb.gds
+    cp: cannot create regular file 'build/handoff/obb.gds': No such file or directory
+    make[2]: *** [Makefile:194: build/handoff/obb.gds] Error 1
+
+``make handoff`` runs as a sub-make of ``make signoff``, which shares the parent's two job slots, so the GDS copy ran beside the first timing view. Only the views' rules made the folder, and in a clean build folder the copy came first. In run 57 the folder was already there. The timing views were still built (make's ``-k``), but the port ECO's sign-off, the own checks and the drop maps did not run, and make ended with an error, so run 58 is not release 1.2. Commit 8dbbd73 makes the copy create its folder.
+
+Run 59 then ran the same command in run 58's clone and build folder, moved to 8dbbd73, with run 58's hand-off folder moved aside, from 18:29 to 19:10. Every stage was up to date, so only the sign-off part ran::
+
+    SIGNOFF PASS obb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS obb_ports: 31 passed; not applicable: antenna, levels, faults
+    signal ports: 1355; 0 over 250 ohm, 0 over 500 ohm, 0 over 1000 ohm
+    port wire check, bound 250 ohm: PASS
+
+Every figure of the port ECO's report equals run 57's, and every own check passed (M7 tracks, SLVT 1.60%, utilization 54.37%, four-state simulation, 16 scan chains, the six Liberty sessions with the 5 fF shortfall at 0.31, 0.30 and 0.32 ps at SS, TT and FF, the abstract, the port wires and the floorplan). The rebuilt hand-off views equal run 58's and the committed ones, and the drop maps and their pictures came out unchanged (VDD 8.33 mV, VSS 9.51 mV at 96.46 mW). The clone's working tree was clean after both runs. Run 59 was moved between commits, which the release forbids, so release 1.2 is still to be made by one clean run of a commit with the fix. By run 58's stage times and run 59's sign-off part, that takes about 4 h 15 min on 8 threads.
+
 What failed or was not checked
 ------------------------------
 
@@ -145,5 +183,5 @@ What failed or was not checked
 - The accessed-page drop cases (``flow/ir.tcl`` with ``IR_ACTIVE_PAGES``) were not run in runs 55 to 57. They ran afterwards on run 55's database with run 56's power table (integration notes, Static drop at 1.25 times load): worst VSS 13.88 mV (1.98%) with pages 4 and 5, against 13.86 mV on the base design.
 - The ECO's detailed route re-routed 252 clock nets and 173 signal nets that the ECO did not change. ``[frozen]`` keeps the clock tree's cells, places and sinks, not its wires. Holding the clock wires during the route (as special nets in a scratch session) was not tried.
 - Repairs ran on placement estimates for the changed nets, and nothing is repaired after the detailed route: the routed hold of +0.8 ps was found by sign-off and the stage's own report, not repaired.
-- The release 1.2 run, one ``make signoff`` from a clean checkout of the release commit with both configurations and every own check, was not run in this record; the figures above come from the ECO run on run 51's database in the project's checkout. By the stage times of runs 51, 55 and 57 it would take about 5 h 30 min on 8 threads.
+- Release 1.2 is not made. Run 58, the clean run, stopped at the hand-off's GDS copy, and run 59, which passed, was moved to the fix's commit.
 - ``make faults`` ran on run 55's database after run 56: all nine cases failed their checks, the port wire case on its bound.
