@@ -4,7 +4,7 @@
 
 ![layout](doc/layout.png)
 
-The picture is the port ECO's database (`build/flow/9_ports.odb`, run 55), drawn by `make picture` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey. `doc/ports.png` shows each signal port's first cell before the port ECO (red, with a line to its pin) and after it (blue, at the pins). `doc/congestion.png` shows the track use per tile at the route stage's last global route (run 39), `doc/bumps.png` the bump map, `doc/ir_vdd.png` and `doc/ir_vss.png` the static drop at 1.25 times the peak workload's power (drawn again, unchanged, in run 59), and `runs/paths.txt` the worst setup and hold path of each mode and corner of run 59's sign-off of the port ECO.
+The picture is the port ECO's database (`build/flow/9_ports.odb`, run 55, which run 58 rebuilt with the same DEF), drawn by `make picture` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey. `doc/ports.png` shows each signal port's first cell before the port ECO (red, with a line to its pin) and after it (blue, at the pins). `doc/congestion.png` shows the track use per tile at the route stage's last global route (run 39), `doc/bumps.png` the bump map, `doc/ir_vdd.png` and `doc/ir_vss.png` the static drop at 1.25 times the peak workload's power (drawn again, unchanged, in run 59), and `runs/paths.txt` the worst setup and hold path of each mode and corner of run 59's sign-off of the port ECO.
 
 ## Status
 
