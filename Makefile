@@ -306,14 +306,20 @@ check-abstract-fault:
 	$(PYTHON) scripts/faults/abstract_m7.py $(HANDOFF)/obb.lef $(CHECKS)/fault_abstract.lef
 	$(PYTHON) scripts/check_abstract.py $(CHECKS)/fault_abstract.lef flow/bumps.csv
 
-# a fault target passes when its check fails
+# a fault target passes when its check ran and failed: make must stop, and the log must
+# hold the check's own FAIL line, so that a fault script that crashes before the check
+# runs is not taken for a check that failed
+FAULT_TARGETS ?= check-floorplan-fault check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault \
+	check-liberty-fault check-abstract-fault check-port-wires-fault
 .PHONY: faults
 faults:
-	@for target in check-floorplan-fault check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault \
-		check-liberty-fault check-abstract-fault check-port-wires-fault; do \
+	@mkdir -p $(CHECKS)
+	@for target in $(FAULT_TARGETS); do \
 		if $(MAKE) --no-print-directory $$target > $(CHECKS)/$$target.log 2>&1; then \
 			echo "FAIL $$target: the check passed on a bad input"; exit 1; \
-		else echo "PASS $$target: the check failed on its bad input"; fi; \
+		elif ! grep -q '^FAIL ' $(CHECKS)/$$target.log; then \
+			echo "FAIL $$target: stopped without a failing check line, see $(CHECKS)/$$target.log"; exit 1; \
+		else echo "PASS $$target: $$(grep -m 1 '^FAIL ' $(CHECKS)/$$target.log | cut -c 1-100)"; fi; \
 	done
 
 # models, outside ci

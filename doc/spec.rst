@@ -556,7 +556,7 @@ The reference model ``model/obb_model.py`` turns aggregator beats, register writ
 Own checks
 ~~~~~~~~~~
 
-The Makefile runs the checks that the sign-off command does not make. Each check fails when it cannot run, and ``make faults`` passes only when every fault target makes its check fail.
+The Makefile runs the checks that the sign-off command does not make. Each check fails when it cannot run, and ``make faults`` passes only when every fault target makes its check fail: make must stop, and the target's log must hold a ``FAIL`` line of the check itself, so that a fault script that crashes before its check runs fails ``make faults``.
 
 .. list-table::
    :header-rows: 1

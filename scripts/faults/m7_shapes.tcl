@@ -10,13 +10,28 @@ set die [$block getDieArea]
 set south [expr {[$die yMin] + 10000}]
 set north [expr {[$die yMin] + 60000}]
 
+# each planted wire goes on a net of its own: a routed net already has a wire,
+# and dbWire_create returns NULL for it
+proc fault_wire {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} {
+        error "fault: net $name cannot be created"
+    }
+    set wire [odb::dbWire_create $net]
+    if {$wire eq "NULL"} {
+        error "fault: net $name takes no wire"
+    }
+    return $wire
+}
+
 proc track {k} {
     global die
     return [expr {[$die xMin] + 16 + 64 * $k}]
 }
 
 # legal shapes on free tracks, which the check must leave alone
-set wire [odb::dbWire_create [$block findNet agg_tvalid]]
+set wire [fault_wire fault_m7_legal]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
 $encoder newPath $m6 ROUTED
@@ -29,13 +44,13 @@ set supply [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $supply $m7 [expr {[track 3002] - 16}] $south [expr {[track 3002] + 16}] $north STRIPE
 
 # a signal wire on a reserved track, and a via whose M7 end lands on one
-set wire [odb::dbWire_create [$block findNet agg_tlast]]
+set wire [fault_wire fault_m7_reserved]
 $encoder begin $wire
 $encoder newPath $m7 ROUTED
 $encoder addPoint [track 3000] $south
 $encoder addPoint [track 3000] $north
 $encoder end
-set wire [odb::dbWire_create [$block findNet apb_sel]]
+set wire [fault_wire fault_m7_via]
 $encoder begin $wire
 $encoder newPath $m6 ROUTED
 $encoder addPoint [expr {[track 3003] - 200}] $south
@@ -44,7 +59,7 @@ $encoder addTechVia [$tech findVia VIA67]
 $encoder end
 
 # a router patch that widens a wire on a free track toward the next monitor wire
-set wire [odb::dbWire_create [$block findNet apb_write]]
+set wire [fault_wire fault_m7_patch]
 $encoder begin $wire
 $encoder newPath $m7 ROUTED
 $encoder addPoint [track 3004] $south
