@@ -184,4 +184,28 @@ What failed or was not checked
 - The ECO's detailed route re-routed 252 clock nets and 173 signal nets that the ECO did not change. ``[frozen]`` keeps the clock tree's cells, places and sinks, not its wires. Holding the clock wires during the route (as special nets in a scratch session) was not tried.
 - Repairs ran on placement estimates for the changed nets, and nothing is repaired after the detailed route: the routed hold of +0.8 ps was found by sign-off and the stage's own report, not repaired.
 - Release 1.2 is not made. Run 58, the clean run, stopped at the hand-off's GDS copy, and run 59, which passed, was moved to the fix's commit.
-- ``make faults`` ran on run 55's database after run 56: all nine cases failed their checks, the port wire case on its bound.
+- ``make faults`` ran on run 55's database after run 56 and reported all nine cases as failing their checks, the port wire case on its bound. That was not so for the M7 case: run 61 (below) found that its fault script stops with a segmentation fault before the check runs.
+
+The M7 fault case (run 61)
+--------------------------
+
+``make faults`` ran again on run 55's database, at commit ad4d51e. Its log of the M7 case holds no line of the check: ``scripts/faults/m7_shapes.tcl`` stopped with a segmentation fault in ``dbWireEncoder::begin``, before it wrote its database. The script puts its planted wires on existing nets (``agg_tvalid``, ``agg_tlast``, ``apb_sel``, ``apb_write``), and ``dbWire_create`` gives no wire for a net that is already routed, so the encoder began on a null wire. The same happens on the hold stage's database. The faults rule counted any stop of the target as the check failing, so it reported the case as passing. The case's log kept in the older build folder, written on 26 December at 22:12 UTC on the hold stage's database, shows the same crash. The logs of the earlier ``make faults`` runs are gone. The script is unchanged since it was written, and those nets were routed in every database that it ran on, so the M7 case most likely never planted its shapes (reasoned from the cause, not seen for those runs). The statements that the M7 check failed on its planted fault in the records "First sign-off of the routed design", "Sign-off of the second ECO round", "Page reader change, new outline and the second full pass", "ECO parasitics, leftover hold endpoints and the Liberty check" and "Timing models without the SDC's output load, and one make signoff from a clean checkout" are therefore not supported; each now says so.
+
+The fix, after the release commit (it changes no input of ``make signoff``):
+
+- The fault script creates a net of its own for each planted wire and stops with an error if a net or a wire cannot be made.
+- ``make faults`` passes a case only when make stops and the case's log holds a ``FAIL`` line of the check itself, and prints that line. ``FAULT_TARGETS`` selects cases. With the old script the new rule reports ``FAIL check-m7-fault: stopped without a failing check line``.
+
+Run 61 is ``make faults`` with both changes on run 55's database. Every case failed its check with a line of the check's own, and the M7 check now fails on the planted shapes in the database and in the stream::
+
+    fault: two legal and six illegal M7 shapes planted
+    fault: stream build/checks/fault_m7.gds with two legal and three illegal M7 shapes
+    FAIL signal_wires: 4 of 838 shapes on reserved tracks, first signal fault_m7_reserved on M7 at x 192.000 to 192.032 um, reserved track at 192.016 um
+    FAIL special_wires: 1 of 56912 shapes on reserved tracks, first special VSS on M7 at x 192.384 to 192.544 um, reserved track at 192.400 um
+    FAIL pins: 1 of 1 shapes on reserved tracks, first pin apb_ready on M7 at x 192.576 to 192.608 um, reserved track at 192.592 um
+    PASS instances: 0 cell and macro shapes on M7, V6 and V7, none on a reserved track
+    FAIL fill: 1 of 1 shapes on reserved tracks, first fill without net on M7 at x 192.816 to 192.848 um, reserved track at 192.784 um
+    FAIL gds: 4 M7 areas on reserved tracks, first at x 192.000 to 192.032 um, y 10.000 um
+    m7 reserved check: FAIL
+
+The counts are those of the illegal shapes: on signal wires the wire on a reserved track, the cut and M7 end of the via and the patch; one of the two supply straps (the VSS strap, not the legal VDD one); in the stream the wire, the pin and the 160 nm strap, which reaches two reserved windows. The check reports only the first offender of each kind, so that the legal wire is not among the four is read from the geometry (it and its via lie on a free track, whose wire edge is 48 nm from the nearest reserved centre, where the window ends), not from the report. The other eight cases failed as in run 55's ``make faults``, each with its check's line (floorplan: the turned macro; SLVT 34.40%; utilization 90.61%; four-state: ``agg_tready`` unknown at 5 ns; scan: chain 5 one flop short; Liberty: 3,928 of 3,970 arcs; abstract: an M7 obstruction on a reserved track; port wires: 368 over 250 Ohm).

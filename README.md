@@ -50,7 +50,7 @@ What is not done or stays weak:
 | Equivalence, gate-level runs, LVS, routing, power | signoff | pass; power 77.17 mW on the workload at TT | run 59 | met |
 | DRC | no class of error beyond a stock block's | pass: the flow's deck, 258 rules; GDS matches the database | signoff drc, run 59 | met |
 
-Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. The table's figures come from run 59, the sign-off part of `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` on commit 8dbbd73, on the build that run 58 made from a clean checkout of commit 7e3df66. They equal those of runs 56 and 57, which judged the same port ECO (run 55, commit 4eb384d) built on run 51's database in this checkout. The accessed-page drop cases ran on run 55's database with run 56's power table, and run 58's DEF and run 59's power table equal both. `make faults`, which is not part of `make signoff`, ran on run 55's database after run 56, and each of its nine fault cases failed its check (the port wire case on its bound, 368 signal ports over 250 Ohm on the base design). Release 1.0 is commit 6c283eb (run 49); release 1.1 superseded it, since its models held the SDC's output load.
+Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. The table's figures come from run 59, the sign-off part of `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` on commit 8dbbd73, on the build that run 58 made from a clean checkout of commit 7e3df66. They equal those of runs 56 and 57, which judged the same port ECO (run 55, commit 4eb384d) built on run 51's database in this checkout. The accessed-page drop cases ran on run 55's database with run 56's power table, and run 58's DEF and run 59's power table equal both. `make faults`, which is not part of `make signoff`, ran on run 55's database in run 61 (commit dfa835e), and each of its nine fault cases failed its check with a line of the check's own (the port wire case on its bound, 368 signal ports over 250 Ohm on the base design). Until that commit the M7 case's fault script crashed on a routed database before the check ran, and `make faults` took the stop for a failing check, so the earlier records' M7 fault results are not supported (`runs/12-port-eco.rst`, "The M7 fault case"). Release 1.0 is commit 6c283eb (run 49); release 1.1 superseded it, since its models held the SDC's output load.
 
 ## Building
 
