@@ -24,9 +24,9 @@ Bump map    ``flow/bumps.csv``                              Bump name, net, cent
 IR maps     ``doc/ir_vdd.png``, ``doc/ir_vss.png``          Static drop per rail at 1.25 times the peak workload's power
 ==========  ==============================================  ==================================================================
 
-The committed abstract and timing models were written by ``make handoff`` in run 56 from ``build/flow/9_ports.odb``. That database is the port ECO of run 55 (``flow/ports.tcl``, section Port wires), run on ``build/flow/8_hold.odb`` of run 51, the base design. The base design is the hold stage of run 46 (commit f891f01), which run 51, one ``make signoff`` from a clean checkout, built again with the same DEF. That stage swaps cells to slower threshold flavours for hold on ``build/flow/7_eco.odb``, the routed database of the ECO round of run 43 (commit 5b70255), which was run on the placement, clock tree and route stage of run 39 (commit bf28ad1). Run 58, ``make signoff`` from a clean checkout of commit 7e3df66, built the base design and the port ECO again with the same DEFs and the same views, and run 59 judged them with the same figures.
+The committed abstract and timing models were written by ``make handoff`` in run 56 from ``build/flow/9_ports.odb``. That database is the port ECO of run 55 (``flow/ports.tcl``, section Port wires), run on ``build/flow/8_hold.odb`` of run 51, the base design. The base design is the hold stage of run 46 (commit f891f01), which run 51, one ``make signoff`` from a clean checkout, built again with the same DEF. That stage swaps cells to slower threshold flavours for hold on ``build/flow/7_eco.odb``, the routed database of the ECO round of run 43 (commit 5b70255), which was run on the placement, clock tree and route stage of run 39 (commit bf28ad1). Run 60, one ``make signoff`` from a clean checkout of commit ad4d51e, built the base design and the port ECO again with the same DEFs and the same views and judged both at the release bars with the same figures: it is release 1.2.
 
-Release 1.0 (commit 6c283eb, ``signoff run --release`` passed in run 49) holds views of the base design whose timing models include the SDC's output load. Release 1.1 (commit bc6d10f, ``signoff run --release`` passed in run 52) holds the same abstract and timing models written again without that load (run 50), for the reason given under Timing models. Release 1.1 supersedes release 1.0 and is the current release. The committed views now follow the port ECO's database and are not yet released. The abstract written from the port ECO's database is the same file as that of releases 1.0 and 1.1. The timing models differ from those of release 1.1.
+Release 1.0 (commit 6c283eb, ``signoff run --release`` passed in run 49) holds views of the base design whose timing models include the SDC's output load. Release 1.1 (commit bc6d10f, ``signoff run --release`` passed in run 52) holds the same abstract and timing models written again without that load (run 50), for the reason given under Timing models. Release 1.1 supersedes release 1.0. Release 1.2 (commit ad4d51e, run 60: ``signoff run --release`` passed on both the port ECO's configuration and the base design's) holds the views of the port ECO's database, the committed ones, and supersedes release 1.1; it is the current release. The abstract written from the port ECO's database is the same file as that of releases 1.0 and 1.1. The timing models differ from those of release 1.1.
 
 Every figure below is of the port ECO's database and the views of run 56, with sign-off run 56 of the port ECO's configuration (``signoff/obb_ports.toml``) for the power and IR figures, unless it is marked as a figure of the base design.
 

@@ -174,7 +174,36 @@ Run 59 then ran the same command in run 58's clone and build folder, moved to 8d
     signal ports: 1355; 0 over 250 ohm, 0 over 500 ohm, 0 over 1000 ohm
     port wire check, bound 250 ohm: PASS
 
-Every figure of the port ECO's report equals run 57's, and every own check passed (M7 tracks, SLVT 1.60%, utilization 54.37%, four-state simulation, 16 scan chains, the six Liberty sessions with the 5 fF shortfall at 0.31, 0.30 and 0.32 ps at SS, TT and FF, the abstract, the port wires and the floorplan). The rebuilt hand-off views equal run 58's and the committed ones, and the drop maps and their pictures came out unchanged (VDD 8.33 mV, VSS 9.51 mV at 96.46 mW). The clone's working tree was clean after both runs. Run 59 was moved between commits, which the release forbids, so release 1.2 is still to be made by one clean run of a commit with the fix. By run 58's stage times and run 59's sign-off part, that takes about 4 h 15 min on 8 threads.
+Every figure of the port ECO's report equals run 57's, and every own check passed (M7 tracks, SLVT 1.60%, utilization 54.37%, four-state simulation, 16 scan chains, the six Liberty sessions with the 5 fF shortfall at 0.31, 0.30 and 0.32 ps at SS, TT and FF, the abstract, the port wires and the floorplan). The rebuilt hand-off views equal run 58's and the committed ones, and the drop maps and their pictures came out unchanged (VDD 8.33 mV, VSS 9.51 mV at 96.46 mW). The clone's working tree was clean after both runs. Run 59 was moved between commits, which the release forbids, so release 1.2 is still to be made by one clean run of a commit with the fix. By run 58's stage times and run 59's sign-off part, that takes about 4 h 15 min on 8 threads. Run 60 is that run.
+
+Release 1.2 (run 60)
+--------------------
+
+Run 60 is ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` in a fresh clone of commit ad4d51e beside the lock, with an empty build folder under ``/var/cache`` and an empty HOME (``env -i PATH="$PATH" HOME=``), started at 19:47 UTC and not moved between commits. Beside it ran only the two ``make faults`` runs of the next section (on the other checkout's build folder, during its synthesis, placement and the start of its route) and read-only comparisons.
+
+=============================  ===========  ================================================
+Stage                          Ended (UTC)  Note
+=============================  ===========  ================================================
+Synthesis to scan              19:48        50,668 cells
+Placement, tree                19:56
+Route and finish               21:09        detailed route 1 h 1 min, peak 37.6 GB
+ECO round                      22:09        detailed route 53 min, peak 37.5 GB
+Hold stage                     22:14
+Port ECO                       23:18        detailed route 57 min, peak 38.0 GB, 0 markers
+Hand-off views                 23:28
+Base design sign-off           00:04        beside the views and the port ECO's sign-off
+Port ECO sign-off              00:11        beside the own checks
+Drop maps                      00:16
+=============================  ===========  ================================================
+
+The DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal run 58's apart from the date line, and the port ECO's detailed route took the same number of violations through each iteration as run 58's. Both sign-off runs passed with the release bars::
+
+    SIGNOFF PASS obb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS obb_ports: 31 passed; not applicable: antenna, levels, faults
+    signal ports: 1355; 0 over 250 ohm, 0 over 500 ohm, 0 over 1000 ohm
+    port wire check, bound 250 ohm: PASS
+
+Every own check passed: M7 tracks (226 GDS polygons, none in the 1,530 reserved windows), SLVT 1.60% of 64,075 cells, utilization 48.90% and 54.37%, the four-state simulation, 16 scan chains, the six Liberty sessions, the abstract, the port wires and the floorplan. The log holds no make error, and the clone's working tree was clean afterwards. The hand-off abstract and the three timing models equal the committed ones byte for byte, and the drop maps came out at VDD 8.33 mV and VSS 9.51 mV at 96.46 mW with the pictures unchanged. Every figure of both sign-off reports equals run 59's, the simulation time apart, and so does the instance power table; ``runs/paths.txt`` was written again from run 60 with the same paths. Release 1.2 is commit ad4d51e with run 60. The commits after it change ``make faults`` (next section), documents and records, and no input of ``make signoff``.
 
 What failed or was not checked
 ------------------------------
@@ -183,7 +212,7 @@ What failed or was not checked
 - The accessed-page drop cases (``flow/ir.tcl`` with ``IR_ACTIVE_PAGES``) were not run in runs 55 to 57. They ran afterwards on run 55's database with run 56's power table (integration notes, Static drop at 1.25 times load): worst VSS 13.88 mV (1.98%) with pages 4 and 5, against 13.86 mV on the base design.
 - The ECO's detailed route re-routed 252 clock nets and 173 signal nets that the ECO did not change. ``[frozen]`` keeps the clock tree's cells, places and sinks, not its wires. Holding the clock wires during the route (as special nets in a scratch session) was not tried.
 - Repairs ran on placement estimates for the changed nets, and nothing is repaired after the detailed route: the routed hold of +0.8 ps was found by sign-off and the stage's own report, not repaired.
-- Release 1.2 is not made. Run 58, the clean run, stopped at the hand-off's GDS copy, and run 59, which passed, was moved to the fix's commit.
+- Run 58, the first clean run for release 1.2, stopped at the hand-off's GDS copy, and run 59, which passed, was moved to the fix's commit. Run 60 made the release.
 - ``make faults`` ran on run 55's database after run 56 and reported all nine cases as failing their checks, the port wire case on its bound. That was not so for the M7 case: run 61 (below) found that its fault script stops with a segmentation fault before the check runs.
 
 The M7 fault case (run 61)

@@ -4,21 +4,19 @@
 
 ![layout](doc/layout.png)
 
-The picture is the port ECO's database (`build/flow/9_ports.odb`, run 55, which run 58 rebuilt with the same DEF), drawn by `make picture` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey. `doc/ports.png` shows each signal port's first cell before the port ECO (red, with a line to its pin) and after it (blue, at the pins). `doc/congestion.png` shows the track use per tile at the route stage's last global route (run 39), `doc/bumps.png` the bump map, `doc/ir_vdd.png` and `doc/ir_vss.png` the static drop at 1.25 times the peak workload's power (drawn again, unchanged, in run 59), and `runs/paths.txt` the worst setup and hold path of each mode and corner of run 59's sign-off of the port ECO.
+The picture is the port ECO's database (`build/flow/9_ports.odb`, run 55, which runs 58 and 60 rebuilt with the same DEF), drawn by `make picture` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey. `doc/ports.png` shows each signal port's first cell before the port ECO (red, with a line to its pin) and after it (blue, at the pins). `doc/congestion.png` shows the track use per tile at the route stage's last global route (run 39), `doc/bumps.png` the bump map, `doc/ir_vdd.png` and `doc/ir_vss.png` the static drop at 1.25 times the peak workload's power (drawn again, unchanged, in run 60), and `runs/paths.txt` the worst setup and hold path of each mode and corner of run 60's sign-off of the port ECO.
 
 ## Status
 
-Release 1.1 (commit bc6d10f) is the signed-off release: one `make signoff` from a clean checkout (run 51) and `signoff run signoff/obb.toml --release` (run 52, `SIGNOFF PASS obb: 30 passed`) judged it. RTL freeze is declared: the RTL of commit 3f330c8, the page count of six and the outline of 293.76 by 183.6 um are fixed, and the outline is one of the specification's locked limits.
+Release 1.2 (commit ad4d51e) is the signed-off release. It is one `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean checkout of that commit (run 60: a fresh clone beside the specification's locked limits, an empty build folder and HOME, not moved between commits while it ran, 19:47 to 00:16 the next day UTC). It rebuilt the base design and the port ECO, wrote the hand-off views, ran every own check and judged both designs with the release bars:
 
-This revision adds a port ECO on that database, which is to become release 1.2. Release 1.1's placer had left port buffers anywhere between their register and their pin (368 signal port wires over 250 Ohm, up to 2.30 kOhm). `flow/ports.tcl` (`make ports`) moves every signal port's first cell to its pin, repairs what the move made slower, and routes the changed nets again; every signal port's wire is now within 174 Ohm, and the clock tree, the logic, the ports and the outline are unchanged (`runs/12-port-eco.rst`).
-
-Run 58 was `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit 7e3df66. It rebuilt the base design and the port ECO exactly as before (the same DEFs, final SPEF and hand-off views), and the base design's sign-off passed the release bars. The hand-off's GDS copy then failed on a folder that did not yet exist, so the rest did not run. Commit 8dbbd73 fixes the copy. Run 59 ran the same command on run 58's build, moved to that commit, and only the sign-off part ran:
-
-- `signoff run signoff/obb_ports.toml --release`, the ECO's configuration with the release database as its frozen start: `SIGNOFF PASS obb_ports: 31 passed; not applicable: antenna, levels, faults` (lock, record and the goals included).
+- `signoff run signoff/obb_ports.toml --release`, the final design: the port ECO, with release 1.1's database as its frozen start. `SIGNOFF PASS obb_ports: 31 passed; not applicable: antenna, levels, faults` (lock, record and the goals included).
 - `signoff run signoff/obb.toml --release`, the base design: `SIGNOFF PASS obb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-- Every own check passed on the ECO's database, the port wire check among them. The hand-off views in `views/` are the ECO's, and run 59 rebuilt them unchanged.
+- Every own check passed on the port ECO's database, the port wire check among them (0 of 1,355 signal ports over 250 Ohm). The hand-off views that it built equal the committed ones in `views/`.
 
-Open: release 1.2 itself. Its run must be one clean `make signoff` that is not moved between commits, and run 59 was moved. It needs one more clean run of a commit with the fix, about 4 h 15 min on 8 threads by the times of runs 58 and 59. Until then release 1.1 is the one to integrate, and its notes on port wires stand for it.
+Release 1.2 supersedes release 1.1 (commit bc6d10f, runs 51 and 52), whose database is its start. Release 1.1's placer had left port buffers anywhere between their register and their pin (368 signal port wires over 250 Ohm, up to 2.30 kOhm). `flow/ports.tcl` (`make ports`) moves every signal port's first cell to its pin, repairs what the move made slower, and routes the changed nets again. Every signal port's wire is now within 174 Ohm, and the clock tree, the logic, the ports and the outline are release 1.1's (`runs/12-port-eco.rst`). Release 1.0 (commit 6c283eb, run 49) was superseded by release 1.1, since its models held the SDC's output load. RTL freeze stands: the RTL of commit 3f330c8, the page count of six and the outline of 293.76 by 183.6 um are fixed, and the outline is one of the specification's locked limits.
+
+The commits after ad4d51e change no input of `make signoff`: dfa835e mends `make faults` (its M7 case had crashed before its check ran, run 61), and the rest change documents and records.
 
 What is not done or stays weak:
 
@@ -27,30 +25,31 @@ What is not done or stays weak:
 - The ECO's repairs ran on placement estimates for the changed nets; `flow/ports.tcl` repeats the net snapshot, legalization and parasitics steps of `flow/eco.tcl` rather than sharing them.
 - The hold stage closes the last 3.57 ps of hold, left by the ECO round on four APB read-data registers, by threshold flavour (37 cells slowed) where the paths have setup slack to spare. The ECO round's own estimate of a routed clock clone's effect was some 9 ps short.
 - The timing models of release 1.0 held the SDC's 5 fF inside their clock-to-output tables (up to 16.5 ps late at SS); the models since run 50 are written without it.
+- The own checks' fault cases run in `make faults`, outside `make signoff`, and the sign-off configurations hold no `[[fault]]` entry, so sign-off's faults check is not applicable. Until commit dfa835e, after the release commit, `make faults` took a crash of a fault script for a failing check, and the M7 case did crash (run 61).
 - The clock tree's spread is not reduced, the longest nets take M2 to M4 (M7 carries about 0.7 mm of signal wire), and the own IR maps treat each macro as one node.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sustained throughput within an orbit block | at least 64 in 66 beats a cycle (0.9696) | 0.9846 | signoff bench `test=workload`, run 59 | met |
-| Setup at SS (0.63 V, 100 C), 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 | +32.3 ps (ingress clock gate's enable from `agg_tvalid`); shift mode +832.0 ps | signoff slack, run 59 | met |
-| Hold at SS, TT and FF, both modes | slack at least 0 | functional +6.1, +6.4 and +0.8 ps; shift +3.6, +6.4 and +0.8 ps at SS, TT and FF | signoff slack, run 59 | met |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | no pin over a limit; every switching port buffered | signoff electrical, run 59 | met |
-| Clock-pin slew at TT, port-register skew | at most 60 ps; within 50 ps of the mean | none over 60 ps, worst 58.0 ps; port-register skew 38.6, 29.5 and 24.3 ps at SS, TT and FF | signoff clocks, run 59 | met |
-| Cells | about 48,000 planned, at most 96,000 | 50,668 synthesized, 64,075 routed | signoff size and `make check-vt`, run 59 | met |
-| Outline | at most 53,935 um2 (293.76 by 183.6 um) | 53,934 um2 | signoff goals, run 59 | met |
-| Starting utilization | 50% | 48.9% at the floorplan (54.37% routed) | `make check-util`, run 59 | met |
-| SLVT share | at most 28% of cells | 1.60% | `make check-vt`, run 59 | met |
-| Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.19% VDD (8.33 mV), 1.36% VSS (9.51 mV) at 96.46 mW, 1.25 times the workload's 58.81 mW and the macros' 18.36 mW; with pages 4 and 5 accessed, VSS 1.98% (13.88 mV); sign-off 0.95% and 1.09% at 1.0 times | `make ir-maps` in run 59; `flow/ir.tcl` with `IR_ACTIVE_PAGES` on run 55's database; signoff ir at 1.0 times, run 59 | met |
-| Reserved M7 tracks | nothing of the block on them | clear: 830 signal and 56,910 supply shapes on M7, V6 and V7 and 226 GDS polygons, none in the 1,530 reserved windows; abstract: every reserved track open | `make check-m7`, `make check-abstract`, run 59 | met |
-| Hand-off timing models | within the stated tolerance of the block's own timing | SS, TT and FF pass: 3,970 arcs each within 1 ps (worst 0.002 ps) with no load at the top; with 5 fF every clock-to-output within 1 ps above and the wire's Elmore share below (worst 0.31, 0.30 and 0.32 ps below) | `make check-liberty`, run 59 | met |
-| Port wires (the ECO's own target) | no signal port over 250 Ohm from its pin to its first cell | 0 of 1,355 over; worst 173.6 Ohm (`apb_wdata[4]`); release 1.1: 368 over, worst 2,296.8 Ohm | `make check-port-wires`, run 59 | met |
-| ECO frozen against release 1.1 | logic, ports, pins, outline and clock tree unchanged; at most 1,345 cells moved and 3,082 nets routed again | pass; 1,339 moved, 3,082 routed again, 49 added, 4 resized | signoff frozen and goals, run 59 | met |
-| Coverage | 90% of lines and branches | 100% and 100% (877 lines, 451 branches) | signoff coverage, run 59 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, run 59 | met |
-| Equivalence, gate-level runs, LVS, routing, power | signoff | pass; power 77.17 mW on the workload at TT | run 59 | met |
-| DRC | no class of error beyond a stock block's | pass: the flow's deck, 258 rules; GDS matches the database | signoff drc, run 59 | met |
+| Sustained throughput within an orbit block | at least 64 in 66 beats a cycle (0.9696) | 0.9846 | signoff bench `test=workload`, run 60 | met |
+| Setup at SS (0.63 V, 100 C), 1.0 GHz, 30 ps uncertainty, 5% OCV | slack at least 0 | +32.3 ps (ingress clock gate's enable from `agg_tvalid`); shift mode +832.0 ps | signoff slack, run 60 | met |
+| Hold at SS, TT and FF, both modes | slack at least 0 | functional +6.1, +6.4 and +0.8 ps; shift +3.6, +6.4 and +0.8 ps at SS, TT and FF | signoff slack, run 60 | met |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | no pin over a limit; every switching port buffered | signoff electrical, run 60 | met |
+| Clock-pin slew at TT, port-register skew | at most 60 ps; within 50 ps of the mean | none over 60 ps, worst 58.0 ps; port-register skew 38.6, 29.5 and 24.3 ps at SS, TT and FF | signoff clocks, run 60 | met |
+| Cells | about 48,000 planned, at most 96,000 | 50,668 synthesized, 64,075 routed | signoff size and `make check-vt`, run 60 | met |
+| Outline | at most 53,935 um2 (293.76 by 183.6 um) | 53,934 um2 | signoff goals, run 60 | met |
+| Starting utilization | 50% | 48.9% at the floorplan (54.37% routed) | `make check-util`, run 60 | met |
+| SLVT share | at most 28% of cells | 1.60% | `make check-vt`, run 60 | met |
+| Static IR drop per rail at 1.25 times peak-workload power | at most 3% of 0.7 V | 1.19% VDD (8.33 mV), 1.36% VSS (9.51 mV) at 96.46 mW, 1.25 times the workload's 58.81 mW and the macros' 18.36 mW; with pages 4 and 5 accessed, VSS 1.98% (13.88 mV); sign-off 0.95% and 1.09% at 1.0 times | `make ir-maps` in run 60; `flow/ir.tcl` with `IR_ACTIVE_PAGES` on run 55's database; signoff ir at 1.0 times, run 60 | met |
+| Reserved M7 tracks | nothing of the block on them | clear: 830 signal and 56,910 supply shapes on M7, V6 and V7 and 226 GDS polygons, none in the 1,530 reserved windows; abstract: every reserved track open | `make check-m7`, `make check-abstract`, run 60 | met |
+| Hand-off timing models | within the stated tolerance of the block's own timing | SS, TT and FF pass: 3,970 arcs each within 1 ps (worst 0.002 ps) with no load at the top; with 5 fF every clock-to-output within 1 ps above and the wire's Elmore share below (worst 0.31, 0.30 and 0.32 ps below) | `make check-liberty`, run 60 | met |
+| Port wires (the ECO's own target) | no signal port over 250 Ohm from its pin to its first cell | 0 of 1,355 over; worst 173.6 Ohm (`apb_wdata[4]`); release 1.1: 368 over, worst 2,296.8 Ohm | `make check-port-wires`, run 60 | met |
+| ECO frozen against release 1.1 | logic, ports, pins, outline and clock tree unchanged; at most 1,345 cells moved and 3,082 nets routed again | pass; 1,339 moved, 3,082 routed again, 49 added, 4 resized | signoff frozen and goals, run 60 | met |
+| Coverage | 90% of lines and branches | 100% and 100% (877 lines, 451 branches) | signoff coverage, run 60 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff mutants, run 60 | met |
+| Equivalence, gate-level runs, LVS, routing, power | signoff | pass; power 77.17 mW on the workload at TT | run 60 | met |
+| DRC | no class of error beyond a stock block's | pass: the flow's deck, 258 rules; GDS matches the database | signoff drc, run 60 | met |
 
-Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. The table's figures come from run 59, the sign-off part of `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` on commit 8dbbd73, on the build that run 58 made from a clean checkout of commit 7e3df66. They equal those of runs 56 and 57, which judged the same port ECO (run 55, commit 4eb384d) built on run 51's database in this checkout. The accessed-page drop cases ran on run 55's database with run 56's power table, and run 58's DEF and run 59's power table equal both. `make faults`, which is not part of `make signoff`, ran on run 55's database in run 61 (commit dfa835e), and each of its nine fault cases failed its check with a line of the check's own (the port wire case on its bound, 368 signal ports over 250 Ohm on the base design). Until that commit the M7 case's fault script crashed on a routed database before the check ran, and `make faults` took the stop for a failing check, so the earlier records' M7 fault results are not supported (`runs/12-port-eco.rst`, "The M7 fault case"). Release 1.0 is commit 6c283eb (run 49); release 1.1 superseded it, since its models held the SDC's output load.
+Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. The table's figures come from run 60, release 1.2's `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit ad4d51e. Every figure of both sign-off reports equals run 59's (only the simulation time differs), and runs 56, 57 and 59 judged the same port ECO: run 55's on run 51's database in this checkout, and run 58's from a clean checkout of commit 7e3df66, which stopped at the hand-off. Run 60's DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal run 58's apart from the date line. The accessed-page drop cases ran on run 55's database with run 56's power table, and run 60's DEF and power table equal both. `make faults`, which is not part of `make signoff`, ran on run 55's database in run 61 (commit dfa835e), and each of its nine fault cases failed its check with a line of the check's own (the port wire case on its bound, 368 signal ports over 250 Ohm on the base design). Until that commit the M7 case's fault script crashed on a routed database before the check ran, and `make faults` took the stop for a failing check, so the earlier records' M7 fault results are not supported (`runs/12-port-eco.rst`, "The M7 fault case"). Release 1.0 is commit 6c283eb (run 49); release 1.1 superseded it, since its models held the SDC's output load.
 
 ## Building
 
