@@ -193,7 +193,7 @@ Port ECO                       23:18        detailed route 57 min, peak 38.0 GB,
 Hand-off views                 23:28
 Base design sign-off           00:04        beside the views and the port ECO's sign-off
 Port ECO sign-off              00:11        beside the own checks
-Drop maps                      00:16
+Drop maps                      00:15
 =============================  ===========  ================================================
 
 The DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal run 58's apart from the date line, and the port ECO's detailed route took the same number of violations through each iteration as run 58's. Both sign-off runs passed with the release bars::

@@ -178,4 +178,4 @@ Notes
 
 51. Run 61 is ``make faults`` on run 55's database (the build folder of runs 51 and 55 to 57) after the fix of its M7 case, which until then crashed in its fault script before the check ran. All nine cases failed their checks, each with a line of the check's own. It reads no timing, routing or area, so the row gives none. A ``make faults`` at commit ad4d51e just before it, on the same database, had reported all nine cases as failing, and its M7 case's log showed the crash; both ran beside the first stages of run 60.
 
-52. Run 60 is release 1.2: ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` from a clean checkout of commit ad4d51e, with an empty build folder and HOME and the lock beside it, not moved between commits, from 19:47 to 00:16 UTC (4 h 29 min). Every stage ran, and the DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal run 58's apart from the date line. Both sign-off runs passed the release bars (``signoff/obb_ports.toml``: 31 passed; ``signoff/obb.toml``: 29 passed), every own check passed, and the hand-off views and the drop maps' pictures came out byte for byte the committed ones. Every figure of both sign-off reports equals run 59's. Its row gives the port ECO's sign-off, the final design's.
+52. Run 60 is release 1.2: ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` from a clean checkout of commit ad4d51e, with an empty build folder and HOME and the lock beside it, not moved between commits, from 19:47 to 00:15 UTC (4 h 28 min). Every stage ran, and the DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal run 58's apart from the date line. Both sign-off runs passed the release bars (``signoff/obb_ports.toml``: 31 passed; ``signoff/obb.toml``: 29 passed), every own check passed, and the hand-off views and the drop maps' pictures came out byte for byte the committed ones. Every figure of both sign-off reports equals run 59's. Its row gives the port ECO's sign-off, the final design's.

@@ -8,7 +8,7 @@ The picture is the port ECO's database (`build/flow/9_ports.odb`, run 55, which 
 
 ## Status
 
-Release 1.2 (commit ad4d51e) is the signed-off release. It is one `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean checkout of that commit (run 60: a fresh clone beside the specification's locked limits, an empty build folder and HOME, not moved between commits while it ran, 19:47 to 00:16 the next day UTC). It rebuilt the base design and the port ECO, wrote the hand-off views, ran every own check and judged both designs with the release bars:
+Release 1.2 (commit ad4d51e) is the signed-off release. It is one `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean checkout of that commit (run 60: a fresh clone beside the specification's locked limits, an empty build folder and HOME, not moved between commits while it ran, 19:47 to 00:15 the next day UTC). It rebuilt the base design and the port ECO, wrote the hand-off views, ran every own check and judged both designs with the release bars:
 
 - `signoff run signoff/obb_ports.toml --release`, the final design: the port ECO, with release 1.1's database as its frozen start. `SIGNOFF PASS obb_ports: 31 passed; not applicable: antenna, levels, faults` (lock, record and the goals included).
 - `signoff run signoff/obb.toml --release`, the base design: `SIGNOFF PASS obb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
