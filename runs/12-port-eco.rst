@@ -203,7 +203,7 @@ The DEFs of the finish stage, the ECO round, the hold stage and the port ECO equ
     signal ports: 1355; 0 over 250 ohm, 0 over 500 ohm, 0 over 1000 ohm
     port wire check, bound 250 ohm: PASS
 
-Every own check passed: M7 tracks (226 GDS polygons, none in the 1,530 reserved windows), SLVT 1.60% of 64,075 cells, utilization 48.90% and 54.37%, the four-state simulation, 16 scan chains, the six Liberty sessions, the abstract, the port wires and the floorplan. The log holds no make error, and the clone's working tree was clean afterwards. The hand-off abstract and the three timing models equal the committed ones byte for byte, and the drop maps came out at VDD 8.33 mV and VSS 9.51 mV at 96.46 mW with the pictures unchanged. Every figure of both sign-off reports equals run 59's, the simulation time apart, and so does the instance power table; ``runs/paths.txt`` was written again from run 60 with the same paths. Release 1.2 is commit ad4d51e with run 60. The commits after it change ``make faults`` (next section), documents and records, and no input of ``make signoff``.
+Every own check passed: M7 tracks (226 GDS polygons, none in the 1,530 reserved windows), SLVT 1.60% of 64,075 cells, utilization 48.90% and 54.37%, the four-state simulation, 16 scan chains, the six Liberty sessions, the abstract, the port wires and the floorplan. The log holds no make error, and the clone's working tree was clean afterwards. The hand-off abstract and the three timing models equal the committed ones byte for byte, and the drop maps came out at VDD 8.33 mV and VSS 9.51 mV at 96.46 mW with the pictures unchanged. Every figure of both sign-off reports equals run 59's, the simulation time apart, and so does the instance power table; ``runs/paths.txt`` was written again from run 60 with the same paths. Release 1.2 is commit ad4d51e with run 60. The commits after it change the Makefile's ``faults`` rule and one fault script (next section), documents and records, nothing that ``make signoff`` runs.
 
 What failed or was not checked
 ------------------------------
@@ -220,7 +220,7 @@ The M7 fault case (run 61)
 
 ``make faults`` ran again on run 55's database, at commit ad4d51e. Its log of the M7 case holds no line of the check: ``scripts/faults/m7_shapes.tcl`` stopped with a segmentation fault in ``dbWireEncoder::begin``, before it wrote its database. The script puts its planted wires on existing nets (``agg_tvalid``, ``agg_tlast``, ``apb_sel``, ``apb_write``), and ``dbWire_create`` gives no wire for a net that is already routed, so the encoder began on a null wire. The same happens on the hold stage's database. The faults rule counted any stop of the target as the check failing, so it reported the case as passing. The case's log kept in the older build folder, written on 26 December at 22:12 UTC on the hold stage's database, shows the same crash. The logs of the earlier ``make faults`` runs are gone. The script is unchanged since it was written, and those nets were routed in every database that it ran on, so the M7 case most likely never planted its shapes (reasoned from the cause, not seen for those runs). The statements that the M7 check failed on its planted fault in the records "First sign-off of the routed design", "Sign-off of the second ECO round", "Page reader change, new outline and the second full pass", "ECO parasitics, leftover hold endpoints and the Liberty check" and "Timing models without the SDC's output load, and one make signoff from a clean checkout" are therefore not supported; each now says so.
 
-The fix, after the release commit (it changes no input of ``make signoff``):
+The fix, after the release commit (it changes nothing that ``make signoff`` runs):
 
 - The fault script creates a net of its own for each planted wire and stops with an error if a net or a wire cannot be made.
 - ``make faults`` passes a case only when make stops and the case's log holds a ``FAIL`` line of the check itself, and prints that line. ``FAULT_TARGETS`` selects cases. With the old script the new rule reports ``FAIL check-m7-fault: stopped without a failing check line``.

@@ -16,7 +16,7 @@ Release 1.2 (commit ad4d51e) is the signed-off release. It is one `make signoff 
 
 Release 1.2 supersedes release 1.1 (commit bc6d10f, runs 51 and 52), whose database is its start. Release 1.1's placer had left port buffers anywhere between their register and their pin (368 signal port wires over 250 Ohm, up to 2.30 kOhm). `flow/ports.tcl` (`make ports`) moves every signal port's first cell to its pin, repairs what the move made slower, and routes the changed nets again. Every signal port's wire is now within 174 Ohm, and the clock tree, the logic, the ports and the outline are release 1.1's (`runs/12-port-eco.rst`). Release 1.0 (commit 6c283eb, run 49) was superseded by release 1.1, since its models held the SDC's output load. RTL freeze stands: the RTL of commit 3f330c8, the page count of six and the outline of 293.76 by 183.6 um are fixed, and the outline is one of the specification's locked limits.
 
-The commits after ad4d51e change no input of `make signoff`: dfa835e mends `make faults` (its M7 case had crashed before its check ran, run 61), and the rest change documents and records.
+The commits after ad4d51e change nothing that `make signoff` runs: dfa835e changes the Makefile's `faults` rule and one fault script (the M7 case had crashed before its check ran, run 61), and the rest change documents and records.
 
 What is not done or stays weak:
 
