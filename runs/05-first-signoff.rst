@@ -52,4 +52,4 @@ Check                       Result
 ``make ir-maps``            worst drop 13.3 mV on VDD (1.90%) and 13.1 mV on VSS (1.88%) at 1.25 times the workload's power
 ==========================  =====================================================================================
 
-``make faults`` then planted each own check's fault in a copy of this database (a turned macro, M7 shapes on reserved tracks, a third of the cells swapped to SLVT, a shrunk core, a reset held high in the four-state run, a flip-flop taken out of chain 5), and every check failed on its bad input. Correction (run 61): the M7 case's fault script stops with a segmentation fault on a routed database before its check runs, and the faults rule then took the stop for a failing check, so the M7 check was most likely not seen to fail here (port ECO record, "The M7 fault case").
+``make faults`` then planted each own check's fault in a copy of this database (a turned macro, M7 shapes on reserved tracks, a third of the cells swapped to SLVT, a shrunk core, a reset held high in the four-state run, a flip-flop taken out of chain 5), and every check failed on its bad input. Correction (runs 61 and 62): the M7 case's fault script stops with a segmentation fault on a routed database before its check runs, and the faults rule then took the stop for a failing check, so the M7 check was most likely not seen to fail here (port ECO record, "The M7 fault case").

@@ -48,4 +48,4 @@ Check                       Result
 ``make handoff``            abstract, netlist, SDC and one Liberty and SPEF per corner of the signed-off database
 ==========================  =====================================================================================
 
-``make faults`` then planted each own check's fault in a copy of this database (the floorplan check's in a copy of the placed one), and each of the six checks failed on its bad input. Correction (run 61): the M7 case's fault script stops with a segmentation fault on a routed database before its check runs, and the faults rule then took the stop for a failing check, so the M7 check was most likely not seen to fail here (port ECO record, "The M7 fault case").
+``make faults`` then planted each own check's fault in a copy of this database (the floorplan check's in a copy of the placed one), and each of the six checks failed on its bad input. Correction (runs 61 and 62): the M7 case's fault script stops with a segmentation fault on a routed database before its check runs, and the faults rule then took the stop for a failing check, so the M7 check was most likely not seen to fail here (port ECO record, "The M7 fault case").

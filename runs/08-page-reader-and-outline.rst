@@ -112,7 +112,7 @@ The worst setup path is no longer inside the block's pipeline but an input port'
 
 The project's own checks on the same database: ``make check-m7`` clear (2,560 signal and 56,910 supply shapes on M7, V6 and V7, 566 GDS polygons, none in the 1,530 reserved windows), ``make check-vt`` 1.73% SLVT of 68,804 cells, ``make check-util`` 48.90% at the floorplan and 55.76% routed, ``make check-floorplan`` all 13 items, ``make sim-scan`` all 16 chains intact, and the IR maps at 1.25 times (``flow/ir.tcl`` on run 22's power table) 8.96 mV VDD (1.28%) and 9.68 mV VSS (1.38%), limit 21 mV. The map's load is 74.5 mW, 1.25 times the table's 59.6 mW; the 18.4 mW that sign-off adds for the macros' power budget (``macro_mw``) is not in the table, so the maps leave it out.
 
-``make faults`` on the same database: each of the six own checks failed on its planted fault. Correction (run 61): the M7 case's fault script stops with a segmentation fault on a routed database before its check runs, and the faults rule then took the stop for a failing check, so the M7 check was most likely not seen to fail here (port ECO record, "The M7 fault case"). Not run to its end: the ECO round (run 24, below); not run: the hand-off views of a signed-off database (``make handoff``).
+``make faults`` on the same database: each of the six own checks failed on its planted fault. Correction (runs 61 and 62): the M7 case's fault script stops with a segmentation fault on a routed database before its check runs, and the faults rule then took the stop for a failing check, so the M7 check was most likely not seen to fail here (port ECO record, "The M7 fault case"). Not run to its end: the ECO round (run 24, below); not run: the hand-off views of a signed-off database (``make handoff``).
 
 ECO round (run 24, stopped)
 ---------------------------

@@ -88,7 +88,7 @@ Run 49 (``signoff run signoff/obb.toml -j 8 --release``) judged commit 6c283eb, 
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS obb: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Own checks on the hold stage's database: ``make check-m7`` clear (745 signal and 56,910 supply shapes on M7, V6 and V7, 209 GDS polygons, none in the 1,530 reserved windows), ``make check-vt`` 1.60% SLVT of 64,026 cells, ``make check-util`` 48.90% at the floorplan and 54.35% routed, ``make sim-xprop`` and ``make sim-scan`` (16 chains) pass, ``make check-abstract`` passes, ``make check-floorplan`` passes, and ``make check-liberty`` passes at SS, TT and FF (3,970 arcs each, worst clock-to-output difference 0.000 ps). ``make faults``: each of the eight fault cases failed its check (the floorplan case on run 39's placement). Correction (run 61): the M7 case's fault script stops with a segmentation fault on a routed database before its check runs, and the faults rule then took the stop for a failing check, so the M7 check was most likely not seen to fail here (port ECO record, "The M7 fault case"). ``make ir-maps`` with run 48's power table, the macros' budget included: 96.40 mW at 1.25 times, VDD 8.35 mV (1.19%) and VSS 9.50 mV (1.36%). With the accessed pages' budget at their macros (``IR_ACTIVE_PAGES``) the worst case is VSS with pages 4 and 5, 13.86 mV (1.98%), against the limit of 21 mV.
+Own checks on the hold stage's database: ``make check-m7`` clear (745 signal and 56,910 supply shapes on M7, V6 and V7, 209 GDS polygons, none in the 1,530 reserved windows), ``make check-vt`` 1.60% SLVT of 64,026 cells, ``make check-util`` 48.90% at the floorplan and 54.35% routed, ``make sim-xprop`` and ``make sim-scan`` (16 chains) pass, ``make check-abstract`` passes, ``make check-floorplan`` passes, and ``make check-liberty`` passes at SS, TT and FF (3,970 arcs each, worst clock-to-output difference 0.000 ps). ``make faults``: each of the eight fault cases failed its check (the floorplan case on run 39's placement). Correction (runs 61 and 62): the M7 case's fault script stops with a segmentation fault on a routed database before its check runs, and the faults rule then took the stop for a failing check, so the M7 check was most likely not seen to fail here (port ECO record, "The M7 fault case"). ``make ir-maps`` with run 48's power table, the macros' budget included: 96.40 mW at 1.25 times, VDD 8.35 mV (1.19%) and VSS 9.50 mV (1.36%). With the accessed pages' budget at their macros (``IR_ACTIVE_PAGES``) the worst case is VSS with pages 4 and 5, 13.86 mV (1.98%), against the limit of 21 mV.
 
 Not done, and weaknesses
 ------------------------

@@ -87,7 +87,7 @@ Own checks, IR maps     03:32          all pass
 
 Every stage's log equals that of runs 39, 43 and 46 apart from times and the order of a few lines, and the final DEF equals run 46's apart from its date. The sign-off run's figures and worst paths are those of run 48: setup +31.4 ps at SS, hold +6.0, +6.2 and +5.0 ps (functional) and +5.6, +6.2 and +5.0 ps (shift) at SS, TT and FF, power 77.12 mW, IR 1.09%, 791,048 um of wire; ``--record`` rewrote ``runs/signoff.csv`` unchanged. Its lock check had nothing to compare, since the clone has no lock beside it; ``signoff lock`` in the project's own checkout passed at the session's start, on the same limits file.
 
-The own checks in the run: M7 reservation, SLVT share (1.60%), utilization (48.90% and 54.35%), four-state simulation, scan shift through 16 chains, the six Liberty sessions (as in the table above, run 50), the abstract, the floorplan and scan check, and the IR maps (VDD 1.19%, VSS 1.36% at 96.40 mW), which rewrote ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` unchanged. ``make faults`` is not part of ``make signoff``. It ran after the release run on run 51's build folder, and each of its eight cases failed its check, the Liberty case on 3,927 of 3,970 arcs. Correction (run 61): the M7 case's fault script stops with a segmentation fault on a routed database before its check runs, and the faults rule then took the stop for a failing check, so the M7 check was most likely not seen to fail here (port ECO record, "The M7 fault case").
+The own checks in the run: M7 reservation, SLVT share (1.60%), utilization (48.90% and 54.35%), four-state simulation, scan shift through 16 chains, the six Liberty sessions (as in the table above, run 50), the abstract, the floorplan and scan check, and the IR maps (VDD 1.19%, VSS 1.36% at 96.40 mW), which rewrote ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` unchanged. ``make faults`` is not part of ``make signoff``. It ran after the release run on run 51's build folder, and each of its eight cases failed its check, the Liberty case on 3,927 of 3,970 arcs. Correction (runs 61 and 62): the M7 case's fault script stops with a segmentation fault on a routed database before its check runs, and the faults rule then took the stop for a failing check, so the M7 check was most likely not seen to fail here (port ECO record, "The M7 fault case").
 
 Release 1.1
 -----------

@@ -213,12 +213,12 @@ What failed or was not checked
 - The ECO's detailed route re-routed 252 clock nets and 173 signal nets that the ECO did not change. ``[frozen]`` keeps the clock tree's cells, places and sinks, not its wires. Holding the clock wires during the route (as special nets in a scratch session) was not tried.
 - Repairs ran on placement estimates for the changed nets, and nothing is repaired after the detailed route: the routed hold of +0.8 ps was found by sign-off and the stage's own report, not repaired.
 - Run 58, the first clean run for release 1.2, stopped at the hand-off's GDS copy, and run 59, which passed, was moved to the fix's commit. Run 60 made the release.
-- ``make faults`` ran on run 55's database after run 56 and reported all nine cases as failing their checks, the port wire case on its bound. That was not so for the M7 case: run 61 (below) found that its fault script stops with a segmentation fault before the check runs.
+- ``make faults`` ran on run 55's database after run 56 and reported all nine cases as failing their checks, the port wire case on its bound. That was not so for the M7 case: run 62 (below) found that its fault script stops with a segmentation fault before the check runs.
 
-The M7 fault case (run 61)
---------------------------
+The M7 fault case (runs 61 and 62)
+----------------------------------
 
-``make faults`` ran again on run 55's database, at commit ad4d51e. Its log of the M7 case holds no line of the check: ``scripts/faults/m7_shapes.tcl`` stopped with a segmentation fault in ``dbWireEncoder::begin``, before it wrote its database. The script puts its planted wires on existing nets (``agg_tvalid``, ``agg_tlast``, ``apb_sel``, ``apb_write``), and ``dbWire_create`` gives no wire for a net that is already routed, so the encoder began on a null wire. The same happens on the hold stage's database. The faults rule counted any stop of the target as the check failing, so it reported the case as passing. The case's log kept in the older build folder, written on 26 December at 22:12 UTC on the hold stage's database, shows the same crash. The logs of the earlier ``make faults`` runs are gone. The script is unchanged since it was written, and those nets were routed in every database that it ran on, so the M7 case most likely never planted its shapes (reasoned from the cause, not seen for those runs). The statements that the M7 check failed on its planted fault in the records "First sign-off of the routed design", "Sign-off of the second ECO round", "Page reader change, new outline and the second full pass", "ECO parasitics, leftover hold endpoints and the Liberty check" and "Timing models without the SDC's output load, and one make signoff from a clean checkout" are therefore not supported; each now says so.
+Run 62, ``make faults`` on run 55's database at commit ad4d51e, again reported all nine cases as failing. Its log of the M7 case holds no line of the check: ``scripts/faults/m7_shapes.tcl`` stopped with a segmentation fault in ``dbWireEncoder::begin``, before it wrote its database. The script puts its planted wires on existing nets (``agg_tvalid``, ``agg_tlast``, ``apb_sel``, ``apb_write``), and ``dbWire_create`` gives no wire for a net that is already routed, so the encoder began on a null wire. The same happens on the hold stage's database. The faults rule counted any stop of the target as the check failing, so it reported the case as passing. The case's log kept in the older build folder, written on 26 December at 22:12 UTC on the hold stage's database, shows the same crash. The logs of the earlier ``make faults`` runs are gone. The script is unchanged since it was written, and those nets were routed in every database that it ran on, so the M7 case most likely never planted its shapes (reasoned from the cause, not seen for those runs). The statements that the M7 check failed on its planted fault in the records "First sign-off of the routed design", "Sign-off of the second ECO round", "Page reader change, new outline and the second full pass", "ECO parasitics, leftover hold endpoints and the Liberty check" and "Timing models without the SDC's output load, and one make signoff from a clean checkout" are therefore not supported; each now says so.
 
 The fix, after the release commit (it changes nothing that ``make signoff`` runs):
 

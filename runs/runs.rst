@@ -71,6 +71,7 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 59    8dbbd73   sign-off      +32.3 ps    0          +0.8 ps   0         pass   64,075      10,414    3, 50       12-port-eco
 60    ad4d51e   make signoff  +32.3 ps    0          +0.8 ps   0         pass   64,075      10,414    3, 52       12-port-eco
 61    dfa835e   faults        none        none       none      none      none   none        none      51          12-port-eco
+62    ad4d51e   faults        none        none       none      none      none   none        none      53          12-port-eco
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
 
 Notes
@@ -176,6 +177,8 @@ Notes
 
 50. Run 59 is the same ``make signoff`` in run 58's checkout and build folder after it had ended, moved to commit 8dbbd73, which fixes the GDS copy. Run 58's hand-off folder was moved aside, so the hand-off started from an empty folder. Only the sign-off part ran, in 41 min. Both sign-off runs passed the release bars (``signoff/obb_ports.toml``: 31 passed; ``signoff/obb.toml``: 29 passed), every own check passed, and the hand-off views and the drop maps came out unchanged. Its row gives the port ECO's sign-off. The checkout was moved between commits, so it is not release 1.2 either.
 
-51. Run 61 is ``make faults`` on run 55's database (the build folder of runs 51 and 55 to 57) after the fix of its M7 case, which until then crashed in its fault script before the check ran. All nine cases failed their checks, each with a line of the check's own. It reads no timing, routing or area, so the row gives none. A ``make faults`` at commit ad4d51e just before it, on the same database, had reported all nine cases as failing, and its M7 case's log showed the crash; both ran beside the first stages of run 60.
+51. Run 61 is ``make faults`` on run 55's database (the build folder of runs 51 and 55 to 57) after the fix of its M7 case, which until then crashed in its fault script before the check ran. All nine cases failed their checks, each with a line of the check's own. It reads no timing, routing or area, so the row gives none. Run 62, just before it, found the crash. Both ran beside the first stages of run 60.
 
-52. Run 60 is release 1.2: ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` from a clean checkout of commit ad4d51e, with an empty build folder and HOME and the lock beside it, not moved between commits, from 19:47 to 00:15 UTC (4 h 28 min). Every stage ran, and the DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal run 58's apart from the date line. Both sign-off runs passed the release bars (``signoff/obb_ports.toml``: 31 passed; ``signoff/obb.toml``: 29 passed), every own check passed, and the hand-off views and the drop maps' pictures came out byte for byte the committed ones. Every figure of both sign-off reports equals run 59's. Its row gives the port ECO's sign-off, the final design's.
+52. Run 60 is release 1.2: ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` from a clean checkout of commit ad4d51e, with an empty build folder and HOME and the lock beside it, not moved between commits, from 19:47 to 00:15 UTC. Both sign-off runs passed the release bars and every own check passed (record, section Release 1.2). Its row gives the port ECO's sign-off, the final design's.
+
+53. Run 62 is ``make faults`` at commit ad4d51e on run 55's database, before run 61. It reported all nine cases as failing their checks, but the M7 case's log held no line of the check: its fault script had crashed. The row gives no figures, as run 61's. It is numbered after run 61 because it was recorded after it.

@@ -16,7 +16,7 @@ Release 1.2 (commit ad4d51e) is the signed-off release. It is one `make signoff 
 
 Release 1.2 supersedes release 1.1 (commit bc6d10f, runs 51 and 52), whose database is its start. Release 1.1's placer had left port buffers anywhere between their register and their pin (368 signal port wires over 250 Ohm, up to 2.30 kOhm). `flow/ports.tcl` (`make ports`) moves every signal port's first cell to its pin, repairs what the move made slower, and routes the changed nets again. Every signal port's wire is now within 174 Ohm, and the clock tree, the logic, the ports and the outline are release 1.1's (`runs/12-port-eco.rst`). Release 1.0 (commit 6c283eb, run 49) was superseded by release 1.1, since its models held the SDC's output load. RTL freeze stands: the RTL of commit 3f330c8, the page count of six and the outline of 293.76 by 183.6 um are fixed, and the outline is one of the specification's locked limits.
 
-The commits after ad4d51e change nothing that `make signoff` runs: dfa835e changes the Makefile's `faults` rule and one fault script (the M7 case had crashed before its check ran, run 61), and the rest change documents and records.
+The commits after ad4d51e change nothing that `make signoff` runs: dfa835e changes the Makefile's `faults` rule and one fault script (the M7 case had crashed before its check ran, found in run 62 and run again fixed in run 61), and the rest change documents and records.
 
 What is not done or stays weak:
 
@@ -25,7 +25,7 @@ What is not done or stays weak:
 - The ECO's repairs ran on placement estimates for the changed nets; `flow/ports.tcl` repeats the net snapshot, legalization and parasitics steps of `flow/eco.tcl` rather than sharing them.
 - The hold stage closes the last 3.57 ps of hold, left by the ECO round on four APB read-data registers, by threshold flavour (37 cells slowed) where the paths have setup slack to spare. The ECO round's own estimate of a routed clock clone's effect was some 9 ps short.
 - The timing models of release 1.0 held the SDC's 5 fF inside their clock-to-output tables (up to 16.5 ps late at SS); the models since run 50 are written without it.
-- The own checks' fault cases run in `make faults`, outside `make signoff`, and the sign-off configurations hold no `[[fault]]` entry, so sign-off's faults check is not applicable. Until commit dfa835e, after the release commit, `make faults` took a crash of a fault script for a failing check, and the M7 case did crash (run 61).
+- The own checks' fault cases run in `make faults`, outside `make signoff`, and the sign-off configurations hold no `[[fault]]` entry, so sign-off's faults check is not applicable. Until commit dfa835e, after the release commit, `make faults` took a crash of a fault script for a failing check, and the M7 case did crash (run 62).
 - The clock tree's spread is not reduced, the longest nets take M2 to M4 (M7 carries about 0.7 mm of signal wire), and the own IR maps treat each macro as one node.
 
 | Target | Limit | Measured | Source | State |
