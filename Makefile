@@ -166,12 +166,15 @@ $(FLOW)/9_ports.odb: $(FLOW)/ports.hash
 	$(RUN_OPENROAD) flow/ports.tcl 2>&1 | tee $(FLOW)/9_ports_func.log; test $${PIPESTATUS[0]} -eq 0
 	PORTS_MODE=shift $(RUN_OPENROAD) flow/ports.tcl 2>&1 | tee $(FLOW)/9_ports.log; test $${PIPESTATUS[0]} -eq 0
 
-# the base design, released as 1.1 and judged by signoff/obb.toml, and the design
-# handed over and signed off by signoff/obb_ports.toml: the port eco's database and gds
+# the base design, released as 1.1 and judged by signoff/obb.toml; the port eco,
+# released as 1.2 and judged by signoff/obb_ports.toml; and the design handed over and
+# signed off by signoff/obb_func.toml: the functional eco's database and gds
 BASE_DB := $(FLOW)/8_hold.odb
-FINAL_DB := $(FLOW)/9_ports.odb
-FINAL_GDS := $(FLOW)/9_ports.gds
-FINAL_SPEF := $(FLOW)/9_ports.spef
+PORTS_DB := $(FLOW)/9_ports.odb
+FINAL_DB := $(FLOW)/10_func.odb
+FINAL_GDS := $(FLOW)/10_func.gds
+FINAL_SPEF := $(FLOW)/10_func.spef
+FINAL_DEF := $(FLOW)/10_func.def
 
 # hand-off views of the final database: one session a corner, then one a mode
 # for its constraints, which reads every corner's parasitics
@@ -205,13 +208,13 @@ CHECK_THREADS ?= 4
 CHECK_DB ?= $(FINAL_DB)
 CHECK_GDS ?= $(FINAL_GDS)
 FLOORPLAN_DB ?= $(FLOW)/2_floorplan.odb
-SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
+SCAN_CHAINS ?= build/eco/scan_chains.txt
 RUN_CHECK = $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: checks check-m7 check-vt check-util sim-xprop sim-scan
+.PHONY: checks check-m7 check-vt check-util sim-xprop sim-xprop-func sim-scan page-wait-test
 .PHONY: check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault
 
-checks: check-m7 check-vt check-util sim-xprop sim-scan
+checks: check-m7 check-vt check-util sim-xprop-func sim-scan page-wait-test
 
 check-m7:
 	CHECK_DB=$(CHECK_DB) CHECK_GDS=$(CHECK_GDS) $(RUN_CHECK) scripts/check_m7_reserved.tcl
@@ -224,6 +227,16 @@ check-util:
 
 sim-xprop:
 	XPROP_DESIGN=$(DESIGN_JSON) XPROP_OUT=$(CHECKS)/xprop tclsh scripts/xprop.tcl
+
+# saturation of the page wait count, from a deposited value near the top: a unit bench of
+# the patched control block, since the sign-off bench may not reach inside the design
+page-wait-test: eco-source
+	tclsh tests/page_wait/run.tcl
+
+# the same on the patched design, with its copy of the bench
+sim-xprop-func: eco-source
+	XPROP_DESIGN=$(ECO_DESIGN_JSON) XPROP_BENCH=$(ECO)/src/tests/xprop/obb_xprop_tb.v XPROP_OUT=$(CHECKS)/xprop_func \
+		tclsh scripts/xprop.tcl
 
 sim-scan:
 	SCAN_DB=$(CHECK_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(CHECKS)/scan SCAN_JOBS=$(CHECK_THREADS) \
@@ -275,13 +288,13 @@ check-abstract:
 	$(PYTHON) scripts/check_abstract.py $(HANDOFF)/obb.lef flow/bumps.csv
 
 # port wires: every signal port's wire from its pin to its first cell within the bound
-# (integration notes, "Port wires"), in the port eco's extraction
+# (integration notes, "Port wires"), in the final design's extraction
 PORT_WIRES_BOUND := 250
 PORT_WIRES_ARGS = PORT_WIRES_BOUND=$(PORT_WIRES_BOUND) PORT_WIRES_CLOCKS="clk pclk" PORT_WIRES_UNREAD="apb_prot*"
 .PHONY: check-port-wires check-port-wires-fault
 # (the stage writes the spef and def before it names its database)
 check-port-wires: $(FINAL_DB)
-	$(PORT_WIRES_ARGS) PORT_WIRES_SPEF=$(FINAL_SPEF) PORT_WIRES_DEF=$(FLOW)/9_ports.def tclsh scripts/check_port_wires.tcl
+	$(PORT_WIRES_ARGS) PORT_WIRES_SPEF=$(FINAL_SPEF) PORT_WIRES_DEF=$(FINAL_DEF) tclsh scripts/check_port_wires.tcl
 
 # expected to fail on its bound: the base design's extraction, with its port cells where
 # placement left them. any other failure of the check passes this target, which the
@@ -310,7 +323,7 @@ check-abstract-fault:
 # hold the check's own FAIL line, so that a fault script that crashes before the check
 # runs is not taken for a check that failed
 FAULT_TARGETS ?= check-floorplan-fault check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault \
-	check-liberty-fault check-abstract-fault check-port-wires-fault
+	check-liberty-fault check-abstract-fault check-port-wires-fault route-diff-fault check-release-db-fault
 .PHONY: faults
 faults:
 	@mkdir -p $(CHECKS)
@@ -335,12 +348,16 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-run ir-maps ci ci-function ci-flow
 
 SIGNOFF_ARGS ?=
-# both configurations side by side, each on half the jobs
-signoff-run: $(BASE_DB) $(FINAL_DB)
-	$(MAKE) --no-print-directory -k -O -j 2 signoff-run-obb signoff-run-obb_ports
+# the final design's sign-off runs beside the own checks, on half the jobs. the base
+# design's and the port eco's configurations are run by name (signoff-run-obb,
+# signoff-run-obb_ports); make signoff no longer runs them.
+signoff-run: signoff-run-obb_func
 
-.PHONY: signoff-run-obb signoff-run-obb_ports
-signoff-run-obb signoff-run-obb_ports: signoff-run-%:
+.PHONY: signoff-run-obb signoff-run-obb_ports signoff-run-obb_func
+signoff-run-obb: $(BASE_DB)
+signoff-run-obb_ports: $(PORTS_DB)
+signoff-run-obb_func: $(FINAL_DB) eco-source
+signoff-run-obb signoff-run-obb_ports signoff-run-obb_func: signoff-run-%:
 	signoff run signoff/$*.toml -j $$(( $(SIGNOFF_JOBS) > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )) $(SIGNOFF_ARGS)
 
 # maps of the given database, which is not built here, so that a map never
@@ -348,26 +365,27 @@ signoff-run-obb signoff-run-obb_ports: signoff-run-%:
 # run and the macro budget of the shared configuration
 IR_DB ?= $(FINAL_DB)
 ir-maps:
-	IR_ODB=$(IR_DB) IR_DIR=build/ir POWER_TABLE=build/signoff/obb_ports/power/instances.tsv \
+	IR_ODB=$(IR_DB) IR_DIR=build/ir POWER_TABLE=build/signoff/obb_func/power/instances.tsv \
 		SIGNOFF_CONFIG=signoff/obb.design.toml $(RUN_OPENROAD) flow/ir.tcl
 	cp build/ir/VDD.png doc/ir_vdd.png
 	cp build/ir/VSS.png doc/ir_vss.png
 
-# the base design's sign-off run goes beside the rest: the hand-off views, then the
-# port eco's sign-off run beside the own checks. the drop maps then take the final
-# design's power from its sign-off run.
+# the rebuilt release 1.2 database against its digests first, then the hand-off
+# views, then the final design's sign-off run beside the own checks. the drop maps then
+# take the final design's power from its sign-off run.
 .PHONY: signoff-checks signoff-final
 signoff: $(FINAL_DB)
-	$(MAKE) --no-print-directory -k -O -j 2 signoff-run-obb signoff-final
+	$(MAKE) --no-print-directory check-release-db
+	$(MAKE) --no-print-directory signoff-final
 	$(MAKE) --no-print-directory ir-maps
 
 signoff-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -k -O -j 2 signoff-run-obb_ports signoff-checks
+	$(MAKE) --no-print-directory -k -O -j 2 signoff-run-obb_func signoff-checks
 
 signoff-checks: $(FINAL_DB)
 	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory check-liberty check-abstract check-port-wires
+	$(MAKE) --no-print-directory check-liberty check-abstract check-port-wires route-diff
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(FINAL_DB)
 
 # continuous integration: function checks, then the flow through placement
@@ -375,6 +393,9 @@ ci: ci-function ci-flow
 
 ci-function:
 	signoff run signoff/obb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/obb_func.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-func
+	$(MAKE) --no-print-directory page-wait-test sim-xprop-func
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory sim-xprop
 
@@ -402,9 +423,103 @@ port-picture:
 	MAP_DB=$(FINAL_DB) MAP_OUT=build/map/ports_after.txt $(RUN_OPENROAD) scripts/port_cells.tcl
 	$(PYTHON_EXE) scripts/port_map.py build/map/ports_before.txt build/map/ports_after.txt doc/ports.png
 
+# eco picture: the cells that the functional eco added and removed
+.PHONY: eco-picture
+eco-picture:
+	MAP_DB=$(PORTS_DB) MAP_OUT=build/map/eco_before.txt $(RUN_OPENROAD) scripts/unit_map.tcl
+	MAP_DB=$(FINAL_DB) MAP_OUT=build/map/eco_after.txt $(RUN_OPENROAD) scripts/unit_map.tcl
+	$(PYTHON_EXE) scripts/eco_map.py build/map/eco_before.txt build/map/eco_after.txt doc/eco_func.png
+
 # bump map over the outline and macros of the given database
 BUMP_PICTURE_DB ?= $(FINAL_DB)
 .PHONY: bump-picture
 bump-picture:
 	MAP_DB=$(BUMP_PICTURE_DB) MAP_OUT=build/map/bump_instances.txt $(RUN_OPENROAD) scripts/unit_map.tcl
 	$(PYTHON_EXE) scripts/bump_map.py flow/bumps.csv build/map/bump_instances.txt doc/bumps.png
+
+# the patched design of release 1.3: release 1.2's rtl and bench with the patches in eco/
+# applied to a copy. the copy is laid anew each time and only changed files are replaced,
+# so the stamps below see content, not dates.
+ECO := build/eco
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ECO)/src.new && mkdir -p $(ECO)/src.new $(ECO)/src
+	mkdir -p $(ECO)/src.new/tests
+	cp -r rtl tb $(ECO)/src.new/
+	cp -r tests/xprop $(ECO)/src.new/tests/
+	for patch in eco/*.patch; do patch -s -p1 -d $(ECO)/src.new < $$patch || exit 1; done
+	rsync -rc --delete $(ECO)/src.new/ $(ECO)/src/
+	rm -rf $(ECO)/src.new
+
+# synthesis of the patched design, with the base flow's settings
+ECO_DESIGN_JSON := eco/design.json
+ECO_VERILOG_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
+ECO_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ECO)/orfs \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	OBB_ROOT=$(CURDIR) \
+	OBB_VERILOG_FILES="$(abspath $(ECO_VERILOG_FILES))"
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/1_synth.v
+
+$(ECO)/synth.hash: eco-source
+	@{ sha256sum $(ECO_DESIGN_JSON) $(ECO_VERILOG_FILES) flow/config.mk flow/synth.tcl; echo "$(DONT_USE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO)/1_synth.v: $(ECO)/synth.hash
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth
+	cp $(ECO)/orfs/results/asap7/obb/base/1_2_yosys.v $@
+
+# functional eco on release 1.2's database: the patch from the patched design's
+# synthesis (scripts/eco_patch.py), then the functional and shift sessions
+# the patch changes the apb address decode, whose values random patterns seldom meet
+ECO_ENUMERATE := --enumerate apb_addr
+func_inputs := $(FLOW)/9_ports.odb $(FLOW)/9_ports.spef $(FLOW)/scan_chains.txt $(ECO)/1_synth.v \
+	scripts/netlist_dump.tcl scripts/eco_patch.py scripts/eco_verify.py flow/load.tcl flow/settings.tcl flow/eco_steps.tcl \
+	flow/eco_func.tcl flow/stream.tcl constraints/obb_func.sdc constraints/obb_shift.sdc
+$(FLOW)/func.hash: $(FLOW)/9_ports.odb $(ECO)/1_synth.v
+.PHONY: eco-func
+eco-func: $(FLOW)/10_func.odb
+$(FLOW)/10_func.odb: $(FLOW)/func.hash
+	DUMP_DB=$(FLOW)/9_ports.odb DUMP_OUT=$(ECO)/9_ports.tsv $(RUN_OPENROAD) scripts/netlist_dump.tcl
+	$(PYTHON) scripts/eco_patch.py --synthesis $(ECO)/1_synth.v --database $(ECO)/9_ports.tsv \
+		--chains $(FLOW)/scan_chains.txt --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+		--patch $(ECO)/patch.tcl --chains-out $(ECO)/scan_chains.txt --leaves-out $(ECO)/clock_leaves.txt \
+		--report $(ECO)/patch.txt $(ECO_ENUMERATE)
+	$(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | tee $(FLOW)/10_func_func.log; test $${PIPESTATUS[0]} -eq 0
+	DUMP_DB=$(FLOW)/10_func_func.odb DUMP_OUT=$(ECO)/10_func_func.tsv $(RUN_OPENROAD) scripts/netlist_dump.tcl
+	$(PYTHON) scripts/eco_verify.py --synthesis $(ECO)/1_synth.v --database $(ECO)/10_func_func.tsv \
+		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_ENUMERATE)
+	ECO_FUNC_MODE=shift $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | tee $(FLOW)/10_func.log; test $${PIPESTATUS[0]} -eq 0
+
+# routing that the functional eco changed beyond its own nets: no clock net but the leaf
+# nets that gain registers, and the unchanged signal nets counted
+ROUTE_DIFF_BEFORE ?= $(FLOW)/9_ports.def
+ROUTE_DIFF_AFTER ?= $(FINAL_DEF)
+ROUTE_DIFF_ARGS ?= --allow-clock $$(cat $(ECO)/clock_leaves.txt)
+.PHONY: route-diff route-diff-fault
+route-diff:
+	$(PYTHON) scripts/route_diff.py $(ROUTE_DIFF_BEFORE) $(ROUTE_DIFF_AFTER) $(ROUTE_DIFF_ARGS)
+
+# expected to fail: the port eco, whose detailed route re-routed clock nets that it did
+# not change, against release 1.1
+route-diff-fault:
+	$(PYTHON) scripts/route_diff.py $(FLOW)/8_hold.def $(FLOW)/9_ports.def
+
+# the rebuilt release 1.2 databases against the digests of release 1.2's run
+RELEASE_DIGESTS := eco/release-1.2.sha256
+.PHONY: check-release-db check-release-db-fault
+check-release-db:
+	$(PYTHON) scripts/def_digest.py check $(RELEASE_DIGESTS) $(FLOW)
+
+# expected to fail: one wire coordinate of the port eco's def moved by 1 nm in a copy
+DIGEST_FAULT := $(ECO)/digest-fault
+check-release-db-fault:
+	rm -rf $(DIGEST_FAULT) && mkdir -p $(DIGEST_FAULT)
+	for stage in 6_final 7_eco 8_hold; do ln -s $(abspath $(FLOW))/$$stage.def $(DIGEST_FAULT)/; done
+	sed '0,/^\( *+ ROUTED M[0-9] ( [0-9]*\)0 /s//\11 /' $(FLOW)/9_ports.def > $(DIGEST_FAULT)/9_ports.def
+	$(PYTHON) scripts/def_digest.py check $(RELEASE_DIGESTS) $(DIGEST_FAULT)

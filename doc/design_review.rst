@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the bench run, assertion or flow run that would fail without the fix. Bench runs are named by their plusargs.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification or the reason for none, and the bench run, assertion or flow run that would fail without the fix. Bench runs are named by their plusargs. Row I1 comes from a later review of the chapter Interface against release 1.2, and its fix is the functional ECO of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,8 @@ The plan was reviewed against the requirements before design work began, by work
      - Serious
      - A CTRL write stays pending until the word carrying it is acknowledged, and a further CTRL write stalls with ``apb_ready`` low until then.
      - ``test=control`` (back-to-back writes at the fastest APB rate)
+   * - I1
+     - Completions returned about 400 cycles after a page's last data beat, against the 250 of the throughput condition. The round trip grows from 388 to about 538 cycles, past the 396 that six pages cover, so the page writer waits for a free page and ``agg_tready`` falls. A consumer index held back has the same effect. Nothing in the register map showed the wait, so the host could not see that its late completions were holding back the aggregator.
+     - Moderate
+     - PAGE_WAIT_COUNT at 0x038 counts the core cycles with ``blk_valid`` high and ``blk_ready`` low, saturates at 0xFFFF_FFFF, is cleared by every core reset and travels in the status snapshot, which grows to 128 bits. ID reads 0x0B0B_0101, whose minor version counts the added register.
+     - ``test=workload`` (over the measuring window the count rises by one a page, to within one, and by the cycles less an eighth of the words accepted at the aggregator port, to within an eighth of the 93 words that the front holds); ``test=completions`` (completions held to about 400 cycles, the increase against the back-pressure cycles at the aggregator port); ``test=ring`` (consumer index held back); ``test=status`` (agrees with PAGE_COUNT and ORBIT_COUNT of the same snapshot); ``test=registers`` (new ID, ``apb_slverr`` on a write to 0x038); the reset runs (cleared by both resets); unit bench ``tests/page_wait`` of ``obb_control`` (saturation from a deposited value); reference model tests

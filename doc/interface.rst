@@ -139,7 +139,7 @@ A page is freed for reuse when the completions of both of its requests have arri
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Within an orbit block, with the DMA port always ready, all lanes valid and every completion returned within 250 cycles of its page's last data beat at the port, the port carries at least 64 data beats in every 66 cycles. A page's completion that appears on the port in cycle t makes the page available for allocation by cycle t + 3. Allocation is single-cycle: the write that fills a page and the first write to the next page take consecutive cycles whenever a page is free.
+Within an orbit block, with the DMA port always ready, all lanes valid and every completion returned within 250 cycles of its page's last data beat at the port, the port carries at least 64 data beats in every 66 cycles. A page's completion that appears on the port in cycle t makes the page available for allocation by cycle t + 3. Allocation is single-cycle: the write that fills a page and the first write to the next page take consecutive cycles whenever a page is free. PAGE_WAIT_COUNT counts the cycles in which no page was free when one was needed (see Registers).
 
 Ring and credit
 ---------------
@@ -166,7 +166,7 @@ All registers are 32 bits wide at word addresses. Every transfer has one wait st
 =======  ===============  ======  =============  ==========================================================
 Offset   Name             Access  Reset          Fields
 =======  ===============  ======  =============  ==========================================================
-0x000    ID               RO      0x0B0B_0100    Block identifier and version
+0x000    ID               RO      0x0B0B_0101    Bits 31:16 block code, bits 15:0 register map version
 0x004    CTRL             RW      0              Bit 0 ENABLE. Bit 1 FLUSH (write 1 to close the open block, reads 0)
 0x008    STATUS           RO/W1C  see below      Bit 0 IDLE, bit 1 ABORT, bit 2 RESET_SEEN (write 1 to clear), bit 3 CTRL_PENDING
 0x00C    RUN              RW      0              Run number, written to each header and trailer
@@ -180,7 +180,10 @@ Offset   Name             Access  Reset          Fields
 0x02C    ORBIT_COUNT      RO      0              Orbit blocks closed since the core's reset
 0x030    PAGE_COUNT       RO      0              Pages freed since the core's reset (both writes completed)
 0x034    BAD_CPL_COUNT    RO      0              Bits 15:0 completions for tags not in flight, saturating at 0xFFFF
+0x038    PAGE_WAIT_COUNT  RO      0              Core cycles in which a beat waited for a free page, saturating at 0xFFFF_FFFF
 =======  ===============  ======  =============  ==========================================================
+
+ID holds the block code 0x0B0B in bits 31:16 and the version of the register map in bits 15:0. The major version in bits 15:8 changes when an existing register changes its meaning. The minor version in bits 7:0 counts the registers added since, and software that knows an older map of the same major version can use the newer one unchanged. Map version 0x0101 adds PAGE_WAIT_COUNT to the map of version 0x0100. Release 1.2 of the block has map version 0x0100 and no PAGE_WAIT_COUNT, so there an access to 0x038 completes with ``apb_slverr`` high and a read returns zero, as at any address not listed. In map version 0x0101 a read of 0x038 returns the count without error, and a write still completes with ``apb_slverr`` high.
 
 STATUS fields:
 
@@ -189,7 +192,15 @@ STATUS fields:
 * RESET_SEEN is set by every core reset, including the one that ends an abort, and cleared by writing 1. A set in the same cycle as the clear wins. It is high after power-up with both resets.
 * CTRL_PENDING is high from a write to CTRL until the core has acknowledged the word that carries it.
 
-PROD_IDX, ORBIT_COUNT, PAGE_COUNT, BAD_CPL_COUNT, IDLE and ABORT are a snapshot that the core sends across the clock crossing about every 40 ns. All of them are taken in one core cycle, so they agree with each other, and a read can be up to about 60 ns old. A read never returns a producer index above the true one. IDLE and ABORT read zero after either reset until the first snapshot after it has arrived, about 40 ns after the reset ends.
+PAGE_WAIT_COUNT counts the core cycles in which the framer offers a beat to the page writer and the page writer does not take it, which are the cycles with ``blk_valid`` high and ``blk_ready`` low on the block stream (chapter Specification, section Internal streams). The page writer lowers ``blk_ready`` only while it holds a beat that needs a page and no page is free. The count saturates at 0xFFFF_FFFF and never wraps.
+
+The page writer can take a beat in every cycle, while the DMA port needs 65 cycles for a full page, its 64 data beats and the descriptor beat. At full input rate, when the framer offers a beat in every cycle, the page store is full after about six pages, and from then on the page writer waits whenever no page has been freed yet. Over a stretch of many pages within an orbit block the count then rises by the number of cycles in which the DMA port carries no data beat. Under the conditions of Throughput and latency that is the descriptor beat alone, so the count rises by one cycle for each page written, and the same cycle limits the port to 64 data beats in 65 cycles. Every further cycle in which the port carries no data beat adds about one to the count. Such cycles come from completions later than 250 cycles, which leave the port without a full page to send, from ``dma_tready`` low, and from full pages that wait for ring credit (``CONS_IDX`` held back). Below full input rate the page writer catches up on a late page in cycles in which the framer has no beat, so the count rises by less, or not at all. A block always starts a new page, so a stream of blocks much shorter than a page can also run out of pages with timely completions.
+
+The count is not a count of cycles with ``agg_tready`` low. The front holds some beats between the aggregator port and the page writer, so ``agg_tready`` falls some cycles after a wait begins and rises some cycles after it ends, and ``agg_tready`` is also low for the other reasons given under Aggregator port. The aggregator port shows the count through the words that the front passes on. Each accepted beat becomes its crossing word and the objects of its valid lanes, and the page writer takes eight words in every cycle in which it does not wait. Within an orbit block, while ENABLE is set and the aggregator offers a beat in every cycle, the count therefore rises over any stretch by the cycles of the stretch less one eighth of the words accepted in it. The two differ by at most one eighth of the 93 words that the front can hold, which are two beats of up to nine words in the ingress, three such beats and a 16-word accumulator in the compactor, and four beats of eight words in the framer. With seven valid lanes a beat is eight words, so the count then equals the cycles with ``agg_tready`` low to within 11 beats.
+
+Like ORBIT_COUNT, PAGE_WAIT_COUNT is cleared by every core reset, which is ``rst_n`` and, after ``presetn``, the core reset that ends the abort. An abort does not stop the count.
+
+PROD_IDX, ORBIT_COUNT, PAGE_COUNT, BAD_CPL_COUNT, PAGE_WAIT_COUNT, IDLE and ABORT are a snapshot that the core sends across the clock crossing about every 40 ns. All of them are taken in one core cycle, so they agree with each other, and a read can be up to about 60 ns old. A read never returns a producer index above the true one. IDLE and ABORT read zero after either reset until the first snapshot after it has arrived, about 40 ns after the reset ends.
 
 Configuration reaches the core as one word that crosses the clock boundary, loaded whenever a core-bound register has been written and the previous word has been acknowledged. CTRL, RUN, RING, the bases and CONS_IDX are core-bound. The core applies each word as a whole, so a word never shows half of one write.
 

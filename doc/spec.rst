@@ -80,6 +80,7 @@ Signal               Width  Dir    Meaning
 ``prod_idx``         13     from   Producer index
 ``page_count``       32     from   Pages freed since reset
 ``bad_cpl_count``    16     from   Completions for tags not in flight, saturating
+``page_wait``        1      from   ``blk_valid`` high and ``blk_ready`` low, formed in the top (release 1.3)
 ===================  =====  =====  ================================================================
 
 Front
@@ -151,7 +152,7 @@ Allocation of the freed page into the write register       1
 Total                                                      388
 =========================================================  =======
 
-Six pages cover 6 x 66 = 396 cycles of the port, so the round trip leaves 8 cycles of margin at 64 data beats in 66 cycles. Each page added or removed moves the completion window by 66 cycles. The port itself carries a full page every 65 cycles, which gives 64/65 within an orbit block when completions return sooner.
+Six pages cover 6 x 66 = 396 cycles of the port, so the round trip leaves 8 cycles of margin at 64 data beats in 66 cycles. Each page added or removed moves the completion window by 66 cycles. The port itself carries a full page every 65 cycles, which gives 64/65 within an orbit block when completions return sooner. The page writer takes a beat in every cycle and is one cycle a page faster, so at full input rate it waits one cycle for each page, which PAGE_WAIT_COUNT of release 1.3 counts (chapter Interface, section Registers).
 
 At the end of a block its last page is partial. The port then carries the partial page's beats and its descriptor, and the next block's first page follows at once if it has been filled. The front needs 3 cycles to close a block and open the next (pad, trailer, header), and the new block's first page is written only after its header, so the port can be idle for up to about 70 cycles after a block's last page while the next page fills. The sustained rate is therefore stated within a block.
 
@@ -161,7 +162,12 @@ Control
 Clock crossing
 ~~~~~~~~~~~~~~
 
-Configuration crosses into the core as one held word of 162 bits (ENABLE, a FLUSH flag, RUN, RING_LOG2, the two bases and CONS_IDX), qualified by a request toggle through a three-stage synchronizer. The core captures the word on a toggle edge and returns an acknowledge toggle through a two-stage synchronizer. The status snapshot (IDLE, ABORT, PROD_IDX, the three counters and a flag that the core has been reset since the previous snapshot, 96 bits) crosses back the same way, with two stages into ``pclk`` and three back into ``clk``. In each direction a new word is loaded only after the acknowledge of the last one has returned, so a word is never sampled while it changes. Nothing else crosses between the domains. The crossing paths are bounded by a maximum delay of one core period.
+Configuration crosses into the core as one held word of 162 bits (ENABLE, a FLUSH flag, RUN, RING_LOG2, the two bases and CONS_IDX), qualified by a request toggle through a three-stage synchronizer. The core captures the word on a toggle edge and returns an acknowledge toggle through a two-stage synchronizer. The status snapshot (IDLE, ABORT, PROD_IDX, the four counters and a flag that the core has been reset since the previous snapshot, 128 bits) crosses back the same way, with two stages into ``pclk`` and three back into ``clk``. In each direction a new word is loaded only after the acknowledge of the last one has returned, so a word is never sampled while it changes. Nothing else crosses between the domains. The crossing paths are bounded by a maximum delay of one core period.
+
+Page wait count
+~~~~~~~~~~~~~~~
+
+PAGE_WAIT_COUNT is counted in ``obb_control``, in the core domain. The top forms ``page_wait`` from the block stream, and a 32-bit register on ``core_rst`` adds it in every cycle until the register is all ones. The count takes bits 127:96 of the status word, above BAD_CPL_COUNT, so it is taken in the same core cycle as the other counters. Release 1.2 has a status word of 96 bits and no count.
 
 Resets
 ~~~~~~
@@ -192,8 +198,6 @@ Outline
 
 The block is a rectangle of 293.76 by 183.6 um. ``flow/outline.tcl`` derives it from the synthesis of the RTL of commit 3f330c8, which changed the page reader's registers, and the floorplan check compares the die with that derivation. The earlier RTL gave 297.216 by 185.76 um.
 
-RTL freeze is declared. The RTL of commit 3f330c8, the page count of six and this outline are fixed, and a later RTL change needs a reason from a report, a review finding or a failing test.
-
 =========================  ======================================  =============
 Quantity                   Derivation                              Value
 =========================  ======================================  =============
@@ -212,6 +216,13 @@ Starting utilization       26,642.2 / (293.76 x 183.6)             49.4%
 The height step of 2.16 um is 45 M4 pitches of 48 nm and eight rows of 0.27 um, so both macro rows can lie flush with their edges with every pin on an M4 track, and the height is a whole number of rows. The width is 5,440 sites of 54 nm.
 
 The standard-cell rows stop one row short of the north and south edges. A rail on the die edge lost its vias to the straps in the channels between the flush macros, so the edge rows are left out.
+
+RTL freeze
+~~~~~~~~~~
+
+RTL freeze is declared. The RTL of commit 3f330c8, the page count of six and the outline are fixed, and a later RTL change needs a reason from a report, a review finding or a failing test.
+
+Release 1.3 makes one such change, for a review finding on the chapter Interface (Design review, row I1). The throughput target rests on an input that the host cannot observe. When completions come late the block runs out of free pages and back-pressures the aggregator, and nothing in the register map said so. The change adds PAGE_WAIT_COUNT at 0x038 and raises the register map version in ID to 0x0101. It is kept as a patch in ``eco/``, which ``make eco-source`` applies to a copy in ``build/eco/src``, and is implemented as an all-layer functional ECO on the routed database of release 1.2. The RTL of commit 3f330c8 in ``rtl/`` stays the input of the base flow, and the outline and the page count do not change.
 
 Macros
 ~~~~~~
@@ -501,7 +512,7 @@ The self-checking testbench (``tb/obb_tb.sv`` with the host model ``tb/obb_host.
    * - Run
      - What it does
    * - ``+test=workload``
-     - Peak workload. A beat every cycle with all eight lanes valid and random payload in one orbit, the output always ready, completions at the edge of their 250-cycle window. Prints ``FIGURE data_beats_per_cycle`` over the whole pages of the block from the ninth page on, and fails under 0.9696.
+     - Peak workload. A beat every cycle with all eight lanes valid and random payload in one orbit, the output always ready, completions at the edge of their 250-cycle window. Prints ``FIGURE data_beats_per_cycle`` over the whole pages of the block from the ninth page on, and fails under 0.9696. In release 1.3 it also compares the rise of PAGE_WAIT_COUNT between two reads inside that window with the pages started and with the words accepted at the aggregator port.
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random ring sizes, lane masks, crossing lengths, orbit lengths, gaps, back-pressure, completion delays, unknown completions, FLUSH and ENABLE, in three phases. Seed 2 puts the descriptor ring 256 bytes below a 4 GB boundary.
    * - ``+test=completions``
@@ -524,6 +535,8 @@ The self-checking testbench (``tb/obb_tb.sv`` with the host model ``tb/obb_host.
      - Directed cases from the protocol models, such as a completion with its request's first beat, the tag free list wrapping while two tags stay out, held descriptors in rings of 4 and 8, and RUN written behind a full page store.
 
 ``signoff run --only bench`` at commit a705cbd gave 0.9846 data beats per cycle, 1,792 data beats in 1,820 cycles over 28 pages of one block. This is 64/65, the rate at which the port carries full pages when completions return within the window. The same commit reached 100% of lines and branches in coverage, and the benches caught 30 of 30 mutants drawn over all modules and 20 of 20 in control logic. The RTL of commit 3f330c8 gave the same figures in sign-off run 23: 0.9846 data beats per cycle, 100% of 877 lines and 451 branches, and 30 of 30 and 20 of 20 mutants.
+
+On the patched design of release 1.3 the workload run gives the same 0.9846. Between two reads inside the window, which end at 1,218.4 and 2,838.4 ns, PAGE_WAIT_COUNT rises by 25. In that stretch 24 to 26 pages started, and the cycles less an eighth of the words accepted at the aggregator port come to 23 to 27, depending on the age of each snapshot. All twelve runs pass.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -551,7 +564,7 @@ The page, tag and credit protocol was model-checked in Murphi with Rumur before 
 
 Both check that a page is reused only after both of its writes have completed, that no tag is issued while in flight, that pages reach the host in fill order with consistent flags, that no slot is written before the host has consumed it, and that the producer index never moves back or passes an outstanding descriptor. Both also check that the ring can always drain. Neither finds an error. The allocator model was cut to two pages, because with three it passed 810,000 states in 330 s without finishing. It leaves out a second full page waiting in the queue while a third fills, which the protocol model covers without timing, and the APB reset, which only the protocol model has.
 
-The reference model ``model/obb_model.py`` turns aggregator beats, register writes and completions into the DMA requests and the host memory image, following the chapter Interface. ``make model-test`` runs its unit tests in CI.
+The reference model ``model/obb_model.py`` turns aggregator beats, register writes and completions into the DMA requests and the host memory image, following the chapter Interface. It holds the register maps of version 0x0100 (release 1.2) and 0x0101. ``make model-test`` runs its unit tests in CI.
 
 Own checks
 ~~~~~~~~~~

@@ -19,7 +19,8 @@ HEADER_MAGIC = 0x4F42_425F_4845_4144
 TRAILER_MAGIC = 0x4F42_425F_5441_494C
 CRC_BYTES = 60
 
-ID_VALUE = 0x0B0B_0100
+BLOCK_CODE = 0x0B0B
+MAP_VERSION = 0x0101
 
 REG_ID = 0x000
 REG_CTRL = 0x004
@@ -35,6 +36,18 @@ REG_PROD_IDX = 0x028
 REG_ORBIT_COUNT = 0x02C
 REG_PAGE_COUNT = 0x030
 REG_BAD_CPL_COUNT = 0x034
+REG_PAGE_WAIT_COUNT = 0x038
+
+# register maps by version
+RELEASE_1_2_MAP = (
+    REG_ID, REG_CTRL, REG_STATUS, REG_RUN, REG_RING,
+    REG_DATA_BASE_LO, REG_DATA_BASE_HI, REG_DESC_BASE_LO, REG_DESC_BASE_HI,
+    REG_CONS_IDX, REG_PROD_IDX, REG_ORBIT_COUNT, REG_PAGE_COUNT, REG_BAD_CPL_COUNT,
+)
+REGISTER_MAPS = {
+    0x0100: RELEASE_1_2_MAP,
+    0x0101: RELEASE_1_2_MAP + (REG_PAGE_WAIT_COUNT,),
+}
 
 MASK32 = 0xFFFF_FFFF
 MASK64 = (1 << 64) - 1
@@ -121,8 +134,18 @@ class ObbModel:
     agree with the block's when each completion is given after its request.
     """
 
-    def __init__(self, pages=PAGES):
+    def __init__(self, pages=PAGES, map_version=MAP_VERSION):
+        if map_version not in REGISTER_MAPS:
+            raise ValueError(f"unknown register map version {map_version:#06x}")
         self.pages = pages
+        self.map_version = map_version
+        self.pending = []
+        self.requests = []
+        self.memory = {}
+        self._reset_registers()
+        self._reset_core()
+
+    def _reset_registers(self):
         self.enable = False
         self.run = 0
         self.ring_log2 = 4
@@ -130,7 +153,7 @@ class ObbModel:
         self.desc_base = 0
         self.cons_idx = 0
 
-        self.pending = []
+    def _reset_core(self):
         self.block = None
         self.filling = None
         self.waiting = []
@@ -143,9 +166,16 @@ class ObbModel:
         self.orbit_count = 0
         self.page_count = 0
         self.bad_cpl_count = 0
+        self.page_wait_count = 0
 
-        self.requests = []
-        self.memory = {}
+    # state once a reset has ended, for presetn once its abort has ended
+    def reset(self, apb=False):
+        if apb:
+            self._reset_registers()
+        else:
+            self.enable = False
+            self.cons_idx = 0
+        self._reset_core()
 
     # registers
 
@@ -188,9 +218,14 @@ class ObbModel:
         self._pump()
         return False
 
+    def apb_read_error(self, offset):
+        return offset not in REGISTER_MAPS[self.map_version]
+
     def apb_read(self, offset):
+        if self.apb_read_error(offset):
+            return 0
         values = {
-            REG_ID: ID_VALUE,
+            REG_ID: BLOCK_CODE << 16 | self.map_version,
             REG_CTRL: int(self.enable),
             REG_STATUS: int(self.idle()),
             REG_RUN: self.run,
@@ -204,8 +239,9 @@ class ObbModel:
             REG_ORBIT_COUNT: self.orbit_count & MASK32,
             REG_PAGE_COUNT: self.page_count & MASK32,
             REG_BAD_CPL_COUNT: self.bad_cpl_count,
+            REG_PAGE_WAIT_COUNT: self.page_wait_count,
         }
-        return values.get(offset, 0)
+        return values[offset]
 
     def idle(self):
         return self.block is None and not self.held and not self.waiting
@@ -273,6 +309,13 @@ class ObbModel:
             page.full = True
             self.filling = None
         return page
+
+    # time
+    # the model has no clock, so a test lets cycles pass here. they count as page waits
+    # while a started page waits in self.waiting, which after _pump means no page is free.
+    def cycles(self, count):
+        if self.waiting:
+            self.page_wait_count = min(self.page_wait_count + count, MASK32)
 
     # pages, credit and requests
 
@@ -345,8 +388,8 @@ def number(value):
     return int(value, 0) if isinstance(value, str) else value
 
 
-def run_events(events, pages=PAGES):
-    model = ObbModel(pages=pages)
+def run_events(events, pages=PAGES, map_version=MAP_VERSION):
+    model = ObbModel(pages=pages, map_version=map_version)
     for event in events:
         kind = event["event"]
         if kind == "beat":
@@ -356,6 +399,8 @@ def run_events(events, pages=PAGES):
             model.apb_write(number(event["offset"]), number(event["value"]), number(event.get("strb", 0xF)))
         elif kind == "completion":
             model.completion(number(event["tag"]))
+        elif kind == "cycles":
+            model.cycles(number(event["count"]))
         else:
             raise ValueError(f"unknown event {kind}")
     return model
@@ -363,13 +408,14 @@ def run_events(events, pages=PAGES):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="obb reference model")
-    parser.add_argument("events", help="JSON list of beat, write and completion events")
+    parser.add_argument("events", help="JSON list of beat, write, completion and cycles events")
     parser.add_argument("--pages", type=int, default=PAGES)
+    parser.add_argument("--map-version", type=lambda text: int(text, 0), default=MAP_VERSION)
     args = parser.parse_args(argv)
 
     with open(args.events) as handle:
         events = json.load(handle)
-    model = run_events(events, pages=args.pages)
+    model = run_events(events, pages=args.pages, map_version=args.map_version)
     result = {
         "requests": [
             {"kind": r.kind, "addr": hex(r.addr), "len": r.length, "tag": r.tag, "slot": r.slot,
@@ -380,6 +426,7 @@ def main(argv=None):
         "orbit_count": model.orbit_count,
         "page_count": model.page_count,
         "bad_cpl_count": model.bad_cpl_count,
+        "page_wait_count": model.apb_read(REG_PAGE_WAIT_COUNT),
     }
     json.dump(result, sys.stdout, indent=1)
     sys.stdout.write("\n")

@@ -32,6 +32,7 @@ if RUN_MUTANT:
     sys.argv.remove("--mutant")
 obb = load_model(RUN_MUTANT)
 
+ID = 0x000
 CTRL = 0x004
 RUN = 0x00C
 RING = 0x010
@@ -43,6 +44,7 @@ CONS_IDX = 0x024
 PROD_IDX = 0x028
 PAGE_COUNT = 0x030
 BAD_CPL_COUNT = 0x034
+PAGE_WAIT_COUNT = 0x038
 
 DATA_BASE = 0x0000_0012_3450_0000
 DESC_BASE = 0x0000_0009_8760_0040
@@ -85,8 +87,8 @@ def object_word(n):
     return 0x0123_4567_0000_0000 + n
 
 
-def started(run=7, ring_log2=4):
-    model = obb.ObbModel()
+def started(run=7, ring_log2=4, map_version=0x0101):
+    model = obb.ObbModel(map_version=map_version)
     model.apb_write(DATA_BASE_LO, DATA_BASE & 0xFFFF_FFFF)
     model.apb_write(DATA_BASE_HI, DATA_BASE >> 32)
     model.apb_write(DESC_BASE_LO, DESC_BASE & 0xFFFF_FFFF)
@@ -300,6 +302,96 @@ class CreditAndCompletions(unittest.TestCase):
     def test_illegal_ring_is_refused(self):
         self.assertTrue(self.model.apb_write(RING, 13))
         self.assertEqual(self.model.apb_read(RING), 1)
+
+
+class PageWait(unittest.TestCase):
+    # one-beat blocks on distinct orbits take a page each
+    def blocks(self, model, count):
+        for n in range(count):
+            model.beat(lanes(n), 0x01, 1, 0x700 + n, n)
+
+    def tags_of(self, model, slots):
+        return [r.tag for r in model.requests if r.slot in slots]
+
+    def test_no_count_while_a_page_is_free(self):
+        model = started()
+        self.blocks(model, 6)
+        model.cycles(500)
+        self.assertEqual(model.apb_read(PAGE_WAIT_COUNT), 0)
+
+    def test_counts_while_completions_are_late(self):
+        model = started()
+        self.blocks(model, 7)
+        model.cycles(150)
+        model.cycles(250)
+        self.assertEqual(model.apb_read(PAGE_WAIT_COUNT), 400)
+        for tag in self.tags_of(model, [0]):
+            model.completion(tag)
+        model.cycles(300)
+        self.assertEqual(model.apb_read(PAGE_WAIT_COUNT), 400)
+        self.assertEqual(model.apb_read(PAGE_COUNT), 1)
+
+    def test_counts_while_the_ring_has_no_credit(self):
+        model = started(ring_log2=1)
+        self.blocks(model, 9)
+        for tag in self.tags_of(model, [0, 1]):
+            model.completion(tag)
+        model.cycles(50)
+        self.assertEqual(model.apb_read(PAGE_WAIT_COUNT), 50)
+        model.apb_write(CONS_IDX, 2)
+        for tag in self.tags_of(model, [2, 3]):
+            model.completion(tag)
+        model.cycles(50)
+        self.assertEqual(model.apb_read(PAGE_WAIT_COUNT), 50)
+
+    def test_saturates(self):
+        model = started()
+        self.blocks(model, 7)
+        model.page_wait_count = 0xFFFF_FFF0
+        model.cycles(0x0F)
+        self.assertEqual(model.apb_read(PAGE_WAIT_COUNT), 0xFFFF_FFFF)
+        model.cycles(1)
+        model.cycles(1000)
+        self.assertEqual(model.apb_read(PAGE_WAIT_COUNT), 0xFFFF_FFFF)
+
+    def test_cleared_by_either_reset(self):
+        for apb in (False, True):
+            with self.subTest(apb=apb):
+                model = started(ring_log2=3)
+                self.blocks(model, 7)
+                model.cycles(20)
+                model.reset(apb=apb)
+                self.assertEqual(model.apb_read(PAGE_WAIT_COUNT), 0)
+                self.assertEqual(model.apb_read(CTRL), 0)
+                self.assertEqual(model.apb_read(RING), 4 if apb else 3)
+
+    def test_write_is_refused(self):
+        model = started()
+        self.blocks(model, 7)
+        model.cycles(5)
+        self.assertTrue(model.apb_write(PAGE_WAIT_COUNT, 0))
+        model.cycles(1)
+        self.assertEqual(model.apb_read(PAGE_WAIT_COUNT), 6)
+
+
+class MapVersion(unittest.TestCase):
+    def test_id(self):
+        self.assertEqual(obb.ObbModel().apb_read(ID), 0x0B0B_0101)
+        self.assertEqual(obb.ObbModel(map_version=0x0100).apb_read(ID), 0x0B0B_0100)
+
+    def test_page_wait_count_is_new_in_0x0101(self):
+        old = obb.ObbModel(map_version=0x0100)
+        new = obb.ObbModel(map_version=0x0101)
+        self.assertTrue(old.apb_read_error(PAGE_WAIT_COUNT))
+        self.assertTrue(old.apb_write(PAGE_WAIT_COUNT, 0))
+        self.assertFalse(new.apb_read_error(PAGE_WAIT_COUNT))
+        self.assertTrue(new.apb_read_error(0x03C))
+        for offset in range(0, PAGE_WAIT_COUNT, 4):
+            self.assertFalse(old.apb_read_error(offset))
+
+    def test_unknown_version(self):
+        with self.assertRaises(ValueError):
+            obb.ObbModel(map_version=0x0200)
 
 
 class CaseFile(unittest.TestCase):

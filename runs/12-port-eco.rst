@@ -141,7 +141,7 @@ The figures equal run 56's (setup +32.3 ps, hold +0.8 ps, clock-pin slew 58.0 ps
 The clean run for release 1.2 (runs 58 and 59)
 -----------------------------------------------
 
-Run 58 was meant to make release 1.2: ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` in a fresh clone of commit 7e3df66 beside the lock, with an empty build folder and an empty HOME, from 14:26 to 18:28 UTC. Nothing else heavy ran beside it. Every stage ran and reproduced the earlier databases exactly. The DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal those of runs 51 and 55 apart from their date line. So do the logs of those stages apart from times, and the final SPEF apart from its header. The hand-off abstract and timing models equal the committed ones.
+Run 58 was meant to make release 1.2: ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` in a fresh clone of commit 7e3df66 beside the lock, with an empty build folder and an empty HOME, from 14:26 to 18:28 UTC. Nothing else heavy ran beside it. Every stage ran and reproduced the earlier databases exactly. The DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal those of runs 51 and 55 byte for byte (an earlier version of this record said apart from their date line, but the flow's DEFs hold no date). So do the logs of those stages apart from times, and the final SPEF apart from its header. The hand-off abstract and timing models equal the committed ones.
 
 =====================  ===========  ==========================================
 Stage                  Ended (UTC)  Note
@@ -196,7 +196,7 @@ Port ECO sign-off              00:11        beside the own checks
 Drop maps                      00:15
 =============================  ===========  ================================================
 
-The DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal run 58's apart from the date line, and the port ECO's detailed route took the same number of violations through each iteration as run 58's. Both sign-off runs passed with the release bars::
+The DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal run 58's byte for byte (the flow's DEFs hold no date, so the earlier wording, apart from the date line, was wrong), and the port ECO's detailed route took the same number of violations through each iteration as run 58's. Both sign-off runs passed with the release bars::
 
     SIGNOFF PASS obb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS obb_ports: 31 passed; not applicable: antenna, levels, faults

@@ -3,6 +3,7 @@ package require json
 set design_file [expr {[info exists ::env(XPROP_DESIGN)] ? $::env(XPROP_DESIGN) : "design.json"}]
 set out [expr {[info exists ::env(XPROP_OUT)] ? $::env(XPROP_OUT) : "build/checks/xprop"}]
 set plusargs [expr {[info exists ::env(XPROP_ARGS)] ? $::env(XPROP_ARGS) : ""}]
+set bench [expr {[info exists ::env(XPROP_BENCH)] ? $::env(XPROP_BENCH) : "tests/xprop/obb_xprop_tb.v"}]
 set time_limit 300
 
 proc give_up {message} {
@@ -25,7 +26,7 @@ if {[catch {
 file mkdir $out
 set models [lsort [glob -directory tests/models *.v]]
 set command [list iverilog -g2012 -o $out/xprop.vvp -s obb_xprop_tb \
-    tests/xprop/obb_xprop_tb.v {*}$sources rtl/fakeram7_64x256.v {*}$models]
+    $bench {*}$sources rtl/fakeram7_64x256.v {*}$models]
 if {[catch {exec {*}$command 2>@1} message]} {
     give_up "iverilog: $message"
 }

@@ -1,8 +1,8 @@
-# what the base design and the port eco share: modes, ports, macros, scan, crossings,
-# power and structure. signoff/obb.toml judges the hold stage's database and
-# signoff/obb_ports.toml the port eco's.
+# what every configuration shares: modes, ports, macros, scan, crossings, power and
+# structure. signoff/obb.toml judges the hold stage's database, signoff/obb_ports.toml
+# the port eco's, both on release 1.2's rtl; signoff/obb_func.toml judges the
+# functional eco's database on the patched rtl.
 include = "signoff/obb.limits.toml"
-design = "design.json"
 
 [[mode]]
 name = "func"

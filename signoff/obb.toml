@@ -1,4 +1,5 @@
 include = "signoff/obb.design.toml"
+design = "design.json"
 
 # the base design: the hold stage's database, as released in 1.1
 [files]

@@ -1,0 +1,207 @@
+# functional eco on release 1.2's routed database (the port eco's), in two sessions
+# like the earlier ecos. the functional session applies the patch that
+# scripts/eco_patch.py derived from the patched rtl's synthesis, places the new cells
+# near what they connect to with every other cell locked, and repairs on extracted
+# parasitics; the shift session repairs hold with the shift sdc and routes the nets that
+# either session changed, with the clock tree's wires held.
+set mode [expr {[info exists ::env(ECO_FUNC_MODE)] ? $::env(ECO_FUNC_MODE) : "func"}]
+source flow/load.tcl
+read_db [dict get {func build/flow/9_ports.odb shift build/flow/10_func_func.odb} $mode]
+source flow/settings.tcl
+set ::clock_tree_built 1
+read_sdc constraints/obb_$mode.sdc
+if {$mode eq "shift"} {
+    shift_mode_cases
+}
+set eco_name eco_func
+source flow/eco_steps.tcl
+
+set block [ord::get_db_block]
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+if {$mode eq "func"} {
+    remove_fillers
+    set nets [net_snapshot]
+    set masters [master_snapshot]
+    read_parasitics build/flow/9_ports.spef $nets
+    report_worst_slack -max
+    report_worst_slack -min
+    stamp "release database read"
+
+    # patch
+    # new nets and cells, their connections, the rewired register inputs, and each new
+    # register ahead of a register of its domain's chain, on that register's scan enable
+    source build/eco/patch.tcl
+    set db [ord::get_db]
+    set dropped_loads {}
+    foreach operation $eco_operations {
+        switch [lindex $operation 0] {
+            net {
+                odb::dbNet_create $block [lindex $operation 1]
+            }
+            cell {
+                lassign $operation - name master_name
+                set master [$db findMaster $master_name]
+                if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+                    error "eco_func: cannot add $name ($master_name)"
+                }
+                odb::dbInst_create $block $master $name
+            }
+            connect {
+                lassign $operation - name pin net_name
+                set iterm [[$block findInst $name] findITerm $pin]
+                set net [$block findNet $net_name]
+                if {$net eq "NULL"} {
+                    error "eco_func: no net $net_name for $name/$pin"
+                }
+                if {[$iterm getNet] ne "NULL"} {
+                    lappend dropped_loads [$iterm getNet]
+                    $iterm disconnect
+                }
+                $iterm connect $net
+            }
+            scan_before {
+                lassign $operation - name member_name
+                set flop [$block findInst $name]
+                set member [$block findInst $member_name]
+                set scan_input [$member findITerm SI]
+                set previous [$scan_input getNet]
+                [$flop findITerm SI] connect $previous
+                [$flop findITerm SE] connect [[$member findITerm SE] getNet]
+                $scan_input disconnect
+                $scan_input connect [[$flop findITerm QN] getNet]
+            }
+            default {
+                error "eco_func: unknown patch operation $operation"
+            }
+        }
+    }
+
+    # dead logic
+    # the cone that fed a rewired register's input goes where nothing else reads it
+    set removed {}
+    set seeds $dropped_loads
+    while {[llength $seeds]} {
+        set next {}
+        foreach net $seeds {
+            if {[llength [$net getBTerms]]} {
+                continue
+            }
+            set driver ""
+            set read 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {[$iterm isInputSignal]} {
+                    set read 1
+                }
+            }
+            if {$read || $driver eq ""} {
+                continue
+            }
+            set master [$driver getMaster]
+            if {[$master isBlock] || [string match {SDFH*} [$master getName]] || [string match {ICG*} [$master getName]]} {
+                continue
+            }
+            set live 0
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                    set live 1
+                }
+            }
+            if {$live} {
+                continue
+            }
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
+            lappend removed [list [$driver getName] [$master getName]]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+        set seeds [lsort -unique $next]
+    }
+    set listing [open build/eco/removed.txt w]
+    foreach entry $removed {
+        puts $listing [join $entry "\t"]
+    }
+    close $listing
+    stamp "patch applied: [llength $removed] cells of the old logic removed"
+
+    # places from the patch, then the nearest free sites
+    foreach entry $eco_places {
+        lassign $entry name x y
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    legalize_changed $masters
+    stamp "legalization"
+
+    read_parasitics build/flow/9_ports.spef $nets
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+
+    # repair
+    # slew and load first, with margins for the changed nets, which have only estimates
+    # until routed. hold to 5 ps in both modes, which also serves the read-data register
+    # whose hold the port eco left at 0.8 ps.
+    repair_design -slew_margin 10 -cap_margin 10
+    stamp "repair_design"
+    # buffer removal is left out, so that the cells removed are the patch's alone
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+    stamp "setup repair"
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40
+    set_dont_use $delay_cells
+    stamp "hold repair"
+    legalize_changed $masters
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    stamp "legalization"
+    set snapshot [open build/flow/10_func_nets.tcl w]
+    puts $snapshot [list set nets $nets]
+    puts $snapshot [list set masters $masters]
+    close $snapshot
+    write_db build/flow/10_func_func.odb
+    exit
+}
+
+# shift-mode hold
+source build/flow/10_func_nets.tcl
+read_parasitics build/flow/9_ports.spef $nets
+report_worst_slack -min
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40
+set_dont_use $delay_cells
+legalize_changed $masters
+report_worst_slack -min
+stamp "shift-mode hold repair and legalization"
+
+# coupling onto the read-data clock leaf
+# the port eco's repair put net20987, a buffer pair on apb_wdata[29], on the m6 track
+# beside the read-data clock leaf for 72 um: 8.4 fF of coupling at TT, which raised the
+# leaf's slew at apb_rdata[2] from 39.9 to 58.0 ps and took its hold at FF from 5.0 to
+# 0.8 ps (runs/12-port-eco.rst). the net loses its wires and is routed again.
+set coupled [$block findNet net20987]
+odb::dbWire_destroy [$coupled getWire]
+
+# route with the clock tree's wires held; the leaf nets that gained registers are
+# changed nets and are routed again
+set markers [route_changed $nets build/flow/10_func.log build/flow/10_func_route_drc.rpt 0]
+if {$markers > 0 || ![design_is_routed -verbose]} {
+    write_db build/flow/10_func_failed.odb
+    error "eco_func: $markers drc markers or unrouted nets left"
+}
+# the database takes its name last, so that a session that stops after this point
+# leaves no 10_func.odb for make to take as done
+write_db build/flow/10_func_routed.odb
+write_routed 10_func
+file rename -force build/flow/10_func_routed.odb build/flow/10_func.odb
+stamp done
