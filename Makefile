@@ -494,7 +494,14 @@ $(FLOW)/10_func.odb: $(FLOW)/func.hash
 	DUMP_DB=$(FLOW)/10_func_func.odb DUMP_OUT=$(ECO)/10_func_func.tsv $(RUN_OPENROAD) scripts/netlist_dump.tcl
 	$(PYTHON) scripts/eco_verify.py --synthesis $(ECO)/1_synth.v --database $(ECO)/10_func_func.tsv \
 		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_ENUMERATE)
-	ECO_FUNC_MODE=shift $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | tee $(FLOW)/10_func.log; test $${PIPESTATUS[0]} -eq 0
+	pins=""; for attempt in 1 2 3 4; do \
+		ECO_FUNC_MODE=shift ECO_FUNC_CLEAR_PINS="$$pins" $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | tee $(FLOW)/10_func.log; \
+		if test $${PIPESTATUS[0]} -eq 0; then exit 0; fi; \
+		cp $(FLOW)/10_func.log $(FLOW)/10_func_attempt_$$attempt.log; \
+		pin=$$(sed -n 's/^eco_func: detailed route stopped on \([^ ]*\)$$/\1/p' $(FLOW)/10_func.log | tail -1); \
+		if test -z "$$pin"; then exit 1; fi; \
+		pins="$$pins $$pin"; \
+	done; exit 1
 
 # routing that the functional eco changed beyond its own nets: no clock net but the leaf
 # nets that gain registers, and the unchanged signal nets counted

@@ -138,8 +138,15 @@ if {$mode eq "func"} {
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED
     }
+    # the first routed trial packed the new cells into the free sites nearest their
+    # places and left 3,741 markers there, most of them shorts between new and kept
+    # wires, since a global route of a routed database counts no demand for the kept
+    # wires. the new cells are legalized with six free sites on each side.
+    set new_cells [lmap entry $eco_places {sta::find_instance [lindex $entry 0]}]
+    set_placement_padding -instances $new_cells -left 6 -right 6
     global_connect
     legalize_changed $masters
+    set_placement_padding -instances $new_cells -left 0 -right 0
     stamp "legalization"
 
     read_parasitics build/flow/9_ports.spef $nets
@@ -192,9 +199,9 @@ stamp "shift-mode hold repair and legalization"
 set coupled [$block findNet net20987]
 odb::dbWire_destroy [$coupled getWire]
 
-# route with the clock tree's wires held; the leaf nets that gained registers are
-# changed nets and are routed again
-set markers [route_changed $nets build/flow/10_func.log build/flow/10_func_route_drc.rpt 0]
+# route of the changed nets, the leaf nets that gained registers among them
+set clear_pins [expr {[info exists ::env(ECO_FUNC_CLEAR_PINS)] ? $::env(ECO_FUNC_CLEAR_PINS) : ""}]
+set markers [route_changed $nets build/flow/10_func.log build/flow/10_func_route_drc.rpt $clear_pins]
 if {$markers > 0 || ![design_is_routed -verbose]} {
     write_db build/flow/10_func_failed.odb
     error "eco_func: $markers drc markers or unrouted nets left"

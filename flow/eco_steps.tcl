@@ -100,62 +100,14 @@ proc legalize_changed {masters {free {}}} {
     }
 }
 
-# held wires
-# the detailed router rips up and reroutes neighbours of the nets it routes, the clock
-# tree's included, whatever their wire type. a held net gets a copy of its wires as
-# special wires and counts as special, which the router only avoids; its own wires
-# stay in the database and return once the copy is dropped.
-proc hold_wires {nets} {
-    set held {}
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net isSpecial] || [llength [$net getSWires]]} {
-            continue
-        }
-        set special_wire [odb::dbSWire_create $net ROUTED]
-        set iterator [odb::dbWirePathItr]
-        $iterator begin $wire
-        while {[$iterator getNextPath $path]} {
-            while {[$iterator getNextShape $path_shape]} {
-                set shape [odb::dbWirePathShape_shape_get $path_shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    lassign [$shape getViaXY] x y
-                    odb::dbSBox_create $special_wire $via $x $y NONE
-                } else {
-                    odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] NONE
-                }
-            }
-        }
-        # the guides of a special net name no pins, which stops the router (DRT-0218)
-        $net clearGuides
-        $net setSpecial
-        lappend held $net
-    }
-    return $held
-}
-
-proc release_wires {held} {
-    foreach net $held {
-        foreach special_wire [$net getSWires] {
-            odb::dbSWire_destroy $special_wire
-        }
-        $net clearSpecial
-    }
-}
-
 # detailed route
-# a detailed route on a routed database can stop in its third pass on a pin of a cell
+# a detailed route on a routed database can stop in an early pass on a pin of a cell
 # that the eco left in place (DRT-1231, pin without access point), named only in the
-# log that make writes through tee. the wires of that pin's net and of every net of
-# the cells within 2 um of its cell are removed, those nets get guides, and the router
-# runs again, three times at most.
+# log that make writes through tee. a second route in the same session, after the
+# wires around that pin were removed, ended with 3,741 markers that no pass reduced
+# (runs/13-functional-eco.rst), so the stage stops instead and make runs the session
+# again from its start, with the wires of that pin's net and of every net of the cells
+# within 2 um of its cell removed ahead of the route.
 proc reroute_near_pin {pin_name reach} {
     set block [ord::get_db_block]
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
@@ -185,7 +137,7 @@ proc reroute_near_pin {pin_name reach} {
     return $removed
 }
 
-proc route_changed {nets log drc_report {hold_clocks 0}} {
+proc route_changed {nets log drc_report {clear_pins {}}} {
     set block [ord::get_db_block]
     set changed 0
     foreach net [changed_nets $nets] {
@@ -195,6 +147,11 @@ proc route_changed {nets log drc_report {hold_clocks 0}} {
         }
     }
     puts "$::eco_name: wires removed from $changed changed nets"
+    foreach pin_name $clear_pins {
+        # the name keeps the log's escapes, which get_pins needs for the brackets
+        set removed [reroute_near_pin $pin_name 2.0]
+        puts "$::eco_name: wires of $removed nets around $pin_name removed"
+    }
 
     # a global route of a routed database routes only the nets without wires
     set_global_routing_layer_adjustment M2 0.30
@@ -206,38 +163,18 @@ proc route_changed {nets log drc_report {hold_clocks 0}} {
     check_placement -verbose
     global_connect
 
-    # held wires count as special, which the placement check would take for blockages
-    set held {}
-    if {$hold_clocks} {
-        set clocks {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] eq "CLOCK"} {
-                lappend clocks $net
-            }
-        }
-        set held [hold_wires $clocks]
-        puts "$::eco_name: wires of [llength $held] clock nets held"
-    }
-
-    set attempt 0
-    while {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
         flush stdout
-        incr attempt
         set handle [open $log]
         set text [read $handle]
         close $handle
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {$attempt > 3 || [llength $pins] == 0} {
-            error "$::eco_name: detailed route stopped: $message"
+        if {[llength $pins]} {
+            puts "$::eco_name: detailed route stopped on [lindex $pins end]"
         }
-        # the name keeps the log's escapes, which get_pins needs for the brackets
-        set pin_name [lindex $pins end]
-        set removed [reroute_near_pin $pin_name 2.0]
-        stamp "detailed route stopped on $pin_name; wires of $removed nets removed, routing again"
-        global_route -congestion_iterations 100 -allow_congestion -verbose
+        error "$::eco_name: detailed route stopped: $message"
     }
     set markers [drt::detailed_route_num_drvs]
-    release_wires $held
     stamp "detailed route, $markers drc markers"
     return $markers
 }
