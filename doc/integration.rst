@@ -6,7 +6,7 @@ Integration notes
 Views
 -----
 
-``make handoff`` writes the hand-off views of the final database (``build/flow/9_ports.odb``, the port ECO's database) into ``build/handoff``, in one OpenROAD session for each corner and one for each mode. ``make update-views`` copies the abstract and the three timing models into ``views/``, where they are kept under version control. The sign-off of the port ECO's configuration holds the committed copies equal to the rebuilt ones (its check ``rebuilt``). The GDS, netlist and parasitics are built and never committed.
+``make handoff`` writes the hand-off views of the final database (``build/flow/10_func.odb``, the functional ECO's database of release 1.3) into ``build/handoff``, in one OpenROAD session for each corner and one for each mode. ``make update-views`` copies the abstract and the three timing models into ``views/``, where they are kept under version control. The sign-off of the functional ECO's configuration holds the committed copies equal to the rebuilt ones (its check ``rebuilt``). The GDS, netlist and parasitics are built and never committed. Until release 1.3 is made, ``views/`` holds release 1.2's views, written from the port ECO's database (``build/flow/9_ports.odb``), and the figures below are release 1.2's.
 
 ==========  ==============================================  ==================================================================
 View        File                                            Contents

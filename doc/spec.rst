@@ -536,7 +536,7 @@ The self-checking testbench (``tb/obb_tb.sv`` with the host model ``tb/obb_host.
 
 ``signoff run --only bench`` at commit a705cbd gave 0.9846 data beats per cycle, 1,792 data beats in 1,820 cycles over 28 pages of one block. This is 64/65, the rate at which the port carries full pages when completions return within the window. The same commit reached 100% of lines and branches in coverage, and the benches caught 30 of 30 mutants drawn over all modules and 20 of 20 in control logic. The RTL of commit 3f330c8 gave the same figures in sign-off run 23: 0.9846 data beats per cycle, 100% of 877 lines and 451 branches, and 30 of 30 and 20 of 20 mutants.
 
-On the patched design of release 1.3 the workload run gives the same 0.9846. Between two reads inside the window, which end at 1,218.4 and 2,838.4 ns, PAGE_WAIT_COUNT rises by 25. In that stretch 24 to 26 pages started, and the cycles less an eighth of the words accepted at the aggregator port come to 23 to 27, depending on the age of each snapshot. All twelve runs pass.
+On the patched design of release 1.3 (run 71) the workload run gives the same 0.9846. Between two reads inside the window, which end at 1,218.4 and 2,838.4 ns, PAGE_WAIT_COUNT rises by 25. In that stretch 24 to 26 pages started, and the cycles less an eighth of the words accepted at the aggregator port come to 23 to 27, depending on the age of each snapshot. All twelve runs pass.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -72,6 +72,16 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 60    ad4d51e   make signoff  +32.3 ps    0          +0.8 ps   0         pass   64,075      10,414    3, 52       12-port-eco
 61    dfa835e   faults        none        none       none      none      none   none        none      51          12-port-eco
 62    ad4d51e   faults        none        none       none      none      none   none        none      53          12-port-eco
+63    none      ECO trial     +51.8 ps    0          +5.0 ps   0         stop   none        none      54          13-functional-eco
+64    none      ECO trial     none        none       none      none      none   none        none      55          13-functional-eco
+65    none      ECO trial     +51.8 ps    0          +5.0 ps   0         stop   none        none      56          13-functional-eco
+66    none      detail route  none        none       none      0         stop   none        none      57          13-functional-eco
+67    none      detail route  none        none       none      0         stop   none        none      57          13-functional-eco
+68    none      detail route  none        none       none      0         stop   none        none      57          13-functional-eco
+69    f7d842c   detail route  +51.8 ps    0          +5.0 ps   0         3,741  none        none      58          13-functional-eco
+70    none      detail route  +51.8 ps    0          +5.0 ps   0         stop   none        none      59          13-functional-eco
+71    f7d842c   bench         none        none       none      none      none   51,419      7,084     60          13-functional-eco
+72    13477ec   detail route  +831.7 ps   0          -5.0 ps   0         0      64,363      10,467    61          13-functional-eco
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
 
 Notes
@@ -182,3 +192,19 @@ Notes
 52. Run 60 is release 1.2: ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` from a clean checkout of commit ad4d51e, with an empty build folder and HOME and the lock beside it, not moved between commits, from 19:47 to 00:15 UTC. Both sign-off runs passed the release bars and every own check passed (record, section Release 1.2). Its row gives the port ECO's sign-off, the final design's.
 
 53. Run 62 is ``make faults`` at commit ad4d51e on run 55's database, before run 61. It reported all nine cases as failing their checks, but the M7 case's log held no line of the check: its fault script had crashed. The row gives no figures, as run 61's. It is numbered after run 61 because it was recorded after it.
+
+54. Run 63 is ``make eco-func`` on run 55's database (the build folder of runs 51 and 55 to 62) in the working tree before commit f7d842c. Its patch rewired the 32 read-data registers; its row gives the functional session's own view after repair. The shift session stopped at the placement check before the route (DPL-0033, a blocked-layers check over 11,556 cells), since the held clock wires were made special before the check. ``scripts/eco_verify.py``, run later on its functional session's database, failed on ``apb_slverr``. No area: no placement report of its own.
+
+55. Run 64 is the same stage with the wires held after the placement check, stopped by hand in its functional session when run 63's database failed the patch check. No figures.
+
+56. Run 65 is ``make eco-func`` with the patch that enumerates ``apb_addr`` (33 registers rewired); ``scripts/eco_verify.py`` passed on its functional session's database. The shift session's detailed route stopped in its set-up on the held clock nets' old guides (DRT-0218). The row gives the functional session's own view after repair. No area: no report of its own.
+
+57. Runs 66, 67 and 68 are the shift session of run 65's functional database run again with the guides of held nets cleared: 1,604 clock nets held, then 1,142, then none, each with ``net20987`` routed under a non-default rule of three times the spacing. The kernel killed each for memory in the detailed route's first pass, at 47.8, 48.3 and 49.0 GB. No figures but the global route's.
+
+58. Run 69 is the shift session of commit f7d842c's stage (nothing held, no rule) on run 65's functional database, from 02:44 to 04:36 UTC. Its detailed route stopped once on DRT-1231, routed again around that pin and ended after 64 passes with 3,741 markers, so the stage wrote ``10_func_failed.odb`` and no extraction; the row gives the functional session's own view. No area: no report of its own.
+
+59. Run 70 is ``make eco-func`` from 04:40 UTC with the new cells legalized with six free sites on each side, in the working tree after commit f7d842c. Its detailed route stopped at 05:12, late in its first pass, on the same pin as run 69's (DRT-1231 on ``u_front.packed_data[85]$_DFF_P_/SE``, a cell, net and neighbourhood that the ECO did not change); the second route in the same session was stopped by hand at 05:17. The row gives the functional session's own view after repair. No area: no report of its own.
+
+60. Run 71 is ``signoff run signoff/obb_func.toml --only lock,design,bench,coverage,mutants -j 2`` at commit f7d842c, on the patched RTL: every check passed, 12 bench runs, 0.9846 data beats a cycle (1,792 in 1,820 cycles), lines 100% (883) and branches 100% (454), mutants 30 of 30 and 20 of 20. Cells and area are the patched synthesis's (``make eco-synth``), macros left out.
+
+61. Run 72 is the shift session of commit 13477ec's stage, run by hand on run 70's functional database with the wires around run 70's DRT-1231 pin removed before the route, from 05:17 to 06:32 UTC: 0 markers after six passes. Its row gives the stage's own extraction in the shift mode (hold at FF on a framer scan path); functional-mode timing on that extraction was not reported. Cells and area are ``make check-vt`` and ``make check-util`` on its database (the utilization check's cell area). ``make route-diff`` fails on it with 175 clock nets re-routed.

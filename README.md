@@ -4,7 +4,7 @@
 
 ![layout](doc/layout.png)
 
-The picture is the port ECO's database (`build/flow/9_ports.odb`, run 55, which runs 58 and 60 rebuilt with the same DEF), drawn by `make picture` (scripts/unit_map.py). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey. `doc/ports.png` shows each signal port's first cell before the port ECO (red, with a line to its pin) and after it (blue, at the pins). `doc/congestion.png` shows the track use per tile at the route stage's last global route (run 39), `doc/bumps.png` the bump map, `doc/ir_vdd.png` and `doc/ir_vss.png` the static drop at 1.25 times the peak workload's power (drawn again, unchanged, in run 60), and `runs/paths.txt` the worst setup and hold path of each mode and corner of run 60's sign-off of the port ECO.
+The picture is the port ECO's database (`build/flow/9_ports.odb`, run 55, which runs 58 and 60 rebuilt with the same DEF), drawn by `make picture PICTURE_DB=build/flow/9_ports.odb` (scripts/unit_map.py; the default database is now the functional ECO's). Macros are dark grey in two rows of three facing pairs. Registers are coloured by unit: ingress blue, compactor cyan, framer green, page writer olive, page reader orange in the macro channels, allocator and DMA writer red, egress purple, control pink. Synthesis flattens the logic, so the other cells are light grey. `doc/ports.png` shows each signal port's first cell before the port ECO (red, with a line to its pin) and after it (blue, at the pins). `doc/congestion.png` shows the track use per tile at the route stage's last global route (run 39), `doc/bumps.png` the bump map, `doc/ir_vdd.png` and `doc/ir_vss.png` the static drop at 1.25 times the peak workload's power (drawn again, unchanged, in run 60), and `runs/paths.txt` the worst setup and hold path of each mode and corner of run 60's sign-off of the port ECO.
 
 ## Status
 
@@ -16,13 +16,24 @@ Release 1.2 (commit ad4d51e) is the signed-off release. It is one `make signoff 
 
 Release 1.2 supersedes release 1.1 (commit bc6d10f, runs 51 and 52), whose database is its start. Release 1.1's placer had left port buffers anywhere between their register and their pin (368 signal port wires over 250 Ohm, up to 2.30 kOhm). `flow/ports.tcl` (`make ports`) moves every signal port's first cell to its pin, repairs what the move made slower, and routes the changed nets again. Every signal port's wire is now within 174 Ohm, and the clock tree, the logic, the ports and the outline are release 1.1's (`runs/12-port-eco.rst`). Release 1.0 (commit 6c283eb, run 49) was superseded by release 1.1, since its models held the SDC's output load. RTL freeze stands: the RTL of commit 3f330c8, the page count of six and the outline of 293.76 by 183.6 um are fixed, and the outline is one of the specification's locked limits.
 
-The commits after ad4d51e change nothing that `make signoff` runs: dfa835e changes the Makefile's `faults` rule and one fault script (the M7 case had crashed before its check ran, found in run 62 and run again fixed in run 61), and the rest change documents and records.
+Release 1.3 is in progress and not released. It adds PAGE_WAIT_COUNT at 0x038, the core cycles in which the page writer waited for a free page, and raises the register map version in ID to 0x0101 (Design review, row I1), as a functional ECO on release 1.2's routed database (`runs/13-functional-eco.rst`):
+
+- The change is kept as patches in `eco/` to the RTL, the bench and the four-state bench, which `make eco-source` applies to a copy in `build/eco/src`. `signoff/obb.toml` and `signoff/obb_ports.toml` read `design.json`, release 1.2's RTL in `rtl/`, which stays the base flow's input. `signoff/obb_func.toml` reads `eco/design.json`, the patched copy. `make check-release-db` holds the rebuilt release 1.2 DEFs to the digests of run 60.
+- On the patched RTL the sign-off bench, coverage and mutants pass (run 71: 12 runs, 0.9846 data beats a cycle, lines and branches 100%, mutants 30 of 30 and 20 of 20), as do the page wait count's saturation bench and the four-state check.
+- `scripts/eco_patch.py` derives the patch from the patched synthesis: 33 registers rewired (the read data and the error response), 96 added, 393 gates copied and 256 freed; `scripts/eco_verify.py` checks the patched database on fresh patterns. Sign-off's `equiv` check has not yet run on it.
+- The stage routes without a marker (run 72, on the build folder of runs 51 and 55), and the routed netlist agrees with the patched synthesis on fresh patterns, but the database would not pass sign-off: in the stage's own extraction shift-mode hold misses by 5.03 ps at FF on a framer scan path whose capture clock the router made later, and three read-data inputs exceed the 320 ps slew limit. The route also re-routed 175 clock nets and 386 signal nets that the ECO did not change (`make route-diff` fails). `doc/eco_func.png` shows the cells that the ECO added (red, its registers dark red) and removed (blue).
+- Not yet run on it: `signoff run signoff/obb_func.toml` beyond its function checks, the hand-off views and their checks, the scan shift simulation, the M7 and floorplan checks, `make faults`, and release 1.3's clean `make signoff`. The stage needs a repair on its own extraction after the route, in both modes, before that.
+
+`make signoff` now builds the functional ECO and runs `signoff run` on `signoff/obb_func.toml` alone. The base design's and the port ECO's configurations still run by name (`make signoff-run-obb`, `make signoff-run-obb_ports`), but a clean `make signoff` no longer runs them: their databases are release 1.2's, which the digest check confirms, and running them beside the final design's sign-off would lengthen the release run, whose budget is 5 h 30 min. Until release 1.3 is made, `views/` holds release 1.2's views, and the functional ECO's `rebuilt` check will compare its own hand-off with them.
 
 What is not done or stays weak:
 
-- The port ECO cost hold margin at one register: hold at FF fell from +5.0 to +0.8 ps in both modes, and its clock pin's slew rose from 39.9 to 58.0 ps at TT (limit 60), both at `apb_rdata[2]$_SDFF_PN0_`. Its clock leaf kept its routing, but its coupling capacitance rose from 6.0 to 13.0 fF at TT, 8.4 fF of it now to a wire that the ECO's own repair put on `apb_wdata[29]`, which runs 72 um on the next M6 track (sign-off's extraction, `scripts/net_coupling.py`). The data path's cells are of the slowest flavour already, and nothing is repaired after the ECO's detailed route. Shift-mode hold at SS fell from +5.6 to +3.6 ps because the ECO's route re-routed a clock trunk of the status capture registers, which added 73 Ohm ahead of their leaf buffer.
-- The ECO's detailed route also re-routed 252 clock nets and 173 signal nets that the ECO did not change; the frozen check keeps the tree's cells, places and sinks, not its wires.
-- The ECO's repairs ran on placement estimates for the changed nets; `flow/ports.tcl` repeats the net snapshot, legalization and parasitics steps of `flow/eco.tcl` rather than sharing them.
+- Release 1.3 is not made, and the functional ECO is not signed off (see above). Its stage does not hold the clock tree's wires: two trials that held them as special wires and one with none held were killed for memory, all three with a spacing rule on one net, which is the likely cause, and holding alone was not tried again. `flow/eco.tcl` and `flow/ports.tcl` keep their own copies of the steps that `flow/eco_steps.tcl` now holds, since moving them needs both stages run again to show DEF-equal databases.
+- The patch is found and checked by simulation on matched registers, with the APB address enumerated because random addresses missed a changed decode (run 63's patch left `apb_slverr` wrong, which `scripts/eco_verify.py` caught); only sign-off's `equiv` and `rtl` checks prove it.
+- At full input rate PAGE_WAIT_COUNT rises by about one cycle a page even with timely completions, because the DMA port carries 65 beats a page against the page writer's 64 (the same cycle makes the throughput 64/65). The bench asserts that figure rather than a count of zero.
+- The port ECO (release 1.2) cost hold margin at one register: hold at FF fell from +5.0 to +0.8 ps in both modes, and its clock pin's slew rose from 39.9 to 58.0 ps at TT (limit 60), both at `apb_rdata[2]$_SDFF_PN0_`. Its clock leaf kept its routing, but its coupling capacitance rose from 6.0 to 13.0 fF at TT, 8.4 fF of it now to a wire that the ECO's own repair put on `apb_wdata[29]`, which runs 72 um on the next M6 track (sign-off's extraction, `scripts/net_coupling.py`). The data path's cells are of the slowest flavour already, and nothing is repaired after the ECO's detailed route. Shift-mode hold at SS fell from +5.6 to +3.6 ps because the ECO's route re-routed a clock trunk of the status capture registers, which added 73 Ohm ahead of their leaf buffer.
+- The port ECO's detailed route also re-routed 252 clock nets and 173 signal nets that it did not change (236 and 174 when `scripts/route_diff.py` compares shapes rather than text); the frozen check keeps the tree's cells, places and sinks, not its wires.
+- The port ECO's repairs ran on placement estimates for the changed nets.
 - The hold stage closes the last 3.57 ps of hold, left by the ECO round on four APB read-data registers, by threshold flavour (37 cells slowed) where the paths have setup slack to spare. The ECO round's own estimate of a routed clock clone's effect was some 9 ps short.
 - The timing models of release 1.0 held the SDC's 5 fF inside their clock-to-output tables (up to 16.5 ps late at SS); the models since run 50 are written without it.
 - The own checks' fault cases run in `make faults`, outside `make signoff`, and the sign-off configurations hold no `[[fault]]` entry, so sign-off's faults check is not applicable. Until commit dfa835e, after the release commit, `make faults` took a crash of a fault script for a failing check, and the M7 case did crash (run 62).
@@ -49,7 +60,7 @@ What is not done or stays weak:
 | Equivalence, gate-level runs, LVS, routing, power | signoff | pass; power 77.17 mW on the workload at TT | run 60 | met |
 | DRC | no class of error beyond a stock block's | pass: the flow's deck, 258 rules; GDS matches the database | signoff drc, run 60 | met |
 
-Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. The table's figures come from run 60, release 1.2's `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit ad4d51e. Every figure of both sign-off reports equals run 59's (only the simulation time differs), and runs 56, 57 and 59 judged the same port ECO: run 55's on run 51's database in this checkout, and run 58's from a clean checkout of commit 7e3df66, which stopped at the hand-off. Run 60's DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal run 58's apart from the date line. The accessed-page drop cases ran on run 55's database with run 56's power table, and run 60's DEF and power table equal both. `make faults`, which is not part of `make signoff`, ran on run 55's database in run 61 (commit dfa835e), and each of its nine fault cases failed its check with a line of the check's own (the port wire case on its bound, 368 signal ports over 250 Ohm on the base design). Until that commit the M7 case's fault script crashed on a routed database before the check ran, and `make faults` took the stop for a failing check, so the earlier records' M7 fault results are not supported (`runs/12-port-eco.rst`, "The M7 fault case"). Release 1.0 is commit 6c283eb (run 49); release 1.1 superseded it, since its models held the SDC's output load.
+Figures that rest on the SRAM's typical-only timing with a 10% derate, and the macro power, are estimates. Run numbers refer to `runs/runs.rst`. The table's figures come from run 60, release 1.2's `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit ad4d51e. Every figure of both sign-off reports equals run 59's (only the simulation time differs), and runs 56, 57 and 59 judged the same port ECO: run 55's on run 51's database in this checkout, and run 58's from a clean checkout of commit 7e3df66, which stopped at the hand-off. Run 60's DEFs of the finish stage, the ECO round, the hold stage and the port ECO equal run 58's byte for byte (the flow's DEFs hold no date, so the earlier wording, apart from the date line, was wrong). The accessed-page drop cases ran on run 55's database with run 56's power table, and run 60's DEF and power table equal both. `make faults`, which is not part of `make signoff`, ran on run 55's database in run 61 (commit dfa835e), and each of its nine fault cases failed its check with a line of the check's own (the port wire case on its bound, 368 signal ports over 250 Ohm on the base design). Until that commit the M7 case's fault script crashed on a routed database before the check ran, and `make faults` took the stop for a failing check, so the earlier records' M7 fault results are not supported (`runs/12-port-eco.rst`, "The M7 fault case"). Release 1.0 is commit 6c283eb (run 49); release 1.1 superseded it, since its models held the SDC's output load.
 
 ## Building
 
@@ -57,33 +68,40 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants`, the model's unit tests, the four-state simulation, the flow through placement, the floorplan and scan check, the SLVT and utilization checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on release 1.2's RTL and `--only lock,design,bench` on the patched RTL, the model's unit tests, the four-state simulation of both, the page wait count's saturation bench, the flow through placement, the floorplan and scan check, the SLVT and utilization checks, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, power grid, scan and placement |
 | `make finish` | Clock tree, routing, fill and GDS |
 | `make eco` | The ECO round on the routed design, a functional and a shift-mode session: repair on extracted parasitics, reroute of the changed nets, GDS |
 | `make hold` | The hold stage on the ECO round's routed database: hold endpoints within 5 ps take a slower threshold flavour of their launching cells, without routing; GDS and SPEF. Its database is the base design, release 1.1 |
-| `make ports` | The port ECO on the hold stage's database: every signal port's first cell at its pin, repair, the changed nets routed again; database, GDS and SPEF of the final design |
+| `make ports` | The port ECO on the hold stage's database: every signal port's first cell at its pin, repair, the changed nets routed again; database, GDS and SPEF of release 1.2 |
+| `make eco-source`, `make eco-synth` | The patched design of release 1.3: a copy of `rtl/`, `tb/` and the four-state bench with the patches in `eco/` applied, in `build/eco/src`; its synthesis with the base flow's settings |
+| `make eco-func` | The functional ECO on the port ECO's database: the patch from the patched synthesis (`scripts/eco_patch.py`), checked by simulation (`scripts/eco_verify.py`), placed with every other cell locked, repaired in both modes, the changed nets routed again; database, GDS and SPEF of the final design |
 | `make views` | Abstract, Liberty per corner, netlist and SPEF of the finish stage, read by the ECO round |
-| `make handoff` | The hand-off views of the final design (the port ECO's database): GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, a self-contained SDC per mode |
+| `make handoff` | The hand-off views of the final design (the functional ECO's database): GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, a self-contained SDC per mode |
 | `make update-views` | Copies the abstract and the Liberty models into `views/`, where sign-off holds them equal to the rebuilt ones |
 | `make congestion` | The global-route congestion picture |
-| `make signoff` | Everything to GDS, the ECO round, the hold stage and the port ECO, the hand-off views, `signoff run` on the base design (`signoff/obb.toml`) and on the port ECO (`signoff/obb_ports.toml`) beside the project's own checks, then the drop maps |
+| `make signoff` | Everything to GDS, the ECO round, the hold stage, the port ECO and the functional ECO, the digest check of release 1.2's DEFs, the hand-off views, `signoff run` on the final design (`signoff/obb_func.toml`) beside the project's own checks, then the drop maps |
+| `make signoff-run-obb`, `make signoff-run-obb_ports` | `signoff run` on the base design and on the port ECO (release 1.2), which `make signoff` no longer runs |
+| `make check-release-db` | The DEFs of the finish stage, the ECO round, the hold stage and the port ECO against the digests of release 1.2's run (`eco/release-1.2.sha256`, written by `scripts/def_digest.py`) |
+| `make route-diff` | The nets whose routing the functional ECO changed, by class: clock nets, signal nets that it changed, signal nets that it did not (`scripts/route_diff.py`) |
 | `make check-port-wires` | The port wire check on the final design's extraction: every signal port within 250 Ohm from its pin to its first cell |
 | `make faults` | Each own check on a planted fault, which it must fail |
-| `make ir-maps`, `make bump-picture`, `make port-picture` | Static IR maps at 1.25 times the peak workload's power, macros included; the bump map over the outline; the port cells before and after the port ECO |
+| `make ir-maps`, `make bump-picture`, `make port-picture`, `make eco-picture` | Static IR maps at 1.25 times the peak workload's power, macros included; the bump map over the outline; the port cells before and after the port ECO; the cells that the functional ECO added and removed |
 | `make model` | The Murphi models of the page, tag and credit protocol |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file, and the model of fakeram7_64x256 |
-| `tb/` | Self-checking top-level testbench |
+| `rtl/` | Verilog, one module per file, and the model of fakeram7_64x256 (release 1.2, the base flow's input) |
+| `eco/` | Release 1.3's change as patches to the RTL, the bench and the four-state bench, the patched design's `design.json`, and the digests of release 1.2's DEFs |
+| `tb/` | Self-checking top-level testbench (release 1.2's; the patched copy adds the page wait count's checks) |
+| `tests/` | Four-state bench, cell models and saved cases of the own checks, and the page wait count's saturation bench |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Synthesis settings and the Tcl stages, power grid and bump map |
-| `scripts/` | Own checks and simulations, with their fault cases |
-| `signoff/` | Sign-off configurations (`obb.toml` the base design, `obb_ports.toml` the port ECO, both including `obb.design.toml`), locked limits and the pending list |
+| `scripts/` | Own checks and simulations, with their fault cases, and the functional ECO's patch tools |
+| `signoff/` | Sign-off configurations (`obb.toml` the base design and `obb_ports.toml` the port ECO, both on `design.json`; `obb_func.toml` the functional ECO on `eco/design.json`; all three including `obb.design.toml`), locked limits and the pending list |
 | `views/` | Abstract and Liberty models handed to integration, rebuilt by `make handoff` |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
