@@ -82,7 +82,7 @@ So the database routes but would not pass sign-off: the shift-mode hold miss and
 Not done, and what follows
 --------------------------
 
-- Sign-off of the functional ECO (``signoff/obb_func.toml``) has not run on any database: neither ``equiv`` and ``rtl`` against the patched synthesis and RTL, nor ``frozen`` and its goals, timing, DRC and LVS. The ``clock_tree`` exception for the new registers' clock pins is not yet written, since the check has not printed their names. The goals were derived from the patch before runs 69 to 72; no run has measured them.
+- Of the functional ECO's sign-off only the function checks (run 71) and ``frozen`` with the goals (runs 73 and 74, ``--only frozen,goals``) have run; ``equiv`` and ``rtl`` against the patched synthesis and RTL, timing, DRC and LVS have not. Run 73 failed ``clock_tree`` on exactly the 96 new registers (``u_control.page_wait_count[0]$_SDFF_PN0_ (added)`` and 95 more), which ``[frozen] except`` now names one by one; run 74 passed ``frozen`` (ports, pins, pin order, outline, clock tree) and the four ECO goals: 544 cells added (at most 810), 256 removed (at most 256), 0 moved and 0 resized (at most 321), 1,714 nets routed again (at most 1,726). The goals were derived from the patch before runs 69 to 72; the nets figure lies 12 under its bound, since the router's 175 clock and 386 signal nets count in it. The two locked goals had no figure in a run with ``--only``.
 - The hand-off views were not written from the ECO's database, ``make check-liberty`` and ``make check-abstract`` did not run on them, and ``views/`` holds release 1.2's views. The scan shift simulation, the M7 check and the floorplan check did not run on run 72's database, and neither did ``make faults`` with the two new fault targets (``route-diff-fault``, ``check-release-db-fault``); ``scripts/def_digest.py`` was seen to fail on a DEF with one coordinate moved, and ``scripts/route_diff.py`` on release 1.1 against 1.2 (236 clock nets).
 - The Makefile's loop over DRT-1231 attempts has not run as a whole; run 72 ran its second attempt by hand.
 - The stage needs a repair on its own extraction after the route, in both modes, and a route of what that repair changes; the read-data logic's places should weigh the register it feeds; and holding the clock wires should be tried again without the spacing rule. The figures of the target at ``apb_rdata[2]`` (hold at FF of 5 ps in both modes, no clock pin over 50 ps at TT) were not measured on run 72.

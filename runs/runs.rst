@@ -82,6 +82,8 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 70    none      detail route  +51.8 ps    0          +5.0 ps   0         stop   none        none      59          13-functional-eco
 71    f7d842c   bench         none        none       none      none      none   51,419      7,084     60          13-functional-eco
 72    13477ec   detail route  +831.7 ps   0          -5.0 ps   0         0      64,363      10,467    61          13-functional-eco
+73    b30c544   sign-off      none        none       none      none      none   none        none      62          13-functional-eco
+74    none      sign-off      none        none       none      none      none   none        none      62          13-functional-eco
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
 
 Notes
@@ -208,3 +210,5 @@ Notes
 60. Run 71 is ``signoff run signoff/obb_func.toml --only lock,design,bench,coverage,mutants -j 2`` at commit f7d842c, on the patched RTL: every check passed, 12 bench runs, 0.9846 data beats a cycle (1,792 in 1,820 cycles), lines 100% (883) and branches 100% (454), mutants 30 of 30 and 20 of 20. Cells and area are the patched synthesis's (``make eco-synth``), macros left out.
 
 61. Run 72 is the shift session of commit 13477ec's stage, run by hand on run 70's functional database with the wires around run 70's DRT-1231 pin removed before the route, from 05:17 to 06:32 UTC: 0 markers after six passes. Its row gives the stage's own extraction in the shift mode (hold at FF on a framer scan path); functional-mode timing on that extraction was not reported. Cells and area are ``make check-vt`` and ``make check-util`` on its database (the utilization check's cell area). ``make route-diff`` fails on it with 175 clock nets re-routed.
+
+62. Runs 73 and 74 are ``signoff run signoff/obb_func.toml --only frozen,goals -j 2`` on run 72's database, at commit b30c544 and then in its working tree with ``[frozen] except`` naming the 96 new registers (committed after it). Run 73 failed ``clock_tree`` on those 96 registers alone; run 74 passed ``frozen`` and the four ECO goals (544 cells added, 256 removed, 0 moved, 1,714 nets routed again). Both failed ``goals`` on the two locked goals, whose figures only a run of the bench and the placement check gives. No timing, DRC or area figure.

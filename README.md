@@ -22,7 +22,8 @@ Release 1.3 is in progress and not released. It adds PAGE_WAIT_COUNT at 0x038, t
 - On the patched RTL the sign-off bench, coverage and mutants pass (run 71: 12 runs, 0.9846 data beats a cycle, lines and branches 100%, mutants 30 of 30 and 20 of 20), as do the page wait count's saturation bench and the four-state check.
 - `scripts/eco_patch.py` derives the patch from the patched synthesis: 33 registers rewired (the read data and the error response), 96 added, 393 gates copied and 256 freed; `scripts/eco_verify.py` checks the patched database on fresh patterns. Sign-off's `equiv` check has not yet run on it.
 - The stage routes without a marker (run 72, on the build folder of runs 51 and 55), and the routed netlist agrees with the patched synthesis on fresh patterns, but the database would not pass sign-off: in the stage's own extraction shift-mode hold misses by 5.03 ps at FF on a framer scan path whose capture clock the router made later, and three read-data inputs exceed the 320 ps slew limit. The route also re-routed 175 clock nets and 386 signal nets that the ECO did not change (`make route-diff` fails). `doc/eco_func.png` shows the cells that the ECO added (red, its registers dark red) and removed (blue).
-- Not yet run on it: `signoff run signoff/obb_func.toml` beyond its function checks, the hand-off views and their checks, the scan shift simulation, the M7 and floorplan checks, `make faults`, and release 1.3's clean `make signoff`. The stage needs a repair on its own extraction after the route, in both modes, before that.
+- On run 72's database the frozen check passes against release 1.2 (ports, pins, pin order, outline and clock tree, the 96 new registers excepted by name) with the ECO's four goals: 544 cells added, 256 removed, 0 moved, 1,714 nets routed again against a bound of 1,726 derived from the patch (runs 73 and 74).
+- Not yet run on it: the rest of `signoff run signoff/obb_func.toml` (`equiv`, `rtl`, timing, DRC, LVS and the others), the hand-off views and their checks, the scan shift simulation, the M7 and floorplan checks, `make faults`, and release 1.3's clean `make signoff`. The stage needs a repair on its own extraction after the route, in both modes, before that.
 
 `make signoff` now builds the functional ECO and runs `signoff run` on `signoff/obb_func.toml` alone. The base design's and the port ECO's configurations still run by name (`make signoff-run-obb`, `make signoff-run-obb_ports`), but a clean `make signoff` no longer runs them: their databases are release 1.2's, which the digest check confirms, and running them beside the final design's sign-off would lengthen the release run, whose budget is 5 h 30 min. Until release 1.3 is made, `views/` holds release 1.2's views, and the functional ECO's `rebuilt` check will compare its own hand-off with them.
 
