@@ -53,7 +53,7 @@ The stage now routes with nothing held, ``net20987`` is only routed again withou
 The routed trial (run 69)
 -------------------------
 
-Run 69 removed the wires of 353 changed nets and of ``net20987``, routed 892 nets globally (overflow 0) and started the detailed route at 02:46. At 03:15, in its third pass, it stopped on ``[ERROR DRT-1231] Pin u_front.packed_data[85]$_DFF_P_/SE does not have access point``; the stage removed the wires of 142 nets around that cell and routed again. The second route ran all 64 passes and ended at 04:36 with 3,741 markers: 8,511 after its first pass, 3,748 after the sixth, 3,741 from the ninth to the last. Most are shorts between new and kept wires (803 between a new net and a kept signal net, 623 between kept signal nets, 161 with a clock net) and end-of-line keep-outs; 2,238 lie in the 40 by 40 um around (160, 120) um, where the new registers and the new read-data logic were legalized into the free sites nearest their places. A global route of a routed database counts no demand for the kept wires, so the guides of the new nets ran through wiring that the detailed router could not clear. The port ECO's new nets ran from cells at the die's edge to their pins, where the router could clear them.
+Run 69 removed the wires of 353 changed nets and of ``net20987``, routed 892 nets globally (overflow 0) and started the detailed route at 02:46. At 03:15, in its third pass, it stopped on ``[ERROR DRT-1231] Pin u_front.packed_data[85]$_DFF_P_/SE does not have access point``; the stage removed the wires of 142 nets around that cell and routed again. The second route ran all 64 passes and ended at 04:36 with 3,741 markers: 8,511 after its first pass, 3,748 after the sixth, 3,741 from the ninth to the last. Most are shorts between new and kept wires (803 between a new net and a kept signal net, 623 between kept signal nets, 161 with a clock net) and end-of-line keep-outs; 2,145 lie in the 40 by 40 um from (140, 100) to (180, 140) um, where the new registers and the new read-data logic were legalized into the free sites nearest their places. A global route of a routed database counts no demand for the kept wires, so the guides of the new nets ran through wiring that the detailed router could not clear. The port ECO's new nets ran from cells at the die's edge to their pins, where the router could clear them.
 
 Run 70 legalized the new cells with six free sites on each side, which spreads them over about three times the area. Its detailed route stopped on the same pin as run 69's, 24 minutes in and still in its first pass, before any pass had ended (3,689 markers at nine tenths of it; the port ECO's first pass ended with 2,422 and its next with 493). ``u_front.packed_data[85]$_DFF_P_`` stands at (122.5, 102.6) um; its scan enable net ``net2721`` keeps its 14 pins, and no cell within 2.5 um of it along its row and the rows beside it is new or moved. The second route in the same session was stopped by hand.
 

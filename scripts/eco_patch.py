@@ -414,7 +414,7 @@ def main():
         fail(f"no Liberty read from {arguments.liberty}")
 
     synthesis_cells, synthesis_ports, aliases = read_synthesis(arguments.synthesis)
-    database_cells, database_ports, database_nets, places = read_dump(arguments.database)
+    database_cells, database_ports, _, places = read_dump(arguments.database)
     functional = {name: cell for name, cell in database_cells.items() if cell[1]}
 
     # the synthesis names registers as Verilog does, the database escapes brackets
@@ -596,11 +596,6 @@ def main():
     driver_place = {}
     for net, (cell, pin) in old.driver.items():
         driver_place[net] = places[cell][:2]
-    for port, (direction, net) in database_ports.items():
-        pass
-    load_place = {}
-    for name in rewired:
-        load_place.setdefault(old_flops[name][1]["D"], []).append(places[name][:2])
     cell_nets = {}
     for operation in operations:
         if operation[0] == "connect":
