@@ -478,30 +478,55 @@ $(ECO)/1_synth.v: $(ECO)/synth.hash
 # synthesis (scripts/eco_patch.py), then the functional and shift sessions
 # the patch changes the apb address decode, whose values random patterns seldom meet
 ECO_ENUMERATE := --enumerate apb_addr
+# each failed route attempt frees the held nets that its markers name; run 75's second
+# round was left with 5 markers after three attempts (18, 9, 5)
+ECO_ROUTE_ATTEMPTS := 1 2 3 4 5 6
 func_inputs := $(FLOW)/9_ports.odb $(FLOW)/9_ports.spef $(FLOW)/scan_chains.txt $(ECO)/1_synth.v \
-	scripts/netlist_dump.tcl scripts/eco_patch.py scripts/eco_verify.py flow/load.tcl flow/settings.tcl flow/eco_steps.tcl \
-	flow/eco_func.tcl flow/stream.tcl constraints/obb_func.sdc constraints/obb_shift.sdc
+	scripts/netlist_dump.tcl scripts/eco_patch.py scripts/eco_verify.py scripts/def_splice.py flow/load.tcl \
+	flow/settings.tcl flow/eco_steps.tcl flow/eco_func.tcl flow/eco_route.tcl flow/stream.tcl \
+	constraints/obb_func.sdc constraints/obb_shift.sdc
 $(FLOW)/func.hash: $(FLOW)/9_ports.odb $(ECO)/1_synth.v
+# two rounds (flow/eco_func.tcl): each repairs in both modes, routes the nets that it
+# changed with every other wire held (flow/eco_route.tcl, scripts/def_splice.py) and
+# extracts; the second round repairs on the first round's extraction. the patch is
+# checked on the first round's functional database and on the final one.
+define eco_round
+	ECO_FUNC_ROUND=$(1) $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | tee $(FLOW)/10_func_r$(1)_func.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	$(if $(filter 1,$(1)),DUMP_DB=$(FLOW)/10_func_r1_func.odb DUMP_OUT=$(ECO)/10_func_r1_func.tsv \
+		$(RUN_OPENROAD) scripts/netlist_dump.tcl)
+	$(if $(filter 1,$(1)),$(PYTHON) scripts/eco_verify.py --synthesis $(ECO)/1_synth.v \
+		--database $(ECO)/10_func_r1_func.tsv --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_ENUMERATE))
+	ECO_FUNC_MODE=shift ECO_FUNC_ROUND=$(1) $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | \
+		tee $(FLOW)/10_func_r$(1)_shift.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(FLOW)/10_func_r$(1)_free_nets.txt; for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+		ECO_ROUTE_STEP=route ECO_ROUTE_NAME=10_func_r$(1) $(RUN_OPENROAD) flow/eco_route.tcl 2>&1 | \
+			tee $(FLOW)/10_func_r$(1)_route_$$attempt.log; \
+		if test $${PIPESTATUS[0]} -eq 0; then exit 0; fi; \
+		grep -q '^eco_route: [0-9]* held nets freed' $(FLOW)/10_func_r$(1)_route_$$attempt.log || exit 1; \
+	done; exit 1
+	touch $(FLOW)/10_func_r$(1)_free_nets.txt
+	$(PYTHON) scripts/def_splice.py $(FLOW)/10_func_r$(1)_placed.def $(FLOW)/10_func_r$(1)_routed.def \
+		$(FLOW)/10_func_r$(1)_route_nets.txt $(FLOW)/$(2).def $(FLOW)/10_func_r$(1)_free_nets.txt
+	ECO_ROUTE_STEP=load ECO_ROUTE_NAME=$(2) $(3) $(RUN_OPENROAD) flow/eco_route.tcl 2>&1 | \
+		tee $(FLOW)/$(2).log; test $${PIPESTATUS[0]} -eq 0
+	ECO_ROUTE_STEP=shift ECO_ROUTE_NAME=$(2) $(RUN_OPENROAD) flow/eco_route.tcl 2>&1 | \
+		tee $(FLOW)/$(2)_shift.log; test $${PIPESTATUS[0]} -eq 0
+endef
 .PHONY: eco-func
 eco-func: $(FLOW)/10_func.odb
 $(FLOW)/10_func.odb: $(FLOW)/func.hash
+	rm -f $(FLOW)/10_func.odb $(FLOW)/10_func_r1.odb
 	DUMP_DB=$(FLOW)/9_ports.odb DUMP_OUT=$(ECO)/9_ports.tsv $(RUN_OPENROAD) scripts/netlist_dump.tcl
 	$(PYTHON) scripts/eco_patch.py --synthesis $(ECO)/1_synth.v --database $(ECO)/9_ports.tsv \
 		--chains $(FLOW)/scan_chains.txt --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 		--patch $(ECO)/patch.tcl --chains-out $(ECO)/scan_chains.txt --leaves-out $(ECO)/clock_leaves.txt \
 		--report $(ECO)/patch.txt $(ECO_ENUMERATE)
-	$(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | tee $(FLOW)/10_func_func.log; test $${PIPESTATUS[0]} -eq 0
-	DUMP_DB=$(FLOW)/10_func_func.odb DUMP_OUT=$(ECO)/10_func_func.tsv $(RUN_OPENROAD) scripts/netlist_dump.tcl
-	$(PYTHON) scripts/eco_verify.py --synthesis $(ECO)/1_synth.v --database $(ECO)/10_func_func.tsv \
-		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_ENUMERATE)
-	pins=""; for attempt in 1 2 3 4; do \
-		ECO_FUNC_MODE=shift ECO_FUNC_CLEAR_PINS="$$pins" $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | tee $(FLOW)/10_func.log; \
-		if test $${PIPESTATUS[0]} -eq 0; then exit 0; fi; \
-		cp $(FLOW)/10_func.log $(FLOW)/10_func_attempt_$$attempt.log; \
-		pin=$$(sed -n 's/^eco_func: detailed route stopped on \([^ ]*\)$$/\1/p' $(FLOW)/10_func.log | tail -1); \
-		if test -z "$$pin"; then exit 1; fi; \
-		pins="$$pins $$pin"; \
-	done; exit 1
+	$(call eco_round,1,10_func_r1,)
+	$(call eco_round,2,10_func,ECO_ROUTE_GDS=1)
+	DUMP_DB=$(FLOW)/10_func.odb DUMP_OUT=$(ECO)/10_func.tsv $(RUN_OPENROAD) scripts/netlist_dump.tcl
+	$(PYTHON) scripts/eco_verify.py --synthesis $(ECO)/1_synth.v --database $(ECO)/10_func.tsv \
+		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_ENUMERATE) || { rm -f $@; exit 1; }
 
 # routing that the functional eco changed beyond its own nets: no clock net but the leaf
 # nets that gain registers, and the unchanged signal nets counted

@@ -1,12 +1,17 @@
-# functional eco on release 1.2's routed database (the port eco's), in two sessions
-# like the earlier ecos. the functional session applies the patch that
+# functional eco on release 1.2's routed database (the port eco's), in two rounds of
+# three sessions. in the first round the functional session applies the patch that
 # scripts/eco_patch.py derived from the patched rtl's synthesis, places the new cells
-# near what they connect to with every other cell locked, and repairs on extracted
-# parasitics; the shift session repairs hold with the shift sdc and routes the nets that
-# either session changed, with the clock tree's wires held.
+# near what they connect to with every other cell locked, and repairs on the start
+# database's extraction with estimates for the changed nets; the shift session repairs
+# hold with the shift sdc and writes the database with the changed nets unrouted, which
+# flow/eco_route.tcl routes with every other wire held. the second round repairs both
+# modes again on the first round's own extraction and routes what it changed.
 set mode [expr {[info exists ::env(ECO_FUNC_MODE)] ? $::env(ECO_FUNC_MODE) : "func"}]
+set round [expr {[info exists ::env(ECO_FUNC_ROUND)] ? $::env(ECO_FUNC_ROUND) : 1}]
+set name 10_func_r$round
+set start [dict get {1 9_ports 2 10_func_r1} $round]
 source flow/load.tcl
-read_db [dict get {func build/flow/9_ports.odb shift build/flow/10_func_func.odb} $mode]
+read_db [expr {$mode eq "func" ? "build/flow/$start.odb" : "build/flow/${name}_func.odb"}]
 source flow/settings.tcl
 set ::clock_tree_built 1
 read_sdc constraints/obb_$mode.sdc
@@ -23,11 +28,15 @@ if {$mode eq "func"} {
     remove_fillers
     set nets [net_snapshot]
     set masters [master_snapshot]
-    read_parasitics build/flow/9_ports.spef $nets
+    read_parasitics build/flow/$start.spef $nets
     report_worst_slack -max
     report_worst_slack -min
-    stamp "release database read"
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
+    stamp "$start read"
+}
 
+if {$mode eq "func" && $round == 1} {
     # patch
     # new nets and cells, their connections, the rewired register inputs, and each new
     # register ahead of a register of its domain's chain, on that register's scan enable
@@ -149,15 +158,18 @@ if {$mode eq "func"} {
     set_placement_padding -instances $new_cells -left 0 -right 0
     stamp "legalization"
 
-    read_parasitics build/flow/9_ports.spef $nets
+    read_parasitics build/flow/$start.spef $nets
     report_worst_slack -max
     report_worst_slack -min
     report_tns
+}
 
+if {$mode eq "func"} {
     # repair
     # slew and load first, with margins for the changed nets, which have only estimates
     # until routed. hold to 5 ps in both modes, which also serves the read-data register
-    # whose hold the port eco left at 0.8 ps.
+    # whose hold the port eco left at 0.8 ps. the second round repairs what the first
+    # round's route left, on its extraction.
     repair_design -slew_margin 10 -cap_margin 10
     stamp "repair_design"
     # buffer removal is left out, so that the cells removed are the patch's alone
@@ -172,17 +184,17 @@ if {$mode eq "func"} {
     report_worst_slack -min
     report_tns
     stamp "legalization"
-    set snapshot [open build/flow/10_func_nets.tcl w]
+    set snapshot [open build/flow/${name}_nets.tcl w]
     puts $snapshot [list set nets $nets]
     puts $snapshot [list set masters $masters]
     close $snapshot
-    write_db build/flow/10_func_func.odb
+    write_db build/flow/${name}_func.odb
     exit
 }
 
 # shift-mode hold
-source build/flow/10_func_nets.tcl
-read_parasitics build/flow/9_ports.spef $nets
+source build/flow/${name}_nets.tcl
+read_parasitics build/flow/$start.spef $nets
 report_worst_slack -min
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 40
@@ -195,20 +207,27 @@ stamp "shift-mode hold repair and legalization"
 # the port eco's repair put net20987, a buffer pair on apb_wdata[29], on the m6 track
 # beside the read-data clock leaf for 72 um: 8.4 fF of coupling at TT, which raised the
 # leaf's slew at apb_rdata[2] from 39.9 to 58.0 ps and took its hold at FF from 5.0 to
-# 0.8 ps (runs/12-port-eco.rst). the net loses its wires and is routed again.
-set coupled [$block findNet net20987]
-odb::dbWire_destroy [$coupled getWire]
-
-# route of the changed nets, the leaf nets that gained registers among them
-set clear_pins [expr {[info exists ::env(ECO_FUNC_CLEAR_PINS)] ? $::env(ECO_FUNC_CLEAR_PINS) : ""}]
-set markers [route_changed $nets build/flow/10_func.log build/flow/10_func_route_drc.rpt $clear_pins]
-if {$markers > 0 || ![design_is_routed -verbose]} {
-    write_db build/flow/10_func_failed.odb
-    error "eco_func: $markers drc markers or unrouted nets left"
+# 0.8 ps (runs/12-port-eco.rst). the first round routes the net again, and the route
+# keeps the two m6 tracks on each side of the leaf's m6 wires free of the nets that it
+# routes (an obstruction of the route's scratch session only).
+set keepout [open build/flow/${name}_keepout.txt w]
+if {$round == 1} {
+    set leaf [$block findNet clknet_2_0_0_u_control.u_regs.rdata_clk]
+    set band [expr {2 * [[[ord::get_db_tech] findLayer M6] getPitch]}]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$leaf getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6"} {
+                puts $keepout [list M6 [$shape xMin] [$shape yMax] [$shape xMax] [expr {[$shape yMax] + $band}]]
+                puts $keepout [list M6 [$shape xMin] [expr {[$shape yMin] - $band}] [$shape xMax] [$shape yMin]]
+            }
+        }
+    }
 }
-# the database takes its name last, so that a session that stops after this point
-# leaves no 10_func.odb for make to take as done
-write_db build/flow/10_func_routed.odb
-write_routed 10_func
-file rename -force build/flow/10_func_routed.odb build/flow/10_func.odb
+close $keepout
+write_unrouted $nets $name [expr {$round == 1 ? {net20987} : {}}]
 stamp done

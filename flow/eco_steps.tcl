@@ -100,83 +100,35 @@ proc legalize_changed {masters {free {}}} {
     }
 }
 
-# detailed route
-# a detailed route on a routed database can stop in an early pass on a pin of a cell
-# that the eco left in place (DRT-1231, pin without access point), named only in the
-# log that make writes through tee. a second route in the same session, after the
-# wires around that pin were removed, ended with 3,741 markers that no pass reduced
-# (runs/13-functional-eco.rst), so the stage stops instead and make runs the session
-# again from its start, with the wires of that pin's net and of every net of the cells
-# within 2 um of its cell removed ahead of the route.
-proc reroute_near_pin {pin_name reach} {
+# the changed nets, unrouted
+# the stage's database keeps every other net's wires. the changed nets (and the extra
+# nets named) lose theirs, the filler goes back, and the database is written as a def,
+# from which flow/eco_route.tcl routes the nets named in the list beside it.
+proc write_unrouted {nets name {extra {}}} {
     set block [ord::get_db_block]
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    set centre [[$iterm getInst] getBBox]
-    set reach [ord::microns_to_dbu $reach]
-    set nets [dict create [[$iterm getNet] getName] 1]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$box xMax] >= [$centre xMin] - $reach && [$box xMin] <= [$centre xMax] + $reach
-                && [$box yMax] >= [$centre yMin] - $reach && [$box yMin] <= [$centre yMax] + $reach} {
-            foreach other [$inst getITerms] {
-                set net [$other getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set nets [$net getName] 1
-                }
-            }
+    set changed [changed_nets $nets]
+    foreach net_name $extra {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "$::eco_name: no net $net_name to route again"
+        }
+        if {$net ni $changed} {
+            lappend changed $net
         }
     }
-    set removed 0
-    foreach name [dict keys $nets] {
-        set net [$block findNet $name]
+    set listing [open build/flow/${name}_route_nets.txt w]
+    foreach net $changed {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr removed
         }
+        puts $listing [$net getName]
     }
-    return $removed
-}
-
-proc route_changed {nets log drc_report {clear_pins {}}} {
-    set block [ord::get_db_block]
-    set changed 0
-    foreach net [changed_nets $nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr changed
-        }
-    }
-    puts "$::eco_name: wires removed from $changed changed nets"
-    foreach pin_name $clear_pins {
-        # the name keeps the log's escapes, which get_pins needs for the brackets
-        set removed [reroute_near_pin $pin_name 2.0]
-        puts "$::eco_name: wires of $removed nets around $pin_name removed"
-    }
-
-    # a global route of a routed database routes only the nets without wires
-    set_global_routing_layer_adjustment M2 0.30
-    set_global_routing_layer_adjustment M3-M7 0.20
-    global_route -congestion_iterations 100 -allow_congestion -verbose
-    stamp "global route"
-
+    close $listing
+    puts "$::eco_name: [llength $changed] nets to route, [llength $extra] of them unchanged"
     filler_placement $::fillers
     check_placement -verbose
     global_connect
-
-    if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-        flush stdout
-        set handle [open $log]
-        set text [read $handle]
-        close $handle
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {[llength $pins]} {
-            puts "$::eco_name: detailed route stopped on [lindex $pins end]"
-        }
-        error "$::eco_name: detailed route stopped: $message"
-    }
-    set markers [drt::detailed_route_num_drvs]
-    stamp "detailed route, $markers drc markers"
-    return $markers
+    write_def build/flow/${name}_placed.def
 }
 
 # outputs of a routed stage: def, gds, and the stage's own extraction, which the

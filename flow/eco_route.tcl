@@ -1,0 +1,269 @@
+# route of an eco's changed nets with every other wire held, and the routed database
+#
+# a detailed route on a routed database rips up the neighbours of the nets that it
+# routes, whatever their wire type: the port eco's route re-routed 252 clock nets that
+# it had not changed, and the functional eco's first routed trial 175 clock nets and 386
+# unchanged signal nets, and took over an hour (runs/13-functional-eco.rst). the route
+# runs instead in a scratch session read from the stage's def, in which every net that
+# keeps its wires is made special, with its wires copied as special wires, so that the
+# router takes them as fixed and routes only the nets without wires.
+# scripts/def_splice.py then puts the routed nets' wiring into the stage's def, and the
+# load step reads that def into the stage's database.
+#
+# ECO_ROUTE_STEP route: ECO_ROUTE_NAME_placed.def and _route_nets.txt in,
+#                       ECO_ROUTE_NAME_routed.def out
+#                load:  ECO_ROUTE_NAME.def in (spliced), ECO_ROUTE_NAME.odb, spef and,
+#                       with ECO_ROUTE_GDS set, gds out, with func-mode reports
+#                shift: ECO_ROUTE_NAME.odb and spef in, shift-mode reports
+set step $::env(ECO_ROUTE_STEP)
+set name $::env(ECO_ROUTE_NAME)
+set eco_name eco_route
+source flow/load.tcl
+
+proc read_layout {def} {
+    global platform_dir
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform_dir/lef/fakeram7_64x256.lef
+    read_def $def
+}
+
+# the read-data register whose hold at FF the port eco took to 0.8 ps
+# (runs/12-port-eco.rst): its hold path at FF and its clock pin's slew
+proc report_read_data_register {} {
+    set register {apb_rdata[2]$_SDFF_PN0_}
+    report_checks -path_delay min -corner fast -to [get_pins $register/D] -format full_clock_expanded \
+        -fields {slew cap}
+    puts "eco_route: $register/CLK slew [get_property [get_pins $register/CLK] slew_max] ps,\
+        the worse of the two corners"
+}
+
+if {$step eq "shift"} {
+    read_db build/flow/$name.odb
+    source flow/settings.tcl
+    set ::clock_tree_built 1
+    read_sdc constraints/obb_shift.sdc
+    shift_mode_cases
+    foreach corner {slow fast} {
+        read_spef -corner $corner build/flow/$name.spef
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap}
+    report_read_data_register
+    exit
+}
+
+if {$step eq "load"} {
+    read_layout build/flow/$name.def
+    # a def holds no global connection rules: without them the next round's filler
+    # cells would join no supply net (run 76's sign-off, grid check), so the rules of
+    # flow/pdn.tcl are set again and applied
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    source flow/settings.tcl
+    set ::clock_tree_built 1
+    read_sdc constraints/obb_func.sdc
+    source flow/eco_steps.tcl
+    write_db build/flow/${name}_load.odb
+    if {[info exists ::env(ECO_ROUTE_GDS)]} {
+        write_routed $name
+    } else {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef build/flow/$name.spef
+        foreach corner {slow fast} {
+            read_spef -corner $corner build/flow/$name.spef
+        }
+        report_worst_slack -max
+        report_worst_slack -min
+        report_tns
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap}
+    report_read_data_register
+    # the database takes its name last, so that a session that stops before this point
+    # leaves no database for make to take as done
+    file rename -force build/flow/${name}_load.odb build/flow/$name.odb
+    exit
+}
+
+# route
+read_layout build/flow/${name}_placed.def
+source flow/settings.tcl
+source flow/eco_steps.tcl
+set block [ord::get_db_block]
+set handle [open build/flow/${name}_route_nets.txt]
+set route_names [split [string trim [read $handle]] \n]
+close $handle
+set to_route [dict create]
+foreach net_name $route_names {
+    if {$net_name eq ""} {
+        continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        error "eco_route: net $net_name is missing or still routed"
+    }
+    dict set to_route $net_name 1
+}
+
+# unchanged nets that an earlier attempt found in markers against the routed nets lose
+# their wires and are routed with them
+set free_names {}
+if {[file exists build/flow/${name}_free_nets.txt]} {
+    set handle [open build/flow/${name}_free_nets.txt]
+    set free_names [split [string trim [read $handle]] \n]
+    close $handle
+}
+foreach net_name $free_names {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $to_route $net_name]} {
+        error "eco_route: net $net_name to free is missing, unrouted or changed"
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set to_route $net_name 1
+}
+
+# held wires
+# each shape of a held net's wire becomes a special box of the same layer or via. the
+# wire path iterator leaves out the patches that the router added for minimum area
+# (RECT in the def, about 100,000 here), which are read from the def's text instead.
+set patches [dict create]
+set handle [open build/flow/${name}_placed.def]
+set in_nets 0
+while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [regexp {^NETS \d+ ;} $line]
+        continue
+    }
+    if {[regexp {^END NETS} $line]} {
+        break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> net_name]} {
+        continue
+    }
+    if {[regexp {(?:ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+            -> layer x y x1 y1 x2 y2]} {
+        dict lappend patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    } elseif {[string first RECT $line] >= 0} {
+        error "eco_route: unparsed patch: $line"
+    }
+}
+close $handle
+foreach net_name $free_names {
+    dict unset patches $net_name
+}
+set tech [ord::get_db_tech]
+set held 0
+set held_nets [dict create]
+set shapes 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $special_wire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+            incr shapes
+        }
+    }
+    if {[dict exists $patches [$net getName]]} {
+        foreach patch [dict get $patches [$net getName]] {
+            lassign $patch layer x1 y1 x2 y2
+            odb::dbSBox_create $special_wire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+            incr shapes
+        }
+        dict unset patches [$net getName]
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    dict set held_nets [$net getName] [$net getSigType]
+    incr held
+}
+if {[dict size $patches]} {
+    error "eco_route: patches of [dict size $patches] nets not held, first [lindex [dict keys $patches] 0]"
+}
+stamp "$held nets held as special wires ($shapes shapes), [dict size $to_route] to route,\
+    [llength $free_names] of them freed"
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $to_route [$net getName]]
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "eco_route: net [$net getName] has no wires and is not in the list"
+    }
+}
+
+# keep-out boxes that the stage names, as obstructions of this session only
+set handle [open build/flow/${name}_keepout.txt]
+foreach line [split [string trim [read $handle]] \n] {
+    if {$line ne ""} {
+        lassign $line layer x1 y1 x2 y2
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        stamp "keep-out on $layer from ($x1, $y1) to ($x2, $y2)"
+    }
+}
+close $handle
+
+if {[dict size $to_route] == 0} {
+    write_def build/flow/${name}_routed.def
+    stamp "nothing to route"
+    exit
+}
+
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-M7 0.20
+global_route -congestion_iterations 100 -verbose
+stamp "global route"
+# a marker that the router cannot clear with its neighbours held stays through every
+# later pass, so the route ends after 12 passes and the next attempt frees them
+detailed_route -output_drc build/flow/${name}_route_drc.rpt -droute_end_iter 12 -verbose 1
+set markers [drt::detailed_route_num_drvs]
+stamp "detailed route, $markers drc markers"
+if {$markers > 0} {
+    # the held signal nets named in the markers are freed for the next attempt; clock
+    # nets stay held
+    set handle [open build/flow/${name}_route_drc.rpt]
+    set report [read $handle]
+    close $handle
+    set freed {}
+    # the report keeps the names' backslashes, which a tcl list would drop
+    foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+        foreach source [regexp -all -inline {\S+} $sources] {
+            regsub {^net:} $source {} source
+            if {[dict exists $held_nets $source] && [dict get $held_nets $source] ne "CLOCK"
+                    && $source ni $freed} {
+                lappend freed $source
+            }
+        }
+    }
+    if {[llength $freed]} {
+        set handle [open build/flow/${name}_free_nets.txt a]
+        puts $handle [join $freed \n]
+        close $handle
+        puts "eco_route: [llength $freed] held nets freed for the next attempt"
+    }
+    error "eco_route: $markers drc markers left"
+}
+write_def build/flow/${name}_routed.def
+stamp done

@@ -76,7 +76,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make hold` | The hold stage on the ECO round's routed database: hold endpoints within 5 ps take a slower threshold flavour of their launching cells, without routing; GDS and SPEF. Its database is the base design, release 1.1 |
 | `make ports` | The port ECO on the hold stage's database: every signal port's first cell at its pin, repair, the changed nets routed again; database, GDS and SPEF of release 1.2 |
 | `make eco-source`, `make eco-synth` | The patched design of release 1.3: a copy of `rtl/`, `tb/` and the four-state bench with the patches in `eco/` applied, in `build/eco/src`; its synthesis with the base flow's settings |
-| `make eco-func` | The functional ECO on the port ECO's database: the patch from the patched synthesis (`scripts/eco_patch.py`), checked by simulation (`scripts/eco_verify.py`), placed with every other cell locked, repaired in both modes, the changed nets routed again; database, GDS and SPEF of the final design |
+| `make eco-func` | The functional ECO on the port ECO's database: the patch from the patched synthesis (`scripts/eco_patch.py`), checked by simulation (`scripts/eco_verify.py`), placed with every other cell locked, repaired in both modes, the changed nets routed in a scratch session with every other wire held (`flow/eco_route.tcl`) and spliced into the stage's DEF (`scripts/def_splice.py`); a second round repairs on the first round's extraction; database, GDS and SPEF of the final design |
 | `make views` | Abstract, Liberty per corner, netlist and SPEF of the finish stage, read by the ECO round |
 | `make handoff` | The hand-off views of the final design (the functional ECO's database): GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, a self-contained SDC per mode |
 | `make update-views` | Copies the abstract and the Liberty models into `views/`, where sign-off holds them equal to the rebuilt ones |
