@@ -491,6 +491,8 @@ $(FLOW)/func.hash: $(FLOW)/9_ports.odb $(ECO)/1_synth.v
 # extracts; the second round repairs on the first round's extraction. the patch is
 # checked on the first round's functional database and on the final one.
 define eco_round
+	rm -f $(addprefix $(FLOW)/10_func_r$(1),_func.odb _nets.tcl _keepout.txt _placed.def _route_nets.txt \
+		_routed.def _free_nets.txt)
 	ECO_FUNC_ROUND=$(1) $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | tee $(FLOW)/10_func_r$(1)_func.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	$(if $(filter 1,$(1)),DUMP_DB=$(FLOW)/10_func_r1_func.odb DUMP_OUT=$(ECO)/10_func_r1_func.tsv \
@@ -499,7 +501,7 @@ define eco_round
 		--database $(ECO)/10_func_r1_func.tsv --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_ENUMERATE))
 	ECO_FUNC_MODE=shift ECO_FUNC_ROUND=$(1) $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | \
 		tee $(FLOW)/10_func_r$(1)_shift.log; test $${PIPESTATUS[0]} -eq 0
-	rm -f $(FLOW)/10_func_r$(1)_free_nets.txt; for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
 		ECO_ROUTE_STEP=route ECO_ROUTE_NAME=10_func_r$(1) $(RUN_OPENROAD) flow/eco_route.tcl 2>&1 | \
 			tee $(FLOW)/10_func_r$(1)_route_$$attempt.log; \
 		if test $${PIPESTATUS[0]} -eq 0; then exit 0; fi; \

@@ -49,19 +49,19 @@ if {$mode eq "func" && $round == 1} {
                 odb::dbNet_create $block [lindex $operation 1]
             }
             cell {
-                lassign $operation - name master_name
+                lassign $operation - cell_name master_name
                 set master [$db findMaster $master_name]
-                if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
-                    error "eco_func: cannot add $name ($master_name)"
+                if {$master eq "NULL" || [$block findInst $cell_name] ne "NULL"} {
+                    error "eco_func: cannot add $cell_name ($master_name)"
                 }
-                odb::dbInst_create $block $master $name
+                odb::dbInst_create $block $master $cell_name
             }
             connect {
-                lassign $operation - name pin net_name
-                set iterm [[$block findInst $name] findITerm $pin]
+                lassign $operation - cell_name pin net_name
+                set iterm [[$block findInst $cell_name] findITerm $pin]
                 set net [$block findNet $net_name]
                 if {$net eq "NULL"} {
-                    error "eco_func: no net $net_name for $name/$pin"
+                    error "eco_func: no net $net_name for $cell_name/$pin"
                 }
                 if {[$iterm getNet] ne "NULL"} {
                     lappend dropped_loads [$iterm getNet]
@@ -70,8 +70,8 @@ if {$mode eq "func" && $round == 1} {
                 $iterm connect $net
             }
             scan_before {
-                lassign $operation - name member_name
-                set flop [$block findInst $name]
+                lassign $operation - cell_name member_name
+                set flop [$block findInst $cell_name]
                 set member [$block findInst $member_name]
                 set scan_input [$member findITerm SI]
                 set previous [$scan_input getNet]
@@ -141,8 +141,8 @@ if {$mode eq "func" && $round == 1} {
 
     # places from the patch, then the nearest free sites
     foreach entry $eco_places {
-        lassign $entry name x y
-        set inst [$block findInst $name]
+        lassign $entry cell_name x y
+        set inst [$block findInst $cell_name]
         set master [$inst getMaster]
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED

@@ -261,6 +261,22 @@ def read_dump(path):
 ENUMERATED = set()
 
 
+def chunk_modes(salt, cache={}):
+    """Per chunk of patterns, whether every variable draws its own bias or all share one.
+
+    A wide AND or OR of register outputs is almost never 1 (or 0) when each variable
+    has its own bias, so a net that differs from another only through such a term looks
+    equal to it in every pattern: run 76's patch took the page wait count's reset from a
+    net that ORs the core reset with a 20-input AND, and sign-off's equivalence check
+    found page_wait_count[25] and [31] wrong. In a shared chunk every variable is
+    mostly 1 (dense) or mostly 0 (sparse), so such terms take both values.
+    """
+    if salt not in cache:
+        generator = random.Random(hashlib.sha256(f"{salt}:chunk modes".encode()).digest())
+        cache[salt] = [generator.choice(("own", "own", "dense", "sparse")) for _ in range(WIDTH // CHUNK)]
+    return cache[salt]
+
+
 def value_of(key, salt):
     # a bus named for enumeration counts through its values with the pattern's index,
     # so that each value of an address meets every other variable's random values
@@ -269,13 +285,19 @@ def value_of(key, salt):
         run = 1 << bit
         unit = ((1 << run) - 1) << run
         return unit * (MASK // ((1 << (2 * run)) - 1))
-    # otherwise chunks of 4,096 patterns with their own bias each
+    # otherwise chunks of 4,096 patterns, each with a bias of its own for each variable
+    # or one that all variables share (chunk_modes)
     generator = random.Random(hashlib.sha256(f"{salt}:{key}".encode()).digest())
+    modes = chunk_modes(salt)
     value = 0
     for chunk in range(WIDTH // CHUNK):
-        words = [generator.getrandbits(CHUNK) for _ in range(4)]
+        words = [generator.getrandbits(CHUNK) for _ in range(6)]
         bias = generator.randrange(6)
-        if bias == 0 or bias == 1:
+        if modes[chunk] == "dense":
+            bits = words[0] | words[1] | words[2] | words[3] | words[4] | words[5]
+        elif modes[chunk] == "sparse":
+            bits = words[0] & words[1] & words[2] & words[3] & words[4] & words[5]
+        elif bias == 0 or bias == 1:
             bits = words[0]
         elif bias == 2:
             bits = words[0] & words[1]

@@ -132,7 +132,7 @@ built = "build/handoff/obb_fast.lib"
 
 # the eco's own bounds, from the patch that scripts/eco_patch.py derives before the eco
 # routes (build/eco/patch.txt): 489 new cells (96 registers, 393 gates), 33 registers
-# rewired, 256 cells of the old read-data and error logic freed, 489 new nets and 595
+# rewired, 256 cells of the old read-data and error logic freed, 489 new nets and 596
 # existing nets that gain or lose a pin. the repair may add one cell on each register
 # pin that the patch connects: the data inputs of the 33 rewired and 96 new registers,
 # and the scan inputs of the 96 new registers and of the 96 registers that now follow
@@ -151,8 +151,11 @@ max = 256
 figure = "cells_moved"
 max = 321
 
-# the patch's 489 new and 595 touched nets, and two for each repair cell (the net that
-# it splits and its own)
+# the patch's 489 new and 596 touched nets, and two for each repair cell (the net that
+# it splits and its own). the bound does not count the unchanged nets that the route
+# frees after a marker against a changed net, nor net20987, which the stage routes
+# again on purpose (runs/13-functional-eco.rst); the route-diff check counts those.
+# before the patterns changed after run 77, the patch touched 595 nets and the bound was 1,726.
 [[goal]]
 figure = "nets_rerouted"
-max = 1726
+max = 1727
