@@ -19,6 +19,7 @@ if {$mode eq "shift"} {
     shift_mode_cases
 }
 set eco_name eco_func
+set eco_clock_keepout 1
 source flow/eco_steps.tcl
 
 set block [ord::get_db_block]

@@ -257,6 +257,49 @@ if {$markers > 0} {
             }
         }
     }
+    # markers that name no held signal net (a changed net against a held clock net, as in
+    # run 79's second attempt) would come back unchanged in the next attempt, since the
+    # route repeats exactly. the held signal nets with a shape within 1 um of such
+    # markers are freed instead, so that the changed net can take another way.
+    if {[llength $freed] == 0} {
+        set margin [$block getDbUnitsPerMicron]
+        set boxes {}
+        foreach {- x1 y1 x2 y2} [regexp -all -inline \
+                {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $report] {
+            lappend boxes [list [expr {round($x1 * $margin) - $margin}] [expr {round($y1 * $margin) - $margin}] \
+                [expr {round($x2 * $margin) + $margin}] [expr {round($y2 * $margin) + $margin}]]
+        }
+        if {[llength $boxes] != $markers} {
+            error "eco_route: [llength $boxes] marker boxes read for $markers markers"
+        }
+        foreach net_name [dict keys $held_nets] {
+            if {[dict get $held_nets $net_name] eq "CLOCK"} {
+                continue
+            }
+            set near 0
+            foreach special_wire [[$block findNet $net_name] getSWires] {
+                foreach box [$special_wire getWires] {
+                    foreach marker $boxes {
+                        lassign $marker x1 y1 x2 y2
+                        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                            set near 1
+                            break
+                        }
+                    }
+                    if {$near} {
+                        break
+                    }
+                }
+                if {$near} {
+                    break
+                }
+            }
+            if {$near} {
+                lappend freed $net_name
+            }
+        }
+        puts "eco_route: no held signal net in the markers, [llength $freed] held within 1 um of them"
+    }
     if {[llength $freed]} {
         set handle [open build/flow/${name}_free_nets.txt a]
         puts $handle [join $freed \n]

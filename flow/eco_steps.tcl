@@ -87,10 +87,39 @@ proc legalize_changed {masters {free {}}} {
             lappend locked $inst
         }
     }
+    # the clock tree's M2 wires block the sites under them while the cells are placed:
+    # the scan register's input pin is on M2, and the route holds the clock wires, so a
+    # register placed under one would short it with no marker (run 81, def_shorts.py)
+    set blockages {}
+    if {[info exists ::eco_clock_keepout] && $::eco_clock_keepout} {
+        set block [ord::get_db_block]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set iterator [odb::dbWirePathItr]
+            $iterator begin [$net getWire]
+            while {[$iterator getNextPath $path]} {
+                while {[$iterator getNextShape $path_shape]} {
+                    set shape [odb::dbWirePathShape_shape_get $path_shape]
+                    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M2"} {
+                        lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] \
+                            [$shape xMax] [$shape yMax]]
+                    }
+                }
+            }
+        }
+        puts "$::eco_name: [llength $blockages] clock wires on M2 kept free of placed cells"
+    }
     set failed [catch {detailed_placement} message]
     if {$failed} {
         puts "$::eco_name: $message; placing again with a reach of 3000 sites and 500 rows"
         set failed [catch {detailed_placement -max_displacement {3000 500}} message]
+    }
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
