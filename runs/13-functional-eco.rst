@@ -1,7 +1,7 @@
 Functional ECO: the page wait count
 ===================================
 
-Release 1.3 adds one read-only register, PAGE_WAIT_COUNT at 0x038, and raises the register map version in ID to 0x0101 (Design review, row I1). The change is made as on a taped-out block: a short RTL patch in ``eco/``, implemented on release 1.2's routed database (``build/flow/9_ports.odb``) without rebuilding it, and judged by its own sign-off configuration, ``signoff/obb_func.toml``. The RTL in ``rtl/`` stays release 1.2's, so ``make`` still rebuilds release 1.2's databases, and ``make check-release-db`` holds their DEFs to the digests of run 60 (``eco/release-1.2.sha256``). This record gives the patch, the stage, the trials on the build folder of runs 51 and 55 (runs 63 to RUNLAST) and the figures before and after.
+Release 1.3 adds one read-only register, PAGE_WAIT_COUNT at 0x038, and raises the register map version in ID to 0x0101 (Design review, row I1). The change is made as on a taped-out block: a short RTL patch in ``eco/``, implemented on release 1.2's routed database (``build/flow/9_ports.odb``) without rebuilding it, and judged by its own sign-off configuration, ``signoff/obb_func.toml``. The RTL in ``rtl/`` stays release 1.2's, so ``make`` still rebuilds release 1.2's databases, and ``make check-release-db`` holds their DEFs to the digests of run 60 (``eco/release-1.2.sha256``). This record gives the patch, the stage, the trials on the build folder of runs 51 and 55 (runs 63 to 83) and the figures before and after.
 
 The RTL patch
 -------------
@@ -11,9 +11,11 @@ The RTL patch
 Finding the patch
 -----------------
 
-No tool here computes a functional patch, so ``scripts/eco_patch.py`` derives it from the patched synthesis and a dump of the routed database (``scripts/netlist_dump.tcl``). Both netlists are simulated on the same random values of every register output, macro output and input port, 262,144 patterns a run in chunks of 4,096 with their own bias, and with ``apb_addr`` counting through its 4,096 values, since the patch changes the APB address decode and random values seldom meet one address. A net of the new synthesis whose values equal a database net's in every pattern is taken from the database (a port's own net last, so that every port keeps its buffer at the pin). Registers are matched by name. A register whose next state differs is rewired: its input is fed by copies of the new synthesis's cells down to matched nets. New registers become scan flops of the same drive and flavour, each on the nearest clock leaf of the registers that share its clock in the new synthesis (at most four new sinks a leaf), and each is stitched into the nearest chain of its domain ahead of a register that is no synchronizer stage.
+No tool here computes a functional patch, so ``scripts/eco_patch.py`` derives it from the patched synthesis and a dump of the routed database (``scripts/netlist_dump.tcl``). Both netlists are simulated on the same random values of every register output, macro output and input port, 262,144 patterns a run in chunks of 4,096, and with ``apb_addr`` counting through its 4,096 values, since the patch changes the APB address decode and random values seldom meet one address. A net of the new synthesis whose values equal a database net's in every pattern is taken from the database (a port's own net last, so that every port keeps its buffer at the pin). Registers are matched by name. A register whose next state differs is rewired: its input is fed by copies of the new synthesis's cells down to matched nets. New registers become scan flops of the same drive and flavour, each on the nearest clock leaf of the registers that share its clock in the new synthesis (at most four new sinks a leaf), and each is stitched into the nearest chain of its domain ahead of a register that is no synchronizer stage.
 
 The patch is then checked in the script on two fresh sets of patterns, the database with the patch applied against the new synthesis, register by register. A register that differs joins the rewired ones, and a rewired one that still differs gets its cone copied whole, without matches. After the functional session ``scripts/eco_verify.py`` repeats the check on the session's own database, with repairs and the removed logic, and the stage stops on a difference. These are simulations; the proof is sign-off's ``equiv`` check against the patched synthesis and its ``rtl`` check against the patched RTL.
+
+Until commit dc179ec every variable drew its own bias in each chunk (one of six, from mostly 0 to mostly 1). Run 77, sign-off's ``equiv`` on run 76's database, then failed on two registers, ``u_control.page_wait_count[25]`` and ``[31]``. The patch had taken the count's reset term from ``_15491_``, an existing AO21 that ORs the core reset with the AND of two 5-input ANDs of about twenty register outputs: with each variable's own bias that AND was 0 in every pattern, so the net looked equal to the reset alone. In half of the chunks now every variable shares one bias, mostly 1 or mostly 0 (six words ORed or ANDed), so that wide ANDs and ORs take both values. With these patterns ``scripts/eco_verify.py`` fails on run 76's database with exactly the two registers that ``equiv`` named (``FAIL eco-verify: 2 differences``), and the patch finder takes the reset from the reset's own buffer: the patch is the same in size but touches 596 existing nets instead of 595, and the mean places of the new registers, and so their clock leaves and chain positions, moved. The patterns remain a simulation: they make such a false match unlikely, not impossible, and only ``equiv`` proves the patch.
 
 The first trial's patch (run 63) used 65,536 purely random patterns and rewired the 32 read-data registers only. ``scripts/eco_verify.py`` then failed on its functional session's database, ``register apb_slverr$_SDFF_PP0_ has another next state``: a read of 0x038 took an error response before the patch and none after, a case that random addresses had not met. With the address enumerated, the patch rewires 33 registers:
 
@@ -24,7 +26,7 @@ Registers rewired                      33: ``apb_rdata[31:0]`` and ``apb_slverr`
 Registers added                        96: ``page_wait_count[31:0]``, ``u_status_cdc.held_word[127:96]``, ``status_held[127:96]``
 Gates copied from the new synthesis    393 (111 OA22x2, 60 NOR2x1, 33 INVx1, 29 AND3x1, 23 OR3x1 and 137 others)
 Nets added                             489
-Existing nets that gain or lose a pin  595
+Existing nets that gain or lose a pin  596 (595 before commit dc179ec)
 Cells freed                            256 cells of the old read-data and error cones (85 OA22x2, 31 BUFx3, 21 BUFx2, 20 OA211x2, 20 NOR2x1 and 79 others)
 Clock leaves that gain registers       24: eight of the core clock's ``clk_regs`` tree, eight each under the status crossing's held and capture gates
 Scan chains                            chains 8 and 9 (core clock) from 844 to 876 registers, chain 15 (APB clock) from 469 to 501
@@ -33,10 +35,12 @@ Scan chains                            chains 8 and 9 (core clock) from 844 to 8
 The stage
 ---------
 
-``flow/eco_func.tcl`` (``make eco-func``) runs on ``build/flow/9_ports.odb`` in two sessions, as the earlier ECOs do. The steps that they share, the net and master snapshots, the changed nets, the parasitics (the start database's extraction with placement estimates for changed nets), the legalization with every other cell locked, the route of the changed nets with its DRT-1231 retry, and the outputs, are in ``flow/eco_steps.tcl``. ``flow/eco.tcl`` and ``flow/ports.tcl`` still hold their own copies: moving them onto the shared file changes stamped inputs of release 1.2's ECO round and port ECO, and showing that their databases come out DEF-equal needs both stages run again (about two hours of detailed routing), which was not done.
+``flow/eco_func.tcl`` (``make eco-func``) runs on ``build/flow/9_ports.odb`` in two rounds. The steps that the ECO stages share, the net and master snapshots, the changed nets, the parasitics (the start database's extraction with placement estimates for changed nets), the legalization with every other cell locked, the database written with the changed nets unrouted, and the routed outputs, are in ``flow/eco_steps.tcl``. ``flow/eco.tcl`` and ``flow/ports.tcl`` still hold their own copies: moving them onto the shared file changes stamped inputs of release 1.2's ECO round and port ECO, and showing that their databases come out DEF-equal needs both stages run again (about two hours of detailed routing), which was not done.
 
-- The functional session removes the filler, applies the patch, sweeps the cells that no longer drive anything from the rewired inputs back, places each new cell at the mean of what it connects to and legalizes with every other cell locked (since run 70 with six free sites on each side of a new cell). It repairs slew and load with 10% margins, setup with a 20 ps margin and without buffer removal, and hold to 5 ps, on the release's extraction (``9_ports.spef``) with estimates for the changed nets.
-- The shift session repairs hold to 5 ps in the shift mode, removes the wires of the changed nets and of ``net20987`` (the repair wire of ``apb_wdata[29]`` beside the read-data clock leaf, runs/12-port-eco.rst), routes them and writes ``10_func.odb``, DEF, GDS and its own extraction.
+- Round 1, functional session: it removes the filler, applies the patch, sweeps the cells that no longer drive anything from the rewired inputs back, places each new cell at the mean of what it connects to and legalizes with every other cell locked and six free sites on each side of a new cell (since run 70). It repairs slew and load with 10% margins, setup with a 20 ps margin and without buffer removal, and hold to 5 ps, on the release's extraction (``9_ports.spef``) with estimates for the changed nets. ``scripts/eco_verify.py`` checks its database.
+- Round 1, shift session: hold to 5 ps in the shift mode, then the filler goes back and the database is written as a DEF with the wires of the changed nets and of ``net20987`` (the repair wire of ``apb_wdata[29]`` beside the read-data clock leaf, runs/12-port-eco.rst) removed, and two M6 keep-out strips two pitches either side of that leaf's M6 wire, for the route only.
+- Route (``flow/eco_route.tcl``, "Routing with every other wire held" below): the nets without wires are routed in a scratch session in which every other net is held as special wires, and ``scripts/def_splice.py`` puts their wiring into the stage's DEF, which the load step reads, extracts and reports.
+- Round 2 repairs both modes again in the same way on round 1's own extraction, and routes what it changed in the same way; its load step writes ``10_func.odb``, DEF, GDS and its own extraction. ``scripts/eco_verify.py`` checks the final database.
 
 Functional session (run 65, the same in runs 69 and 70 up to the padding): 256 cells of the old logic removed, as the patch predicted. In the session's own view hold fell to -74.6 ps with the new cells placed (the new scan links, register to register) and setup stayed at +51.8 ps. ``repair_design`` put 21 buffers on 11 nets, setup repair found nothing under its margin, and hold repair inserted 32 buffers, after which hold stood at +5.04 ps; the shift session added 2 or 3 more. ``scripts/eco_verify.py`` passed on the session's database: ``PASS eco-verify: 13222 registers and every output agree on 524288 fresh patterns``.
 
@@ -75,15 +79,103 @@ Stage's own extraction, shift mode                setup +831.7 ps; hold -5.03 ps
 Stage's own extraction, slew                      three read-data register inputs over the 320 ps limit: ``apb_rdata[29]`` 353 ps, ``apb_rdata[24]`` 350 ps, ``apb_rdata[28]`` 329 ps
 ================================================  ==========================================================================================================================================================================================================================
 
-``doc/eco_func.png`` (``make eco-picture``, run 72's database against the port ECO's) shows the 96 new registers in dark red, the 448 other new cells (the 393 copied gates and the repairs' buffers) in red and the 256 removed cells in blue where they stood; each is drawn 0.4 um larger on each side.
+``doc/eco_func.png`` (``make eco-picture``, then run 72's database against the port ECO's; it now shows run 80's, with 96 new registers, 542 other new cells and 256 removed) shows the 96 new registers in dark red, the 448 other new cells (the 393 copied gates and the repairs' buffers) in red and the 256 removed cells in blue where they stood; each is drawn 0.4 um larger on each side.
 
 So the database routes but would not pass sign-off: the shift-mode hold miss and the three slews are misses that the stage's repair, which ran on placement estimates for the changed nets before the route, did not see. The hold miss lies on a framer scan path far from the patch, whose capture clock the router made later, which is the cost of re-routing clock nets that the route-diff check counts. The slews are on the new read-data logic, which the patch placed at the mean of its inputs, about 60 um south of the read-data registers on the north edge.
+
+Routing with every other wire held
+----------------------------------
+
+Run 72's database failed on what its route changed beyond its own nets, and repairs before the route saw only estimates. The stage therefore routes in a different way since commit 564ac59, as the sign-off tool's closing guide recommends for an ECO (section on ECOs): a scratch session holds the wiring, and the routed nets are spliced back.
+
+- The shift session writes the stage's DEF with the changed nets unrouted (``write_unrouted`` in ``flow/eco_steps.tcl``) and a list of them.
+- ``flow/eco_route.tcl`` reads that DEF into a scratch session. Every net that keeps its wires becomes a special net whose wires are special wires of the same shapes, so that the detailed router takes them as fixed and routes only the nets without wires. The wire path iterator leaves out the router's minimum-area patches (RECT entries of the DEF, about 100,000 here), which are read from the DEF's text and held too. The session routes globally and then in detail, 12 passes at most.
+- A marker that the router cannot clear against held wires stays through every later pass. When the route ends with markers, the held signal nets that they name are listed as freed, and the next attempt (make runs up to six) routes them again with the changed nets; clock nets are never freed. When the markers name no held signal net (a changed net against a held clock wire), the held signal nets with a shape within 1 um of a marker are freed instead, since the same input would give the same route again.
+- ``scripts/def_splice.py`` replaces the NETS entries of the changed and freed nets in the stage's DEF with the scratch session's, adds the via definitions that they use, and stops if a net joins other pins than in the stage's DEF, if a changed net was routed in the stage's DEF, or if a listed net is left unrouted. It was seen to fail on a made-up pair of DEFs (``net a joins other pins``, ``net b is missing``).
+- The load step reads the spliced DEF, sets the supply connection rules again (a DEF holds none), extracts and reports both modes.
+
+The trials, on run 70's functional database by hand (run 83, numbered after the others because it was recorded after them): held without the patches, the route stayed at 80 to 100 markers after its first passes against the unheld patches, and was stopped. With the patches held, 66,285 nets and 1,382,657 shapes, the first attempt ended after 12 passes with 94 markers (4,230 after the first; 23.7 min, peak 14.4 GB), every one naming a changed net and most of them M2 shorts near (175, 122 to 129) um. The second attempt, with 63 held nets freed, ended with 8 markers (19.6 min, 19.1 GB) and the third with 5, all against held nets whose names hold brackets, which the report parser of that day dropped; it now takes each name as it stands.
+
+Run 75 is ``make eco-func`` with that stage. Its first round routed 898 nets: 94 markers (28 min), then 2 with 70 nets freed (22 min), then none (18 min). The read-data registers' inputs then had slews up to 387 ps against the 320 ps limit, and hold at FF was -4.25 ps, both on nets that the patch made, which is why the second round exists. The second round's repair put in 52 buffers on 35 nets, 12 hold buffers and 16 in the shift mode, and routed 142 nets in three attempts, 18, 9 and 5 markers (17, 12 and 13 min), all M2 shorts in the same area, and make stopped after its three attempts. Run 76 is the fourth attempt, run by hand with the same free list, 0 markers in 8 min, and the recipe's last steps by hand, which wrote ``10_func.odb``. On it ``make route-diff`` passed for the first time: no clock net re-routed but the 24 leaves that gain registers, 82 of 64,660 unchanged signal nets routed again (``net20987`` and those freed), against run 72's 175 and 386. In its own extraction setup was +47.7 ps, hold at FF +5.00 ps and no pin over a slew limit; the hold of ``apb_rdata[2]`` at FF rose to +44.9 ps, since the patch rewired its input, and its clock pin's slew was 43.6 ps, the worse of SS and FF. Make now allows six attempts.
+
+Two faults then showed. Run 77, sign-off of run 76's database, failed ``equiv`` (above, "Finding the patch") and ``grid``: 275,924 supply pins joined no net, the filler cells that the second round placed and the cells that it added. A DEF holds no global connection rules, so the database that the first round's load step read from its DEF had none, and ``global_connect`` in the second round tied nothing; the load step now sets the rules of ``flow/pdn.tcl`` again (commit 564ac59). Run 77 was stopped by hand when a make of an own check rebuilt the stage under it. A rerun in a separate folder (run 78) stopped at its first check: the functional session of round 1 had written its database as ``eco_func_42944_func.odb``, since the patch loop's variable ``name`` overwrote the database name. Run 75 had the same fault and its shift session and check read a ``10_func_r1_func.odb`` left in the folder by an earlier trial by hand, so runs 75 and 76 do not stand as a product of the recipe. The loop's variables are renamed, and each round removes its files before it starts (commit dc179ec).
+
+The stage on the corrected patch (runs 79 and 80)
+-------------------------------------------------
+
+Run 79 is ``make eco-func`` at commit dc179ec from 15:32 UTC. Its patch is the corrected one (596 nets touched), ``scripts/eco_verify.py`` passed on round 1's functional database, and round 1 routed 893 nets: 87 markers after the first attempt (21 min), then, with 66 nets freed, 1 marker (16 min), a short on M2 at (153.1, 120.8) um between the changed net ``eco_func_net_189``, which joins two new cells, and the held clock net ``clknet_leaf_28_u_front.u_compactor.ranked_clk``. The marker named no held signal net, so nothing was freed and make stopped at 16:17. The route step now frees, in that case, the held signal nets within 1 um of the marker. Run 80 continued run 79 by hand with that step (``flow/eco_route.tcl`` of the commit after dc179ec) and the recipe's commands, from round 1's second attempt on, which it repeated: the same single marker, then 39 held nets freed, and a third attempt with 998 nets and no marker (15 min). Since the route repeats exactly on its inputs and the change acts only after a route that names no net to free, run 80's database is the one that the recipe of that commit gives; the release run will show it, since its hand-off views must equal the ones committed from run 80.
+
+- Round 1's own extraction: setup +47.1 ps at SS, hold +0.39 ps at FF, and 18 pins over the 320 ps slew limit, 16 of them read-data register inputs, up to 394.6 ps (``apb_rdata[11]``).
+- Round 2's repair: 51 buffers on 34 nets for slew, 10 hold buffers in the functional mode and 38 in the shift mode; 180 nets routed in three attempts, 23, 3 and 0 markers (13, 10 and 8 min).
+- The final database's own extraction: setup +47.1 ps at SS in the functional mode and +831.5 ps in the shift mode, hold +5.01 ps at FF in both modes (``u_front.u_framer.skid_data[160]``); the hold of ``apb_rdata[2]`` at FF +51.0 ps and its clock pin's slew 43.5 ps, the worse of SS and FF.
+- ``scripts/eco_verify.py`` passed on it: ``PASS eco-verify: 13222 registers and every output agree on 524288 fresh patterns``.
+- Time: run 79 to its stop 44 min 40 s, run 80 from its third attempt of round 1 to the end 57 min 47 s, so the stage takes about 1 h 42 min on 8 threads when it runs whole.
+
+Sign-off of run 80's database (run 81)
+--------------------------------------
+
+Run 81 is ``make signoff-run-obb_func SIGNOFF_JOBS=8`` (``signoff run signoff/obb_func.toml -j 4``) on run 80's database after ``make handoff`` and ``make update-views``, from 18:00 to 18:43 UTC: ``SIGNOFF FAIL obb_func (not signed off): 26 passed; failed: equiv, routing, drc, lvs, record; not applicable: antenna, levels, faults``.
+
+- Passed: lock, rebuilt (the views of run 80's hand-off, which the working tree held then), size, structure, placement, grid, design, crossings, frozen against release 1.2 (ports, pins, pin order, outline, clock tree, the 96 new registers excepted), macros, electrical, parasitics, corners, slack, bench (0.9846 data beats a cycle), coverage, clocks, exceptions, constrained, sdc, power, ir, gatesim, rtl (the netlist against the patched RTL), mutants, and the goals: 638 cells added (at most 810), 256 removed (at most 256), 0 moved and 0 resized (at most 321), 1,406 nets routed again (at most 1,727).
+- ``lvs``: 70 shorts. ``routing``: 470 markers of its own check in the routed database, 195 M2 shorts, 219 corner spacings (M2, M3, M4, M6), 46 end-of-line rules on M2 and 4 metal spacings. ``drc``: 20 M2.S.6 and 89 M3.S.6 corner-to-corner spacings (on 114 of 570 windows). Every one of the 470 routing markers is between a wire that the ECO routed and a wire that the route held (the nets of the other round count as held), or between a held wire and a cell: 94 M2 shorts and 21 end-of-line rules name a new register (``inst:u_control.page_wait_count[4]$_SDFF_PN0_`` and the like). The scan register's SI pin has an M2 shape, and the legalizer put new registers where kept M2 wires run; in the scratch session both are fixed, and the router checks no pair of fixed shapes. The corner spacings and end-of-line rules against held wires, which the router did not report either, show that it does not hold its routes to every rule against special wires.
+- ``equiv``: error, 115 of 13,228 registers undecided (``u_front.u_framer.staged_term[0]`` and others of the framer); no register differs. ``rtl`` passed.
+- ``record``: no row for the configuration in ``runs/signoff.csv`` yet, which only a passing ``--record`` run writes.
+
+The targets of the port ECO's lost margin are met in sign-off's figures: hold at FF +5.0 ps in both modes (5.008), against +0.8 ps in release 1.2, and the worst clock-pin slew at TT 48.7 ps, against 58.0 ps (at most 50). The figures before and after, from run 60's report and run 81's (``scripts/figure_compare.py``, which fails on a report that lacks a figure):
+
+===============================  ====================  ============  =======
+Figure                           Release 1.2 (run 60)  ECO (run 81)  Change
+===============================  ====================  ============  =======
+Setup, functional mode, SS (ps)  32.3                  29.6          -2.7
+Setup, shift mode, SS (ps)       832.0                 831.5         -0.5
+Hold, functional mode, SS (ps)   6.1                   7.2           +1.1
+Hold, functional mode, TT (ps)   6.4                   6.5           +0.1
+Hold, functional mode, FF (ps)   0.8                   5.0           +4.2
+Hold, shift mode, SS (ps)        3.6                   5.3           +1.8
+Hold, shift mode, TT (ps)        6.4                   6.5           +0.1
+Hold, shift mode, FF (ps)        0.8                   5.0           +4.2
+Worst clock-pin slew, TT (ps)    58.0                  48.7          -9.3
+Clock skew (ps)                  136.0                 128.9         -7.1
+Port-register skew (ps)          93.2                  95.9          +2.8
+Clock latency (ps)               377.8                 378.8         +1.0
+Synthesized cells                50,668                51,419        +751
+Registers                        13,126                13,222        +96
+Placed cells                     64,075                64,457        +382
+Cell area (um2)                  10,414.3              10,478.1      +63.8
+Utilization (%)                  54.37                 54.49         +0.12
+Wire length (um)                 792,157               803,741       +11,584
+Vias                             715,477               737,451       +21,974
+Wire on M7 (um)                  737                   961           +224
+Router violations                0                     470           +470
+DRC violations                   0                     109           +109
+Power on the workload, TT (mW)   77.17                 77.26         +0.10
+Clock power (mW)                 11.26                 11.30         +0.04
+Leakage (mW)                     1.613                 1.614         +0.001
+Static IR drop (mV)              7.606                 7.595         -0.011
+Static IR drop (% of 0.7 V)      1.087                 1.085         -0.002
+Timed endpoints                  73,706                74,186        +480
+Data beats a cycle               0.9846                0.9846        +0.0000
+===============================  ====================  ============  =======
+
+The setup slack at SS fell by 2.7 ps and the wire grew by 11.6 mm, mostly the new read-data logic and its buffers; the router violations and DRC markers are the faults above. Nothing here was measured on a database that passes sign-off, so none of it is release 1.3's.
+
+The fix (commit 880dfc7)
+------------------------
+
+- ``scripts/def_shorts.py`` boxes every wire, via enclosure and patch of the listed nets and the M1 and M2 pins and obstructions of their cells, and reports each overlap with another net's wire. It passes on release 1.2's DEF with 3,344 sampled nets and their cells, and fails on run 80's final DEF with 169 pairs and on round 1's DEF before the route with 189 (7 of them clock wires over new registers).
+- The stage runs it on the DEF before the route (the changed nets' cells against the kept wires) and frees the signal nets that it names; after each attempt it runs it on the spliced DEF and frees what it names for the next attempt. A clock net in a short stops the stage.
+- While the cells are legalized, the clock tree's M2 wires are placement blockages (16,545 in round 1), so that no new register lands under a clock wire.
+- The route step frees the held signal nets within 1 um of markers that name none.
+
+This removes the shorts that the check sees. It does not address the corner-spacing and end-of-line misses against held wires, which need the router to apply those rules to special wires, or a check of its own of those rules, or a final repair with the wires unheld.
+
+Run 82 is ``make eco-func`` at commit 880dfc7 in a separate build folder with copies of the stage's inputs, started at 18:32 UTC. Before its first route the check freed 136 held signal nets over the new cells (186 pairs, no clock wire among them). It had not ended when this record was written, and its result is not in it.
 
 Not done, and what follows
 --------------------------
 
-- Of the functional ECO's sign-off only the function checks (run 71) and ``frozen`` with the goals (runs 73 and 74, ``--only frozen,goals``) have run; ``equiv`` and ``rtl`` against the patched synthesis and RTL, timing, DRC and LVS have not. Run 73 failed ``clock_tree`` on exactly the 96 new registers (``u_control.page_wait_count[0]$_SDFF_PN0_ (added)`` and 95 more), which ``[frozen] except`` now names one by one; run 74 passed ``frozen`` (ports, pins, pin order, outline, clock tree) and the four ECO goals: 544 cells added (at most 810), 256 removed (at most 256), 0 moved and 0 resized (at most 321), 1,714 nets routed again (at most 1,726). The goals were derived from the patch before runs 69 to 72; the nets figure lies 12 under its bound, since the router's 175 clock and 386 signal nets count in it. The two locked goals had no figure in a run with ``--only``.
-- The hand-off views were not written from the ECO's database, ``make check-liberty`` and ``make check-abstract`` did not run on them, and ``views/`` holds release 1.2's views. The scan shift simulation, the M7 check and the floorplan check did not run on run 72's database, and neither did ``make faults`` with the two new fault targets (``route-diff-fault``, ``check-release-db-fault``); ``scripts/def_digest.py`` was seen to fail on a DEF with one coordinate moved, and ``scripts/route_diff.py`` on release 1.1 against 1.2 (236 clock nets).
-- The Makefile's loop over DRT-1231 attempts has not run as a whole; run 72 ran its second attempt by hand.
-- The stage needs a repair on its own extraction after the route, in both modes, and a route of what that repair changes; the read-data logic's places should weigh the register it feeds; and holding the clock wires should be tried again without the spacing rule. The figures of the target at ``apb_rdata[2]`` (hold at FF of 5 ps in both modes, no clock pin over 50 ps at TT) were not measured on run 72.
-- Release 1.3 needs all of that, then one clean ``make signoff`` of the release commit.
+- No database of the ECO has passed sign-off. Run 81 failed on shorts and spacings against held wires (above) and on 115 undecided registers in ``equiv``. Whether a reference synthesis that keeps release 1.2's structure for the unchanged logic lets ``equiv`` decide them was not tried; the 115 undecided registers are all bits of the framer's ``staged_term``, whose logic the ECO did not touch.
+- The route of held wires needs a remedy for the corner-spacing and end-of-line misses before a release run: for example a final detailed route in the stage's own database with the signal nets near the markers unheld and the clock nets held, or freeing by a spacing check of the ECO's own.
+- ``views/`` holds release 1.2's views; ``make faults`` has not run with the two new fault cases (``route-diff-fault``, ``check-release-db-fault``), and ``scripts/def_shorts.py`` has no fault target of its own (it was seen to fail on run 80's DEF by hand).
+- A clean ``make signoff`` would take about 6 h 20 min on 8 threads (run 60's 3 h 33 min to the port ECO, about 1 h 42 min for the ECO stage as runs 79 and 80 measured it, 7 min of hand-off, about 45 min of sign-off as run 81 took), over the budget of 5 h 30 min. The stage's time is mostly its route attempts, each a whole detailed route of the changed nets with the die's 1.4 million held shapes; an attempt that keeps the clean nets of the one before and routes only what the markers name would shorten it.
+- ``flow/eco.tcl`` and ``flow/ports.tcl`` are not on the shared steps (above).

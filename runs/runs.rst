@@ -84,6 +84,15 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 72    13477ec   detail route  +831.7 ps   0          -5.0 ps   0         0      64,363      10,467    61          13-functional-eco
 73    b30c544   sign-off      none        none       none      none      none   none        none      62          13-functional-eco
 74    none      sign-off      none        none       none      none      none   none        none      62          13-functional-eco
+75    none      detail route  +47.7 ps    0          -4.3 ps   0         stop   none        none      63          13-functional-eco
+76    none      detail route  +47.7 ps    0          +5.0 ps   0         0      64,443      10,477    64          13-functional-eco
+77    none      sign-off      none        none       none      none      none   none        none      65          13-functional-eco
+78    564ac59   ECO           none        none       none      none      none   none        none      66          13-functional-eco
+79    dc179ec   detail route  +51.8 ps    0          +5.0 ps   0         stop   none        none      67          13-functional-eco
+80    none      detail route  +47.1 ps    0          +5.0 ps   0         0      64,457      10,478    68          13-functional-eco
+81    dc179ec   sign-off      +29.6 ps    0          +5.0 ps   0         fail   64,457      10,478    3, 69       13-functional-eco
+82    880dfc7   ECO           none        none       none      none      none   none        none      70          13-functional-eco
+83    none      detail route  none        none       none      0         stop   none        none      71          13-functional-eco
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
 
 Notes
@@ -212,3 +221,22 @@ Notes
 61. Run 72 is the shift session of commit 13477ec's stage, run by hand on run 70's functional database with the wires around run 70's DRT-1231 pin removed before the route, from 05:17 to 06:32 UTC: 0 markers after six passes. Its row gives the stage's own extraction in the shift mode (hold at FF on a framer scan path); functional-mode timing on that extraction was not reported. Cells and area are ``make check-vt`` and ``make check-util`` on its database (the utilization check's cell area). ``make route-diff`` fails on it with 175 clock nets re-routed.
 
 62. Runs 73 and 74 are ``signoff run signoff/obb_func.toml --only frozen,goals -j 2`` on run 72's database, at commit b30c544 and then in its working tree with ``[frozen] except`` naming the 96 new registers (committed after it). Run 73 failed ``clock_tree`` on those 96 registers alone; run 74 passed ``frozen`` and the four ECO goals (544 cells added, 256 removed, 0 moved, 1,714 nets routed again). Both failed ``goals`` on the two locked goals, whose figures only a run of the bench and the placement check gives. No timing, DRC or area figure.
+
+63. Run 75 is ``make eco-func THREADS=8`` in the working tree before commit 564ac59, the first run of the stage that routes with every other wire held, from 09:33 to 11:48 UTC. Its first round routed in three attempts (94, 2 and 0 markers); the row gives the first round's own extraction after that route (setup at SS, hold at FF: -4.25 ps on a new status snapshot path, and read-data inputs up to 387 ps of slew). Its second round stopped after three attempts with 5 markers. Its functional session of round 1 wrote its database under a cell's name, and the rest of the round read a database left in the folder by an earlier trial by hand, so it is not a product of the recipe. No area.
+
+64. Run 76 is run 75's second round continued by hand: a fourth route attempt (0 markers in 8 min) and the recipe's last steps, which wrote ``10_func.odb``. The row gives the stage's own extraction (setup at SS, hold at FF); cells and area are ``make check-vt`` and ``make check-util`` on its database. ``make route-diff`` passed on it (0 clock nets, 82 unchanged signal nets routed again). Its patch has the false match of runs/13-functional-eco.rst, "Finding the patch", and its second round's cells and fillers joined no supply net.
+
+65. Run 77 is ``signoff run signoff/obb_func.toml -j 4`` on run 76's database, in the working tree before commit 564ac59. It failed ``grid`` (275,924 supply pins on no net) and ``equiv`` (``page_wait_count[25]`` and ``[31]``), and was stopped by hand after 21 minutes, when a make of an own check started to rebuild the stage's database under it. No figures.
+
+66. Run 78 is ``make eco-func`` at commit 564ac59 in a separate build folder with copies of the stage's inputs. It stopped at the check after round 1's functional session, whose database had been written under a cell's name (``eco_func_42944_func.odb``), which showed the fault of run 75. No figures.
+
+67. Run 79 is ``make eco-func THREADS=8`` at commit dc179ec, from 15:32 UTC. Round 1's route ended with 87 markers in its first attempt (21 min) and with 1 in its second (16 min), a short on M2 between the changed net ``eco_func_net_189`` and the held clock net ``clknet_leaf_28_u_front.u_compactor.ranked_clk``; since clock nets are never freed, the route named no net to free, and make stopped at 16:17. The row gives round 1's functional session's own view after repair (setup at SS, hold at FF). No area.
+
+68. Run 80 is run 79 continued by hand from round 1's second route attempt with the route step's freeing near markers that name no held signal net (in the working tree after commit dc179ec; commit 880dfc7 holds it) and the recipe's commands, from 16:29 to 17:41 UTC. Round 1 ended with no marker in its third attempt, round 2 in its third. The row gives the final database's own extraction (setup at SS, hold at FF); cells and area are ``make check-vt`` and ``make check-util`` on it. ``make route-diff`` passed (0 clock nets but the 24 allowed leaves, 115 unchanged signal nets). Sign-off (run 81) found shorts in it that the router had not reported.
+
+69. Run 81 is ``make signoff-run-obb_func SIGNOFF_JOBS=8`` on run 80's database, in the working tree after commit dc179ec with run 80's hand-off views in ``views/``, from 18:00 to 18:43 UTC. ``SIGNOFF FAIL obb_func (not signed off): 26 passed; failed: equiv, routing, drc, lvs, record``: 70 shorts in LVS, 470 markers of the routing check and 109 DRC markers, all against wires that the ECO's route held or the new registers' pins, and 115 registers undecided in ``equiv``. The row gives sign-off's figures; the DRC column its verdict.
+
+70. Run 82 is ``make eco-func THREADS=8`` at commit 880dfc7, in a separate build folder with copies of the stage's inputs, from 18:32 UTC. It had not ended when this row was written; no figures.
+
+71. Run 83 is the set of route trials by hand on run 70's functional database, with every other wire held, before run 75: without the router's patches held, 80 to 100 markers after the first passes, stopped; with them, three attempts of 94, 8 and 5 markers (23.7 and 19.6 min for the first two, peaks 14.4 and 19.1 GB). It is numbered after the others because it was recorded after them. No figures but the markers.
+

@@ -18,19 +18,21 @@ Release 1.2 supersedes release 1.1 (commit bc6d10f, runs 51 and 52), whose datab
 
 Release 1.3 is in progress and not released. It adds PAGE_WAIT_COUNT at 0x038, the core cycles in which the page writer waited for a free page, and raises the register map version in ID to 0x0101 (Design review, row I1), as a functional ECO on release 1.2's routed database (`runs/13-functional-eco.rst`):
 
-- The change is kept as patches in `eco/` to the RTL, the bench and the four-state bench, which `make eco-source` applies to a copy in `build/eco/src`. `signoff/obb.toml` and `signoff/obb_ports.toml` read `design.json`, release 1.2's RTL in `rtl/`, which stays the base flow's input. `signoff/obb_func.toml` reads `eco/design.json`, the patched copy. `make check-release-db` holds the rebuilt release 1.2 DEFs to the digests of run 60.
+- The change is kept as patches in `eco/` to the RTL, the bench and the four-state bench, which `make eco-source` applies to a copy in `build/eco/src`. `signoff/obb.toml` and `signoff/obb_ports.toml` read `design.json`, release 1.2's RTL in `rtl/`, which stays the base flow's input. `signoff/obb_func.toml` reads `eco/design.json`, the patched copy. `make check-release-db` holds the rebuilt release 1.2 DEFs to the digests of run 60; it passed on this build folder on 2026-12-28.
 - On the patched RTL the sign-off bench, coverage and mutants pass (run 71: 12 runs, 0.9846 data beats a cycle, lines and branches 100%, mutants 30 of 30 and 20 of 20), as do the page wait count's saturation bench and the four-state check.
-- `scripts/eco_patch.py` derives the patch from the patched synthesis: 33 registers rewired (the read data and the error response), 96 added, 393 gates copied and 256 freed; `scripts/eco_verify.py` checks the patched database on fresh patterns. Sign-off's `equiv` check has not yet run on it.
-- The stage routes without a marker (run 72, on the build folder of runs 51 and 55), and the routed netlist agrees with the patched synthesis on fresh patterns, but the database would not pass sign-off: in the stage's own extraction shift-mode hold misses by 5.03 ps at FF on a framer scan path whose capture clock the router made later, and three read-data inputs exceed the 320 ps slew limit. The route also re-routed 175 clock nets and 386 signal nets that the ECO did not change (`make route-diff` fails). `doc/eco_func.png` shows the cells that the ECO added (red, its registers dark red) and removed (blue).
-- On run 72's database the frozen check passes against release 1.2 (ports, pins, pin order, outline and clock tree, the 96 new registers excepted by name) with the ECO's four goals: 544 cells added, 256 removed, 0 moved, 1,714 nets routed again against a bound of 1,726 derived from the patch (runs 73 and 74).
-- Not yet run on it: the rest of `signoff run signoff/obb_func.toml` (`equiv`, `rtl`, timing, DRC, LVS and the others), the hand-off views and their checks, the scan shift simulation, the M7 and floorplan checks, `make faults`, and release 1.3's clean `make signoff`. The stage needs a repair on its own extraction after the route, in both modes, before that.
+- `scripts/eco_patch.py` derives the patch from the patched synthesis: 33 registers rewired (the read data and the error response), 96 added, 393 gates copied and 256 freed. Its simulation once matched a net that ORs the core reset with a 20-input AND to the reset alone; sign-off's `equiv` found the two count bits that it broke (run 77), and the patterns now have chunks in which every variable shares one bias, on which `scripts/eco_verify.py` fails on that database with the same two registers.
+- `make eco-func` now routes the changed nets in a scratch session in which every other wire is held as special wires, and splices them into the stage's DEF; a second round repairs both modes on the first round's extraction. On run 80's database (the stage of commit dc179ec, continued by hand with the route step's freeing near markers that commit 880dfc7 holds) no clock net was routed again but the 24 leaves that gain registers, and 115 of 64,641 unchanged signal nets were (`make route-diff` passes; the port ECO's route re-routed 252 clock nets), every own check passed (port wires, M7, SLVT share, utilization, scan shift, four-state, hand-off models, abstract, floorplan), and in the stage's own extraction hold at FF is +5.0 ps in both modes and the read-data register `apb_rdata[2]` has +51.0 ps of hold at FF and 43.5 ps of clock slew. `doc/eco_func.png` shows that database's new cells (red, the 96 registers dark red) and the 256 removed ones (blue).
+- Its sign-off (run 81) failed: `SIGNOFF FAIL obb_func (not signed off): 26 passed; failed: equiv, routing, drc, lvs, record`. LVS found 70 shorts, the routing check 470 markers and DRC 109 corner-to-corner spacings, all between wires that the ECO routed and wires that its route held, or between held wires and the new scan registers, whose input pin is on M2: the router holds pins and held wires alike as fixed and reported none of them. `equiv` left 115 bits of the framer's `staged_term` undecided, with no register found different, and `rtl` passed against the patched RTL. Timing, power, IR drop, the frozen check and the four ECO goals passed (638 cells added, 256 removed, 0 moved, 1,406 nets routed again); hold at FF is +5.0 ps in both modes and the worst clock-pin slew at TT 48.7 ps, the two targets of the port ECO's lost margin (`runs/13-functional-eco.rst` has the figures before and after).
+- Commit 880dfc7 frees the kept nets over the new cells before the route, checks the spliced DEF for shorts after each attempt (`scripts/def_shorts.py`, which passes on release 1.2's DEF and fails on run 80's with 169 pairs), and keeps the clock tree's M2 wires free of newly placed cells. Run 82, the stage at that commit, freed 136 held nets over the new cells before its first route and had not ended at this commit. The corner-spacing and end-of-line misses against held wires have no remedy yet.
+- Not yet done: a signed-off database of the ECO, its hand-off views (`views/` holds release 1.2's), `make faults` with the new fault cases, and release 1.3's clean `make signoff`. A clean `make signoff` would now take about 6 h 20 min on 8 threads (run 60's 3 h 33 min to the port ECO, about 1 h 42 min for the ECO stage as runs 79 and 80 measured it, 7 min of hand-off and about 55 min of sign-off), over the 5 h 30 min budget.
 
-`make signoff` now builds the functional ECO and runs `signoff run` on `signoff/obb_func.toml` alone. The base design's and the port ECO's configurations still run by name (`make signoff-run-obb`, `make signoff-run-obb_ports`), but a clean `make signoff` no longer runs them: their databases are release 1.2's, which the digest check confirms, and running them beside the final design's sign-off would lengthen the release run, whose budget is 5 h 30 min. Until release 1.3 is made, `views/` holds release 1.2's views, and the functional ECO's `rebuilt` check will compare its own hand-off with them.
+`make signoff` now builds the functional ECO and runs `signoff run` on `signoff/obb_func.toml` alone. The base design's and the port ECO's configurations still run by name (`make signoff-run-obb`, `make signoff-run-obb_ports`), but a clean `make signoff` no longer runs them: their databases are release 1.2's, which the digest check confirms, and running them beside the final design's sign-off would lengthen the release run. Until release 1.3 is made, `views/` holds release 1.2's views, and the functional ECO's `rebuilt` check compares its own hand-off with them, so it fails until they are replaced from a signed-off ECO database.
 
 What is not done or stays weak:
 
-- Release 1.3 is not made, and the functional ECO is not signed off (see above). Its stage does not hold the clock tree's wires: two trials that held them as special wires and one with none held were killed for memory, all three with a spacing rule on one net, which is the likely cause, and holding alone was not tried again. `flow/eco.tcl` and `flow/ports.tcl` keep their own copies of the steps that `flow/eco_steps.tcl` now holds, since moving them needs both stages run again to show DEF-equal databases.
-- The patch is found and checked by simulation on matched registers, with the APB address enumerated because random addresses missed a changed decode (run 63's patch left `apb_slverr` wrong, which `scripts/eco_verify.py` caught); only sign-off's `equiv` and `rtl` checks prove it.
+- Release 1.3 is not made, and the functional ECO is not signed off (see above). `flow/eco.tcl` and `flow/ports.tcl` keep their own copies of the steps that `flow/eco_steps.tcl` now holds, since moving them needs both stages run again to show DEF-equal databases. The ECO stage's route repeats whole in each attempt (8 to 28 minutes each, two to four attempts a round), which is most of the stage's time.
+- Sign-off's `equiv` leaves registers undecided when the layout's unchanged logic comes from release 1.2's synthesis and the reference from the patched design's own synthesis; whether a reference that keeps release 1.2's structure for the unchanged logic decides them was not tried.
+- The patch is found and checked by simulation on matched registers, with the APB address enumerated because random addresses missed a changed decode (run 63's patch left `apb_slverr` wrong, which `scripts/eco_verify.py` caught), and with shared-bias chunks since run 77; only sign-off's `equiv` and `rtl` checks prove it.
 - At full input rate PAGE_WAIT_COUNT rises by about one cycle a page even with timely completions, because the DMA port carries 65 beats a page against the page writer's 64 (the same cycle makes the throughput 64/65). The bench asserts that figure rather than a count of zero.
 - The port ECO (release 1.2) cost hold margin at one register: hold at FF fell from +5.0 to +0.8 ps in both modes, and its clock pin's slew rose from 39.9 to 58.0 ps at TT (limit 60), both at `apb_rdata[2]$_SDFF_PN0_`. Its clock leaf kept its routing, but its coupling capacitance rose from 6.0 to 13.0 fF at TT, 8.4 fF of it now to a wire that the ECO's own repair put on `apb_wdata[29]`, which runs 72 um on the next M6 track (sign-off's extraction, `scripts/net_coupling.py`). The data path's cells are of the slowest flavour already, and nothing is repaired after the ECO's detailed route. Shift-mode hold at SS fell from +5.6 to +3.6 ps because the ECO's route re-routed a clock trunk of the status capture registers, which added 73 Ohm ahead of their leaf buffer.
 - The port ECO's detailed route also re-routed 252 clock nets and 173 signal nets that it did not change (236 and 174 when `scripts/route_diff.py` compares shapes rather than text); the frozen check keeps the tree's cells, places and sinks, not its wires.
@@ -76,7 +78,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make hold` | The hold stage on the ECO round's routed database: hold endpoints within 5 ps take a slower threshold flavour of their launching cells, without routing; GDS and SPEF. Its database is the base design, release 1.1 |
 | `make ports` | The port ECO on the hold stage's database: every signal port's first cell at its pin, repair, the changed nets routed again; database, GDS and SPEF of release 1.2 |
 | `make eco-source`, `make eco-synth` | The patched design of release 1.3: a copy of `rtl/`, `tb/` and the four-state bench with the patches in `eco/` applied, in `build/eco/src`; its synthesis with the base flow's settings |
-| `make eco-func` | The functional ECO on the port ECO's database: the patch from the patched synthesis (`scripts/eco_patch.py`), checked by simulation (`scripts/eco_verify.py`), placed with every other cell locked, repaired in both modes, the changed nets routed in a scratch session with every other wire held (`flow/eco_route.tcl`) and spliced into the stage's DEF (`scripts/def_splice.py`); a second round repairs on the first round's extraction; database, GDS and SPEF of the final design |
+| `make eco-func` | The functional ECO on the port ECO's database: the patch from the patched synthesis (`scripts/eco_patch.py`), checked by simulation (`scripts/eco_verify.py`), placed with every other cell locked, repaired in both modes, the changed nets routed in a scratch session with every other wire held (`flow/eco_route.tcl`), spliced into the stage's DEF (`scripts/def_splice.py`) and checked for shorts (`scripts/def_shorts.py`); a second round repairs on the first round's extraction; database, GDS and SPEF of the final design |
 | `make views` | Abstract, Liberty per corner, netlist and SPEF of the finish stage, read by the ECO round |
 | `make handoff` | The hand-off views of the final design (the functional ECO's database): GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, a self-contained SDC per mode |
 | `make update-views` | Copies the abstract and the Liberty models into `views/`, where sign-off holds them equal to the rebuilt ones |
