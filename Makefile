@@ -323,7 +323,8 @@ check-abstract-fault:
 # hold the check's own FAIL line, so that a fault script that crashes before the check
 # runs is not taken for a check that failed
 FAULT_TARGETS ?= check-floorplan-fault check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault \
-	check-liberty-fault check-abstract-fault check-port-wires-fault route-diff-fault check-release-db-fault
+	check-liberty-fault check-abstract-fault check-port-wires-fault route-diff-fault check-release-db-fault \
+	def-shorts-fault
 .PHONY: faults
 faults:
 	@mkdir -p $(CHECKS)
@@ -567,6 +568,14 @@ route-diff:
 # not change, against release 1.1
 route-diff-fault:
 	$(PYTHON) scripts/route_diff.py $(FLOW)/8_hold.def $(FLOW)/9_ports.def
+
+# expected to fail: one M2 segment of a net copied into the next net of the port eco's
+# def, the second net listed
+.PHONY: def-shorts-fault
+def-shorts-fault: $(PORTS_DB)
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/faults/def_short.py $(FLOW)/9_ports.def $(CHECKS)/fault_short.def $(CHECKS)/fault_short.txt
+	$(PYTHON) scripts/def_shorts.py $(TECH_LEF) $(CHECKS)/fault_short.def $(CHECKS)/fault_short.txt
 
 # the rebuilt release 1.2 databases against the digests of release 1.2's run
 RELEASE_DIGESTS := eco/release-1.2.sha256

@@ -176,6 +176,6 @@ Not done, and what follows
 
 - No database of the ECO has passed sign-off. Run 81 failed on shorts and spacings against held wires (above) and on 115 undecided registers in ``equiv``. Whether a reference synthesis that keeps release 1.2's structure for the unchanged logic lets ``equiv`` decide them was not tried; the 115 undecided registers are all bits of the framer's ``staged_term``, whose logic the ECO did not touch.
 - The route of held wires needs a remedy for the corner-spacing and end-of-line misses before a release run: for example a final detailed route in the stage's own database with the signal nets near the markers unheld and the clock nets held, or freeing by a spacing check of the ECO's own.
-- ``views/`` holds release 1.2's views; ``make faults`` has not run with the two new fault cases (``route-diff-fault``, ``check-release-db-fault``), and ``scripts/def_shorts.py`` has no fault target of its own (it was seen to fail on run 80's DEF by hand).
+- ``views/`` holds release 1.2's views. ``make faults`` (run 84, on run 80's database) passed all 12 fault cases, with ``route-diff-fault``, ``check-release-db-fault`` and ``def-shorts-fault`` (one M2 segment of a net copied into the next net of the port ECO's DEF) among them.
 - A clean ``make signoff`` would take about 6 h 20 min on 8 threads (run 60's 3 h 33 min to the port ECO, about 1 h 42 min for the ECO stage as runs 79 and 80 measured it, 7 min of hand-off, about 45 min of sign-off as run 81 took), over the budget of 5 h 30 min. The stage's time is mostly its route attempts, each a whole detailed route of the changed nets with the die's 1.4 million held shapes; an attempt that keeps the clean nets of the one before and routes only what the markers name would shorten it.
 - ``flow/eco.tcl`` and ``flow/ports.tcl`` are not on the shared steps (above).

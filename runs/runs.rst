@@ -93,6 +93,7 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 81    dc179ec   sign-off      +29.6 ps    0          +5.0 ps   0         fail   64,457      10,478    3, 69       13-functional-eco
 82    880dfc7   ECO           none        none       none      none      none   none        none      70          13-functional-eco
 83    none      detail route  none        none       none      0         stop   none        none      71          13-functional-eco
+84    none      faults        none        none       none      none      none   none        none      72          13-functional-eco
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
 
 Notes
@@ -239,4 +240,6 @@ Notes
 70. Run 82 is ``make eco-func THREADS=8`` at commit 880dfc7, in a separate build folder with copies of the stage's inputs, from 18:32 UTC. It had not ended when this row was written; no figures.
 
 71. Run 83 is the set of route trials by hand on run 70's functional database, with every other wire held, before run 75: without the router's patches held, 80 to 100 markers after the first passes, stopped; with them, three attempts of 94, 8 and 5 markers (23.7 and 19.6 min for the first two, peaks 14.4 and 19.1 GB). It is numbered after the others because it was recorded after them. No figures but the markers.
+
+72. Run 84 is ``make faults THREADS=4`` in the working tree after commit fee0d4f (with the target ``def-shorts-fault`` added), on run 80's database and hand-off, from 18:54 to 19:07 UTC. Each of its 12 fault cases failed its check with a line of the check's own, the three new ones among them: ``route-diff-fault`` (``FAIL route-diff: 236 clock nets rerouted, over the bound of 0``), ``check-release-db-fault`` (the copy of ``9_ports.def`` with one coordinate moved) and ``def-shorts-fault`` (``FAIL def-shorts: 1 pairs of nets touch``). It reads no timing, routing or area.
 
