@@ -169,7 +169,7 @@ The fix (commit 880dfc7)
 
 This removes the shorts that the check sees. It does not address the corner-spacing and end-of-line misses against held wires, which need the router to apply those rules to special wires, or a check of its own of those rules, or a final repair with the wires unheld.
 
-Run 82 is ``make eco-func`` at commit 880dfc7 in a separate build folder with copies of the stage's inputs, started at 18:32 UTC. Before its first route the check freed 136 held signal nets over the new cells (186 pairs, no clock wire among them). It had not ended when this record was written, and its result is not in it.
+Run 82 is ``make eco-func`` at commit 880dfc7 in a separate build folder with copies of the stage's inputs, started at 18:32 UTC. Before its first route the check freed 136 held signal nets over the new cells (186 pairs, no clock wire among them). Round 1 routed 1,034 nets: 46 markers after the first attempt (36 min, beside other runs), then, with 43 more nets freed, none (22 min), and the shorts check of the spliced DEF passed (``PASS def-shorts: no box of 3575 listed nets touches another net``, the changed and freed nets and their cells). Round 1's own extraction: setup +44.7 ps at SS, hold +2.4 ps in the functional mode and -5.8 ps in the shift mode at FF, which round 2 repairs. Round 2's check before its route found no short. The run had not ended when this record was written; its later steps are not in it.
 
 Not done, and what follows
 --------------------------

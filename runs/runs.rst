@@ -237,7 +237,7 @@ Notes
 
 69. Run 81 is ``make signoff-run-obb_func SIGNOFF_JOBS=8`` on run 80's database, in the working tree after commit dc179ec with run 80's hand-off views in ``views/``, from 18:00 to 18:43 UTC. ``SIGNOFF FAIL obb_func (not signed off): 26 passed; failed: equiv, routing, drc, lvs, record``: 70 shorts in LVS, 470 markers of the routing check and 109 DRC markers, all against wires that the ECO's route held or the new registers' pins, and 115 registers undecided in ``equiv``. The row gives sign-off's figures; the DRC column its verdict.
 
-70. Run 82 is ``make eco-func THREADS=8`` at commit 880dfc7, in a separate build folder with copies of the stage's inputs, from 18:32 UTC. It had not ended when this row was written; no figures.
+70. Run 82 is ``make eco-func THREADS=8`` at commit 880dfc7, in a separate build folder with copies of the stage's inputs, from 18:32 UTC. Its first round routed with no marker and no short in the shorts check (runs/13-functional-eco.rst); it had not ended when this row was written, so the row gives no figures.
 
 71. Run 83 is the set of route trials by hand on run 70's functional database, with every other wire held, before run 75: without the router's patches held, 80 to 100 markers after the first passes, stopped; with them, three attempts of 94, 8 and 5 markers (23.7 and 19.6 min for the first two, peaks 14.4 and 19.1 GB). It is numbered after the others because it was recorded after them. No figures but the markers.
 
