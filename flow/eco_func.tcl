@@ -215,18 +215,10 @@ set keepout [open build/flow/${name}_keepout.txt w]
 if {$round == 1} {
     set leaf [$block findNet clknet_2_0_0_u_control.u_regs.rdata_clk]
     set band [expr {2 * [[[ord::get_db_tech] findLayer M6] getPitch]}]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set iterator [odb::dbWirePathItr]
-    $iterator begin [$leaf getWire]
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M6"} {
-                puts $keepout [list M6 [$shape xMin] [$shape yMax] [$shape xMax] [expr {[$shape yMax] + $band}]]
-                puts $keepout [list M6 [$shape xMin] [expr {[$shape yMin] - $band}] [$shape xMax] [$shape yMin]]
-            }
-        }
+    foreach box [wire_boxes $leaf M6] {
+        lassign $box x1 y1 x2 y2
+        puts $keepout [list M6 $x1 $y2 $x2 [expr {$y2 + $band}]]
+        puts $keepout [list M6 $x1 [expr {$y1 - $band}] $x2 $y1]
     }
 }
 close $keepout

@@ -75,6 +75,27 @@ proc read_parasitics {spef nets} {
 }
 
 # legalization of new, moved and resized cells
+# the boxes of a net's wire segments on one layer, each as {x1 y1 x2 y2}
+proc wire_boxes {net layer} {
+    set boxes {}
+    if {[$net getWire] eq "NULL"} {
+        return $boxes
+    }
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} {
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
 # every other cell is locked for the legalizer and released after it. a moved cell
 # keeps its name and master, so the moved ones are named in free.
 proc legalize_changed {masters {free {}}} {
@@ -93,21 +114,10 @@ proc legalize_changed {masters {free {}}} {
     set blockages {}
     if {[info exists ::eco_clock_keepout] && $::eco_clock_keepout} {
         set block [ord::get_db_block]
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
         foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-                continue
-            }
-            set iterator [odb::dbWirePathItr]
-            $iterator begin [$net getWire]
-            while {[$iterator getNextPath $path]} {
-                while {[$iterator getNextShape $path_shape]} {
-                    set shape [odb::dbWirePathShape_shape_get $path_shape]
-                    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M2"} {
-                        lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] \
-                            [$shape xMax] [$shape yMax]]
-                    }
+            if {[$net getSigType] eq "CLOCK"} {
+                foreach box [wire_boxes $net M2] {
+                    lappend blockages [odb::dbBlockage_create $block {*}$box]
                 }
             }
         }

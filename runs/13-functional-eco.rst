@@ -29,7 +29,7 @@ Nets added                             489
 Existing nets that gain or lose a pin  596 (595 before commit dc179ec)
 Cells freed                            256 cells of the old read-data and error cones (85 OA22x2, 31 BUFx3, 21 BUFx2, 20 OA211x2, 20 NOR2x1 and 79 others)
 Clock leaves that gain registers       24: eight of the core clock's ``clk_regs`` tree, eight each under the status crossing's held and capture gates
-Scan chains                            chains 8 and 9 (core clock) from 844 to 876 registers, chain 15 (APB clock) from 469 to 501
+Scan chains                            chains 8 and 9 (core clock) from 844 to 874 and 878 registers (876 each before commit dc179ec), chain 15 (APB clock) from 469 to 501
 =====================================  ===================================================================================================================
 
 The stage
@@ -114,7 +114,7 @@ Run 79 is ``make eco-func`` at commit dc179ec from 15:32 UTC. Its patch is the c
 Sign-off of run 80's database (run 81)
 --------------------------------------
 
-Run 81 is ``make signoff-run-obb_func SIGNOFF_JOBS=8`` (``signoff run signoff/obb_func.toml -j 4``) on run 80's database after ``make handoff`` and ``make update-views``, from 18:00 to 18:43 UTC: ``SIGNOFF FAIL obb_func (not signed off): 26 passed; failed: equiv, routing, drc, lvs, record; not applicable: antenna, levels, faults``.
+Run 81 is ``make signoff-run-obb_func SIGNOFF_JOBS=8`` (``signoff run signoff/obb_func.toml -j 4``) on run 80's database after ``make handoff`` and ``make update-views``, from 18:00 to 18:43 UTC (its check lines in ``runs/81-signoff.txt``): ``SIGNOFF FAIL obb_func (not signed off): 26 passed; failed: equiv, routing, drc, lvs, record; not applicable: antenna, levels, faults``.
 
 - Passed: lock, rebuilt (the views of run 80's hand-off, which the working tree held then), size, structure, placement, grid, design, crossings, frozen against release 1.2 (ports, pins, pin order, outline, clock tree, the 96 new registers excepted), macros, electrical, parasitics, corners, slack, bench (0.9846 data beats a cycle), coverage, clocks, exceptions, constrained, sdc, power, ir, gatesim, rtl (the netlist against the patched RTL), mutants, and the goals: 638 cells added (at most 810), 256 removed (at most 256), 0 moved and 0 resized (at most 321), 1,406 nets routed again (at most 1,727).
 - ``lvs``: 70 shorts. ``routing``: 470 markers of its own check in the routed database, 195 M2 shorts, 219 corner spacings (M2, M3, M4, M6), 46 end-of-line rules on M2 and 4 metal spacings. ``drc``: 20 M2.S.6 and 89 M3.S.6 corner-to-corner spacings (on 114 of 570 windows). Every one of the 470 routing markers is between a wire that the ECO routed and a wire that the route held (the nets of the other round count as held), or between a held wire and a cell: 94 M2 shorts and 21 end-of-line rules name a new register (``inst:u_control.page_wait_count[4]$_SDFF_PN0_`` and the like). The scan register's SI pin has an M2 shape, and the legalizer put new registers where kept M2 wires run; in the scratch session both are fixed, and the router checks no pair of fixed shapes. The corner spacings and end-of-line rules against held wires, which the router did not report either, show that it does not hold its routes to every rule against special wires.
