@@ -22,7 +22,7 @@ Release 1.3 is in progress and not released. It adds PAGE_WAIT_COUNT at 0x038, t
 - On the patched RTL the sign-off bench, coverage and mutants pass (run 71: 12 runs, 0.9846 data beats a cycle, lines and branches 100%, mutants 30 of 30 and 20 of 20), as do the page wait count's saturation bench and the four-state check.
 - `scripts/eco_patch.py` derives the patch from the patched synthesis: 33 registers rewired (the read data and the error response), 96 added, 393 gates copied and 256 freed. Its simulation once matched a net that ORs the core reset with a 20-input AND to the reset alone; sign-off's `equiv` found the two count bits that it broke (run 77), and the patterns now have chunks in which every variable shares one bias, on which `scripts/eco_verify.py` fails on that database with the same two registers.
 - `make eco-func` now routes the changed nets in a scratch session in which every other wire is held as special wires, and splices them into the stage's DEF; a second round repairs both modes on the first round's extraction. On run 80's database (the stage of commit dc179ec, continued by hand with the route step's freeing near markers that commit 880dfc7 holds) no clock net was routed again but the 24 leaves that gain registers, and 115 of 64,641 unchanged signal nets were (`make route-diff` passes; the port ECO's route re-routed 252 clock nets), every own check passed (port wires, M7, SLVT share, utilization, scan shift, four-state, hand-off models, abstract, floorplan), and in the stage's own extraction hold at FF is +5.0 ps in both modes and the read-data register `apb_rdata[2]` has +51.0 ps of hold at FF and 43.5 ps of clock slew. `doc/eco_func.png` shows that database's new cells (red, the 96 registers dark red) and the 256 removed ones (blue).
-- Its sign-off (run 81, check lines in `runs/81-signoff.txt`) failed: `SIGNOFF FAIL obb_func (not signed off): 26 passed; failed: equiv, routing, drc, lvs, record`. LVS found 70 shorts, the routing check 470 markers and DRC 109 corner-to-corner spacings, all between wires that the ECO routed and wires that its route held, or between held wires and the new scan registers, whose input pin is on M2: the router holds pins and held wires alike as fixed and reported none of them. `equiv` left 115 bits of the framer's `staged_term` undecided, with no register found different, and `rtl` passed against the patched RTL. Timing, power, IR drop, the frozen check and the four ECO goals passed (638 cells added, 256 removed, 0 moved, 1,406 nets routed again); hold at FF is +5.0 ps in both modes and the worst clock-pin slew at TT 48.7 ps, the two targets of the port ECO's lost margin (`runs/13-functional-eco.rst` has the figures before and after).
+- Its sign-off (run 81, check lines in `runs/81-signoff.txt`) failed: `SIGNOFF FAIL obb_func (not signed off): 26 passed; failed: equiv, routing, drc, lvs, record`. LVS found 70 shorts, the routing check 470 markers and DRC 109 corner-to-corner spacings. Each of the routing check's markers lies between a wire that the ECO routed and one that its route held, or between a held wire and a new scan register, whose input pin is on M2: the router holds pins and held wires alike as fixed and reported none of them. `equiv` left 115 bits of the framer's `staged_term` undecided, with no register found different, and `rtl` passed against the patched RTL. Timing, power, IR drop, the frozen check and the four ECO goals passed (638 cells added, 256 removed, 0 moved, 1,406 nets routed again); hold at FF is +5.0 ps in both modes and the worst clock-pin slew at TT 48.7 ps, the two targets of the port ECO's lost margin (`runs/13-functional-eco.rst` has the figures before and after).
 - Commit 880dfc7 frees the kept nets over the new cells before the route, checks the spliced DEF for shorts after each attempt (`scripts/def_shorts.py`, which passes on release 1.2's DEF and fails on run 80's with 169 pairs), and keeps the clock tree's M2 wires free of newly placed cells. Run 82, the stage at that commit, freed 136 held nets over the new cells before its first route, and its first round ended with no router marker and no short in that check; it had not ended at this commit. The corner-spacing and end-of-line misses against held wires have no remedy yet.
 - `make faults` passed all 12 fault cases on run 80's database (run 84), `route-diff-fault`, `check-release-db-fault` and `def-shorts-fault` among them.
 - Not yet done: a signed-off database of the ECO, its hand-off views (`views/` holds release 1.2's), and release 1.3's clean `make signoff`. A clean `make signoff` would now take about 6 h 20 min on 8 threads (run 60's 3 h 33 min to the port ECO, about 1 h 42 min for the ECO stage as runs 79 and 80 measured it, 7 min of hand-off and about 55 min of sign-off), over the 5 h 30 min budget.
