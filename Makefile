@@ -479,9 +479,12 @@ $(ECO)/1_synth.v: $(ECO)/synth.hash
 # synthesis (scripts/eco_patch.py), then the functional and shift sessions
 # the patch changes the apb address decode, whose values random patterns seldom meet
 ECO_ENUMERATE := --enumerate apb_addr
-# each failed route attempt frees the held nets that its markers name; run 75's second
-# round was left with 5 markers after three attempts (18, 9, 5)
-ECO_ROUTE_ATTEMPTS := 1 2 3 4 5 6
+# route attempts of a round (flow/eco_route_loop.sh): a failed attempt frees the held
+# nets that its markers name; after a clean route, the spliced def's shorts and the
+# router checker's new markers name the nets that the next attempt routes again. run
+# 75's second round was left with 5 markers after three attempts (18, 9, 5), and run
+# 82's spliced def had 240 new markers, where the first attempt of this kind starts.
+ECO_ROUTE_ATTEMPTS := 1 2 3 4 5 6 7 8
 # the scratch route's router reported no marker where a new scan register's M2 input
 # pin lay under a held wire (run 81: 70 shorts in its layout check, 76 pairs in
 # scripts/def_shorts.py). the held nets over the changed nets' pins are freed before the
@@ -492,6 +495,7 @@ CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 func_inputs := $(FLOW)/9_ports.odb $(FLOW)/9_ports.spef $(FLOW)/scan_chains.txt $(ECO)/1_synth.v \
 	scripts/netlist_dump.tcl scripts/eco_patch.py scripts/eco_verify.py scripts/def_splice.py scripts/def_shorts.py flow/load.tcl \
+	scripts/drc_markers.py flow/eco_route_loop.sh \
 	flow/settings.tcl flow/eco_steps.tcl flow/eco_func.tcl flow/eco_route.tcl flow/stream.tcl \
 	constraints/obb_func.sdc constraints/obb_shift.sdc
 $(FLOW)/func.hash: $(FLOW)/9_ports.odb $(ECO)/1_synth.v
@@ -501,7 +505,8 @@ $(FLOW)/func.hash: $(FLOW)/9_ports.odb $(ECO)/1_synth.v
 # checked on the first round's functional database and on the final one.
 define eco_round
 	rm -f $(addprefix $(FLOW)/10_func_r$(1),_func.odb _nets.tcl _keepout.txt _placed.def _route_nets.txt \
-		_routed.def _free_nets.txt _short_nets.txt) $(FLOW)/10_func_r$(1)_route_*.log $(FLOW)/10_func_r$(1)_shorts_*.txt
+		_routed.def _free_nets.txt _short_nets.txt _none.txt _prev.def _redo.txt _rerouted.txt) \
+		$(addprefix $(FLOW)/10_func_r$(1)_,route_*.log shorts_*.txt check_*.rpt check_*.log markers_*.txt)
 	ECO_FUNC_ROUND=$(1) $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | tee $(FLOW)/10_func_r$(1)_func.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	$(if $(filter 1,$(1)),DUMP_DB=$(FLOW)/10_func_r1_func.odb DUMP_OUT=$(ECO)/10_func_r1_func.tsv \
@@ -510,31 +515,8 @@ define eco_round
 		--database $(ECO)/10_func_r1_func.tsv --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_ENUMERATE))
 	ECO_FUNC_MODE=shift ECO_FUNC_ROUND=$(1) $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | \
 		tee $(FLOW)/10_func_r$(1)_shift.log; test $${PIPESTATUS[0]} -eq 0
-	touch $(FLOW)/10_func_r$(1)_free_nets.txt; \
-	if ! $(PYTHON) scripts/def_shorts.py $(TECH_LEF) $(FLOW)/10_func_r$(1)_placed.def \
-			$(FLOW)/10_func_r$(1)_route_nets.txt --held $(FLOW)/10_func_r$(1)_short_nets.txt --pins $(CELL_LEFS) \
-			> $(FLOW)/10_func_r$(1)_shorts_0.txt; then \
-		tail -2 $(FLOW)/10_func_r$(1)_shorts_0.txt; \
-		if grep -q 'clock nets in shorts' $(FLOW)/10_func_r$(1)_shorts_0.txt; then exit 1; fi; \
-		cat $(FLOW)/10_func_r$(1)_short_nets.txt >> $(FLOW)/10_func_r$(1)_free_nets.txt; \
-	fi; \
-	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
-		ECO_ROUTE_STEP=route ECO_ROUTE_NAME=10_func_r$(1) $(RUN_OPENROAD) flow/eco_route.tcl 2>&1 | \
-			tee $(FLOW)/10_func_r$(1)_route_$$attempt.log; \
-		if test $${PIPESTATUS[0]} -ne 0; then \
-			grep -q '^eco_route: [0-9]* held nets freed' $(FLOW)/10_func_r$(1)_route_$$attempt.log || exit 1; \
-			continue; \
-		fi; \
-		$(PYTHON) scripts/def_splice.py $(FLOW)/10_func_r$(1)_placed.def $(FLOW)/10_func_r$(1)_routed.def \
-			$(FLOW)/10_func_r$(1)_route_nets.txt $(FLOW)/$(2).def $(FLOW)/10_func_r$(1)_free_nets.txt || exit 1; \
-		$(PYTHON) scripts/def_shorts.py $(TECH_LEF) $(FLOW)/$(2).def $(FLOW)/10_func_r$(1)_route_nets.txt \
-			$(FLOW)/10_func_r$(1)_free_nets.txt --held $(FLOW)/10_func_r$(1)_short_nets.txt --pins $(CELL_LEFS) \
-			> $(FLOW)/10_func_r$(1)_shorts_$$attempt.txt && exit 0; \
-		tail -2 $(FLOW)/10_func_r$(1)_shorts_$$attempt.txt; \
-		if grep -q 'clock nets in shorts' $(FLOW)/10_func_r$(1)_shorts_$$attempt.txt; then exit 1; fi; \
-		test -s $(FLOW)/10_func_r$(1)_short_nets.txt || exit 1; \
-		cat $(FLOW)/10_func_r$(1)_short_nets.txt >> $(FLOW)/10_func_r$(1)_free_nets.txt; \
-	done; exit 1
+	RUN_OPENROAD="$(RUN_OPENROAD)" PYTHON="$(PYTHON)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+		ATTEMPTS="$(ECO_ROUTE_ATTEMPTS)" bash flow/eco_route_loop.sh $(1) $(2) $(4)
 	ECO_ROUTE_STEP=load ECO_ROUTE_NAME=$(2) $(3) $(RUN_OPENROAD) flow/eco_route.tcl 2>&1 | \
 		tee $(FLOW)/$(2).log; test $${PIPESTATUS[0]} -eq 0
 	ECO_ROUTE_STEP=shift ECO_ROUTE_NAME=$(2) $(RUN_OPENROAD) flow/eco_route.tcl 2>&1 | \
@@ -549,8 +531,8 @@ $(FLOW)/10_func.odb: $(FLOW)/func.hash
 		--chains $(FLOW)/scan_chains.txt --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 		--patch $(ECO)/patch.tcl --chains-out $(ECO)/scan_chains.txt --leaves-out $(ECO)/clock_leaves.txt \
 		--report $(ECO)/patch.txt $(ECO_ENUMERATE)
-	$(call eco_round,1,10_func_r1,)
-	$(call eco_round,2,10_func,ECO_ROUTE_GDS=1)
+	$(call eco_round,1,10_func_r1,,$(FLOW)/9_ports.def)
+	$(call eco_round,2,10_func,ECO_ROUTE_GDS=1,$(FLOW)/10_func_r1.def)
 	DUMP_DB=$(FLOW)/10_func.odb DUMP_OUT=$(ECO)/10_func.tsv $(RUN_OPENROAD) scripts/netlist_dump.tcl
 	$(PYTHON) scripts/eco_verify.py --synthesis $(ECO)/1_synth.v --database $(ECO)/10_func.tsv \
 		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_ENUMERATE) || { rm -f $@; exit 1; }

@@ -11,7 +11,11 @@
 # load step reads that def into the stage's database.
 #
 # ECO_ROUTE_STEP route: ECO_ROUTE_NAME_placed.def and _route_nets.txt in,
-#                       ECO_ROUTE_NAME_routed.def out
+#                       ECO_ROUTE_NAME_routed.def out; a later attempt names its
+#                       input def, the nets without wires and the nets to free in
+#                       ECO_ROUTE_INPUT, ECO_ROUTE_NETS and ECO_ROUTE_FREE
+#                check: drt::check_drc on ECO_CHECK_DEF in the box ECO_CHECK_BOX
+#                       (def units), report ECO_CHECK_OUT
 #                load:  ECO_ROUTE_NAME.def in (spliced), ECO_ROUTE_NAME.odb, spef and,
 #                       with ECO_ROUTE_GDS set, gds out, with func-mode reports
 #                shift: ECO_ROUTE_NAME.odb and spef in, shift-mode reports
@@ -57,6 +61,28 @@ if {$step eq "shift"} {
     exit
 }
 
+# the router's own checker on a whole def, in which every net is an ordinary net again
+# (scripts/drc_markers.py takes the markers that the route added). the def's grid of
+# 0.57 um gives markers at the edges of its cells: on release 1.2's def, which sign-off
+# passed, 282 in the box of run 82's markers, against 25 with a grid of 3 um.
+if {$step eq "check"} {
+    read_layout $::env(ECO_CHECK_DEF)
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        set grid [odb::dbGCellGrid_create $block]
+    }
+    set die [$block getDieArea]
+    set pitch [expr {3 * [$block getDbUnitsPerMicron]}]
+    $grid resetGrid
+    $grid addGridPatternX [$die xMin] [expr {[$die dx] / $pitch}] $pitch
+    $grid addGridPatternY [$die yMin] [expr {[$die dy] / $pitch}] $pitch
+    drt::check_drc -box $::env(ECO_CHECK_BOX) -output_file $::env(ECO_CHECK_OUT) -marker_name eco_check
+    puts "eco_route: [clock format [clock seconds] -format %H:%M:%S -gmt 1] check of $::env(ECO_CHECK_DEF):\
+        [[$block findMarkerCategory eco_check] getMarkerCount] markers"
+    exit
+}
+
 if {$step eq "load"} {
     read_layout build/flow/$name.def
     # a def holds no global connection rules: without them the next round's filler
@@ -93,11 +119,17 @@ if {$step eq "load"} {
 }
 
 # route
-read_layout build/flow/${name}_placed.def
+proc input_file {variable default} {
+    expr {[info exists ::env($variable)] ? $::env($variable) : $default}
+}
+set input_def [input_file ECO_ROUTE_INPUT build/flow/${name}_placed.def]
+set nets_file [input_file ECO_ROUTE_NETS build/flow/${name}_route_nets.txt]
+set free_file [input_file ECO_ROUTE_FREE build/flow/${name}_free_nets.txt]
+read_layout $input_def
 source flow/settings.tcl
 source flow/eco_steps.tcl
 set block [ord::get_db_block]
-set handle [open build/flow/${name}_route_nets.txt]
+set handle [open $nets_file]
 set route_names [split [string trim [read $handle]] \n]
 close $handle
 set to_route [dict create]
@@ -115,9 +147,9 @@ foreach net_name $route_names {
 # unchanged nets that an earlier attempt found in markers against the routed nets lose
 # their wires and are routed with them
 set free_names {}
-if {[file exists build/flow/${name}_free_nets.txt]} {
-    set handle [open build/flow/${name}_free_nets.txt]
-    set free_names [split [string trim [read $handle]] \n]
+if {[file exists $free_file]} {
+    set handle [open $free_file]
+    set free_names [lsort -unique [lsearch -all -inline -not -exact [split [string trim [read $handle]] \n] {}]]
     close $handle
 }
 foreach net_name $free_names {
@@ -134,7 +166,7 @@ foreach net_name $free_names {
 # wire path iterator leaves out the patches that the router added for minimum area
 # (RECT in the def, about 100,000 here), which are read from the def's text instead.
 set patches [dict create]
-set handle [open build/flow/${name}_placed.def]
+set handle [open $input_def]
 set in_nets 0
 while {[gets $handle line] >= 0} {
     if {!$in_nets} {
@@ -301,7 +333,7 @@ if {$markers > 0} {
         puts "eco_route: no held signal net in the markers, [llength $freed] held within 1 um of them"
     }
     if {[llength $freed]} {
-        set handle [open build/flow/${name}_free_nets.txt a]
+        set handle [open $free_file a]
         puts $handle [join $freed \n]
         close $handle
         puts "eco_route: [llength $freed] held nets freed for the next attempt"
