@@ -324,7 +324,7 @@ check-abstract-fault:
 # runs is not taken for a check that failed
 FAULT_TARGETS ?= check-floorplan-fault check-m7-fault check-vt-fault check-util-fault sim-xprop-fault sim-scan-fault \
 	check-liberty-fault check-abstract-fault check-port-wires-fault route-diff-fault check-release-db-fault \
-	def-shorts-fault
+	def-shorts-fault anf-equiv-fault
 .PHONY: faults
 faults:
 	@mkdir -p $(CHECKS)
@@ -386,7 +386,7 @@ signoff-final: $(FINAL_DB)
 
 signoff-checks: $(FINAL_DB)
 	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory check-liberty check-abstract check-port-wires route-diff
+	$(MAKE) --no-print-directory check-liberty check-abstract check-port-wires route-diff anf-equiv
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(FINAL_DB)
 
 # continuous integration: function checks, then the flow through placement
@@ -558,6 +558,24 @@ def-shorts-fault: $(PORTS_DB)
 	mkdir -p $(CHECKS)
 	$(PYTHON) scripts/faults/def_short.py $(FLOW)/9_ports.def $(CHECKS)/fault_short.def $(CHECKS)/fault_short.txt
 	$(PYTHON) scripts/def_shorts.py $(TECH_LEF) $(CHECKS)/fault_short.def $(CHECKS)/fault_short.txt
+
+# next states that sign-off's equiv check leaves undecided: the framer's staged_term, the
+# crc data term, whose xor trees the patched design's synthesis groups otherwise than
+# release 1.2's, from which the layout's come (run 81: 115 of its 128 bits undecided,
+# none different). scripts/anf_equiv.py decides them by their algebraic normal form on
+# the final database's dump, which make eco-func writes.
+ANF_REGISTERS := u_front\.u_framer\.staged_term
+ANF_ARGS = --synthesis $(ECO)/1_synth.v --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --pattern '$(ANF_REGISTERS)'
+.PHONY: anf-equiv anf-equiv-fault
+anf-equiv: $(FINAL_DB)
+	$(PYTHON) scripts/anf_equiv.py $(ANF_ARGS) --database $(ECO)/10_func.tsv
+
+# expected to fail: one input of the cell that drives staged_term[0] moved to the net of
+# its other input, in a copy of the dump
+anf-equiv-fault: $(FINAL_DB)
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/faults/anf_swap.py $(ECO)/10_func.tsv $(CHECKS)/anf_fault.tsv '$(ANF_REGISTERS)'
+	$(PYTHON) scripts/anf_equiv.py $(ANF_ARGS) --database $(CHECKS)/anf_fault.tsv
 
 # the rebuilt release 1.2 databases against the digests of release 1.2's run
 RELEASE_DIGESTS := eco/release-1.2.sha256
