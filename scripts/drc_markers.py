@@ -12,15 +12,18 @@ DEF does not have.
 
   box DEF NET_LIST... [--margin DBU]
       prints the box around the wires of the listed nets, in DEF units
-  compare REPORT START_REPORT DEF --routed LIST... --redo OUT --keepout OUT [--bloat DBU]
+  compare REPORT START_REPORT DEF --routed LIST... --redo OUT --keepout OUT
       prints each new marker and decides, for the next attempt, which nets lose their
       wires and are routed again (written to the redo list) and where the routed nets
-      must keep out (keep-out boxes of the marker's layer, the marker's box grown by
-      --bloat on each side). The routed nets are those that the lists name, the round's
+      must keep out (keep-out boxes of the marker's layer, the marker's box grown on
+      each side by the layer's corner spacing). The routed nets are those that the lists name, the round's
       own and those that it routed again. By the objects that a marker names:
-        a held clock net, or a held net that is routed again nowhere: the routed nets
-          are routed again and keep out of the marker's box, so that the held wires stay
-          as they are;
+        a held clock net, or held signal nets on M3 and above: the routed nets are
+          routed again and keep out of the marker's box, so that the held wires stay as
+          they are (a routed corner then stands at least the corner spacing from the
+          held one);
+        held signal nets on M1 or M2, where a keep-out box can bar a pin's access: the
+          held nets are routed again with the routed ones;
         routed nets only: they are routed again together, and the router then checks
           them against each other;
         a cell and held nets: the held nets are routed again (a new cell's pin under a
@@ -34,6 +37,12 @@ DEF does not have.
 import re
 import sys
 
+# layers on which the cells' pins are reached: a keep-out box there can bar a pin's
+# access (run 82's second round, a trial of this script: 11 shorts against such boxes on
+# M2 in the next attempt)
+PIN_LAYERS = ("M1", "M2")
+# the technology LEF's corner spacing in nm: 20 on M2 and M3, 40 above
+CORNER_SPACING = {"M1": 20, "M2": 20, "M3": 20}
 MARKER = re.compile(r"violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - "
                     r"\(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 
@@ -96,7 +105,7 @@ def box(arguments):
 
 
 def compare(arguments):
-    options = {"--redo": None, "--keepout": None, "--bloat": "40"}
+    options = {"--redo": None, "--keepout": None}
     routed_lists, rest = [], []
     index = 0
     while index < len(arguments):
@@ -112,9 +121,8 @@ def compare(arguments):
             rest.append(arguments[index])
             index += 1
     if len(rest) != 3 or not routed_lists or not options["--redo"] or not options["--keepout"]:
-        fail("usage: compare REPORT START_REPORT DEF --routed LIST... --redo OUT --keepout OUT [--bloat DBU]")
+        fail("usage: compare REPORT START_REPORT DEF --routed LIST... --redo OUT --keepout OUT")
     report, start_report, def_path = rest
-    bloat = int(options["--bloat"])
     entries = net_entries(def_path)
     clock = {name for name, entry in entries.items() if re.search(r"\+ USE CLOCK\b", entry)}
     routed = {name for path in routed_lists for name in open(path).read().split() if name}
@@ -149,7 +157,12 @@ def compare(arguments):
         else:
             for name in mine:
                 again(name)
-            if held:
+            held_signal = [name for name in held if name not in clock]
+            if held and (layer in PIN_LAYERS and len(held_signal) == len(held)):
+                for name in held_signal:
+                    again(name)
+            elif held:
+                bloat = CORNER_SPACING.get(layer, 40)
                 keepout.append(f"{layer} {x1 - bloat} {y1 - bloat} {x2 + bloat} {y2 + bloat}")
     with open(options["--redo"], "a") as handle:
         for name in redo:
