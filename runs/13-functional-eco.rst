@@ -171,11 +171,53 @@ This removes the shorts that the check sees. It does not address the corner-spac
 
 Run 82 is ``make eco-func`` at commit 880dfc7 in a separate build folder with copies of the stage's inputs, started at 18:32 UTC. Before its first route the check freed 136 held signal nets over the new cells (186 pairs, no clock wire among them). Round 1 routed 1,034 nets: 46 markers after the first attempt (36 min, beside other runs), then, with 43 more nets freed, none (22 min), and the shorts check of the spliced DEF passed (``PASS def-shorts: no box of 3575 listed nets touches another net``, the changed and freed nets and their cells). Round 1's own extraction: setup +44.7 ps at SS, hold +2.4 ps in the functional mode and -5.8 ps in the shift mode at FF, which round 2 repairs. Round 2's check before its route found no short. The run had not ended when this record was written; its later steps are not in it.
 
+Spacing rules against held wires (runs 85 to 87)
+------------------------------------------------
+
+Run 87 put the router's own checker (``drt::check_drc``) on run 82's spliced DEF of round 2, by hand, in the box of run 81's markers. With the DEF's grid of 0.57 um it reported 551 markers there, and 282 on release 1.2's DEF (``9_ports.def``), which sign-off passed, so most of them sit at the edges of grid cells; with a grid of 3 um it reported 263 against 25. The same check of the scratch session's DEF of that round, in which every other net is special, reported none. The scratch router thus checks shorts against held wires but not corner spacing, end-of-line and metal spacing: of run 82's new markers, 218 were corner spacings (157 on M3 and 29 on M2 between a routed net and a held one, 14 with a held clock net), all between a net that a round routed and a held net or a new register.
+
+Commits 04ac760 and 28fdff6 add the remedy that the record of run 82 proposed, freeing by a check of the stage's own:
+
+- ``flow/eco_route_loop.sh`` runs a round's route attempts. After a clean route and splice, and the shorts check, it runs the router's checker on the spliced DEF and once on the round's start DEF, both with a grid of 3 um, in the box of the round's routed wires (``flow/eco_route.tcl``, step ``check``).
+- ``scripts/drc_markers.py`` takes the markers that the start DEF lacks. A marker between routed nets sends them to the next attempt together; one with a held clock net, or with held signal nets on M3 and above, sends the routed net and puts a keep-out box of the marker's layer over the marker, grown by the layer's corner spacing; one with held signal nets on M1 or M2, or with a new cell, sends the held nets too, since a box there can bar a pin's access.
+- Each later attempt starts from the spliced DEF and routes only the nets that the shorts and markers name, so that the nets routed cleanly keep their wires.
+
+Run 86 tried commit 04ac760's version on run 82's round 2 by hand (keep-out boxes on every layer, grown by 40 nm): 152 nets routed with 11 markers, then 163 with none; the checker found 50 new markers, which gave 35 nets and 50 boxes; the next attempt ended with 16 router markers, 11 of them shorts against the boxes on M2 beside pins, and the one after it with 7, after which the route step freed 396 held nets within 1 um of them and the trial was stopped. Commit 28fdff6 therefore routes the held nets again on M1 and M2 and grows the boxes by the corner spacing only.
+
+Run 85 is ``make eco-func THREADS=8`` at commit 04ac760 in a separate build folder with copies of the stage's inputs, from 21:05 UTC, with ``scripts/drc_markers.py`` of commit 28fdff6 copied into its tree at 22:04, before its first use. Round 1:
+
+=======  ==============  =======================  ===============  ========================================
+Attempt  Nets routed     Router markers, minutes  Checker's new    Next attempt
+=======  ==============  =======================  ===============  ========================================
+1        1,034 (136      46, 34 min               none             43 held nets freed
+         freed before)
+2        1,077           0, 19 min                208              187 nets, 156 keep-out boxes
+3        187             10, 14 min               none             4 held nets freed
+4        191             0, 11 min                103              129 nets, 47 boxes
+5        129             1, 14 min                none             1 held net freed
+6        130             0, 10 min                57               78 nets, 23 boxes
+7        78              2, 8 min                 none             1 held net freed
+8        79              0, 10 min                49               68 nets, 12 boxes
+=======  ==============  =======================  ===============  ========================================
+
+The shorts check passed after every clean attempt. The round stopped after its eighth attempt at 23:26 UTC, not clean, and make stopped; it had routed 1,121 nets again and laid 240 keep-out boxes. The new markers fell from 208 to 49 over four checked attempts, by about half an attempt at first and by a seventh at the last, since each attempt's routed nets make new corner spacings against held wires at about half a marker a net (103 from 191 nets, 49 from 79), while the full route of attempt 2 made 208 from 1,077. At that rate the loop does not end in a useful number of attempts, so the remedy does not close the misses; no round 2, database or sign-off came of run 85.
+
+A trial to let the router see the nearby wires as ordinary routed nets, with guides only for the nets to route and the clock nets special, did not reach a route: an incremental global route gave the nets no guides (``DRT-0626 Guide loading failed``), and a full global route of the scratch session took 2 h 11 min, after which the detailed route was stopped at its start, for lack of time (run 87's set of trials).
+
+The equiv check's undecided registers (runs 88 and 89)
+-------------------------------------------------------
+
+The 115 bits that run 81's ``equiv`` left undecided are bits of the framer's ``staged_term``, whose next state is the CRC data term, an XOR of some hundred bits of ``sequenced_data``. A structural comparison of the data-input cones of its 128 bits, by hand (cell types and connections, buffers skipped), found all 128 different between release 1.2's synthesis and the patched design's: ABC maps the whole flat design at once, so the patch changes how it groups the XOR trees far from the patch, and the layout's trees are release 1.2's. A reference that keeps release 1.2's structure would therefore not be the patched RTL's synthesis with the base flow's settings.
+
+Run 88 gave ABC the check's remaining miter (``abc.rest.aig`` in its folder) with larger limits, by hand: ``&fraig -x -C 2000000``, ``iprove`` and ``&sat -C 20000000``; none ended within 40 minutes. The check's conflict limit is fixed, so no setting of the configuration lets it decide these registers.
+
+``scripts/anf_equiv.py`` (``make anf-equiv``, in ``make signoff-checks``) decides them exactly: it writes each register's data-input function in both netlists as a polynomial over GF(2) of the cut variables (register states, macro outputs, input ports), a canonical form, and compares the polynomials. Run 89, on run 80's database against the patched synthesis: ``PASS anf-equiv: 128 registers, 128 equal, 0 differ, 0 undecided; 512 cut variables, largest next state 73 monomials``, the 115 undecided ones among them (also run on that list alone, with the same result, in 3 min 16 s). ``anf-equiv-fault`` moves one input of the cell that drives ``staged_term[0]`` to its other input's net in a copy of the dump, and fails: ``FAIL anf-equiv: 128 registers, 127 equal, 1 differ``. ``signoff/pending`` holds the item ``obb_func:equiv:registers`` with a reason that starts with 'tool:', and this check stands in for it. It covers only these registers; every other register, output, clock, reset and macro input passed ``equiv`` in run 81.
+
 Not done, and what follows
 --------------------------
 
-- No database of the ECO has passed sign-off. Run 81 failed on shorts and spacings against held wires (above) and on 115 undecided registers in ``equiv``. Whether a reference synthesis that keeps release 1.2's structure for the unchanged logic lets ``equiv`` decide them was not tried; the 115 undecided registers are all bits of the framer's ``staged_term``, whose logic the ECO did not touch.
-- The route of held wires needs a remedy for the corner-spacing and end-of-line misses before a release run: for example a final detailed route in the stage's own database with the signal nets near the markers unheld and the clock nets held, or freeing by a spacing check of the ECO's own.
+- No database of the ECO has passed sign-off. Run 81 failed on shorts and spacings against held wires and on 115 undecided registers in ``equiv``; the shorts have a remedy (commit 880dfc7, run 82), the undecided registers an own check that stands in (``make anf-equiv``, above), and the corner spacings against held wires none that ends: run 85's loop of checked attempts left 49 new markers after eight attempts (above).
+- What might close them: a router that checks spacing rules against the held wires (the scratch session's special wires are checked for shorts only), or a final route in the stage's database in which only the clock nets are held. Neither was shown to work here.
 - ``views/`` holds release 1.2's views. ``make faults`` (run 84, on run 80's database) passed all 12 fault cases, with ``route-diff-fault``, ``check-release-db-fault`` and ``def-shorts-fault`` (one M2 segment of a net copied into the next net of the port ECO's DEF) among them.
 - A clean ``make signoff`` would take about 6 h 20 min on 8 threads (run 60's 3 h 33 min to the port ECO, about 1 h 42 min for the ECO stage as runs 79 and 80 measured it, 7 min of hand-off, about 45 min of sign-off as run 81 took), over the budget of 5 h 30 min. The stage's time is mostly its route attempts, each a whole detailed route of the changed nets with the die's 1.4 million held shapes; an attempt that keeps the clean nets of the one before and routes only what the markers name would shorten it.
 - ``flow/eco.tcl`` and ``flow/ports.tcl`` are not on the shared steps (above).

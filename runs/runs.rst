@@ -94,6 +94,11 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 82    880dfc7   ECO           none        none       none      none      none   none        none      70          13-functional-eco
 83    none      detail route  none        none       none      0         stop   none        none      71          13-functional-eco
 84    none      faults        none        none       none      none      none   none        none      72          13-functional-eco
+85    04ac760   detail route  none        none       none      0         stop   none        none      73          13-functional-eco
+86    04ac760   detail route  none        none       none      0         stop   none        none      74          13-functional-eco
+87    none      checks        none        none       none      none      fail   none        none      75          13-functional-eco
+88    none      equivalence   none        none       none      none      none   none        none      76          13-functional-eco
+89    e73f2e0   equivalence   none        none       none      none      none   none        none      77          13-functional-eco
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
 
 Notes
@@ -243,3 +248,12 @@ Notes
 
 72. Run 84 is ``make faults THREADS=4`` in the working tree after commit fee0d4f (with the target ``def-shorts-fault`` added), on run 80's database and hand-off, from 18:54 to 19:07 UTC. Each of its 12 fault cases failed its check with a line of the check's own, the three new ones among them: ``route-diff-fault`` (``FAIL route-diff: 236 clock nets rerouted, over the bound of 0``), ``check-release-db-fault`` (the copy of ``9_ports.def`` with one coordinate moved) and ``def-shorts-fault`` (``FAIL def-shorts: 1 pairs of nets touch``). It reads no timing, routing or area.
 
+73. Run 85 is ``make eco-func THREADS=8`` at commit 04ac760 in a separate build folder with copies of the stage's inputs, from 21:05 UTC, with ``scripts/drc_markers.py`` of commit 28fdff6 copied into its tree at 22:04, before its first use. Round 1 routed in eight attempts (router markers 46, 0, 10, 0, 1, 0, 2, 0); the router's checker on the spliced DEF found 208, 103, 57 and 49 new markers after the clean ones, and make stopped at 23:26 with the round not clean. No database, so no figures.
+
+74. Run 86 is ``flow/eco_route_loop.sh`` of commit 04ac760 run by hand on run 82's round 2, four threads, from 21:06 UTC: 11 then 0 router markers, 50 new checker markers, then 16 and 7 router markers with keep-out boxes on every layer (11 shorts against boxes on M2 beside pins); stopped after four attempts. No figures.
+
+75. Run 87 is the set of checks by hand with ``drt::check_drc`` on run 82's DEFs, in the box of run 81's markers: the spliced DEF of round 2 had 551 markers with the DEF's grid of 0.57 um and 263 with a grid of 3 um, release 1.2's DEF 282 and 25, the scratch DEF with every other net special none. The set also holds the trial of a route with guides only for the nets to route, which was stopped at the start of its detailed route. The DRC column gives the spliced DEF's markers.
+
+76. Run 88 is three ABC runs by hand on the miter that run 81's ``equiv`` check left (``&fraig -x -C 2000000``, ``iprove``, ``&sat -C 20000000``), each stopped by a 40-minute time-out without a result. No figures.
+
+77. Run 89 is ``scripts/anf_equiv.py`` of commit e73f2e0 on run 80's database dump against the patched synthesis: ``PASS anf-equiv: 128 registers, 128 equal, 0 differ, 0 undecided; 512 cut variables, largest next state 73 monomials``; with one input of the cell that drives ``staged_term[0]`` moved, ``FAIL anf-equiv: 128 registers, 127 equal, 1 differ``.
