@@ -174,7 +174,7 @@ Run 82 is ``make eco-func`` at commit 880dfc7 in a separate build folder with co
 Spacing rules against held wires (runs 85 to 87)
 ------------------------------------------------
 
-Run 87 put the router's own checker (``drt::check_drc``) on run 82's spliced DEF of round 2, by hand, in the box of run 81's markers. With the DEF's grid of 0.57 um it reported 551 markers there, and 282 on release 1.2's DEF (``9_ports.def``), which sign-off passed, so most of them sit at the edges of grid cells; with a grid of 3 um it reported 263 against 25. The same check of the scratch session's DEF of that round, in which every other net is special, reported none. The scratch router thus checks shorts against held wires but not corner spacing, end-of-line and metal spacing: of run 82's new markers, 218 were corner spacings (157 on M3 and 29 on M2 between a routed net and a held one, 14 with a held clock net), all between a net that a round routed and a held net or a new register.
+Run 87 put the router's own checker (``drt::check_drc``) on run 82's spliced DEF of round 2, by hand, in the box of run 81's markers. With the DEF's grid of 0.57 um it reported 551 markers there, and 282 on release 1.2's DEF (``9_ports.def``), which sign-off passed, so most of them sit at the edges of grid cells; with a grid of 3 um it reported 263 against 25. The same check of the scratch session's DEF of that round, in which every other net is special, reported none. The scratch router thus checks shorts against held wires but not corner spacing, end-of-line and metal spacing: of the 263 markers, 218 were corner spacings: 157 on M3 and 29 on M2 between a net that a round routed and a held signal net, 14 with a held clock net, 15 between nets of the two rounds, one on M4 against a held net and two between held nets.
 
 Commits 04ac760 and 28fdff6 add the remedy that the record of run 82 proposed, freeing by a check of the stage's own:
 
@@ -182,7 +182,7 @@ Commits 04ac760 and 28fdff6 add the remedy that the record of run 82 proposed, f
 - ``scripts/drc_markers.py`` takes the markers that the start DEF lacks. A marker between routed nets sends them to the next attempt together; one with a held clock net, or with held signal nets on M3 and above, sends the routed net and puts a keep-out box of the marker's layer over the marker, grown by the layer's corner spacing; one with held signal nets on M1 or M2, or with a new cell, sends the held nets too, since a box there can bar a pin's access.
 - Each later attempt starts from the spliced DEF and routes only the nets that the shorts and markers name, so that the nets routed cleanly keep their wires.
 
-Run 86 tried commit 04ac760's version on run 82's round 2 by hand (keep-out boxes on every layer, grown by 40 nm): 152 nets routed with 11 markers, then 163 with none; the checker found 50 new markers, which gave 35 nets and 50 boxes; the next attempt ended with 16 router markers, 11 of them shorts against the boxes on M2 beside pins, and the one after it with 7, after which the route step freed 396 held nets within 1 um of them and the trial was stopped. Commit 28fdff6 therefore routes the held nets again on M1 and M2 and grows the boxes by the corner spacing only.
+Run 86 tried commit 04ac760's version on run 82's round 2 by hand (keep-out boxes on every layer, grown by 40 nm): 152 nets routed with 11 markers, then 163 with none; the checker found 50 new markers, which gave 35 nets and 50 boxes; the next attempt ended with 16 router markers, 11 of them shorts and 6 of those against the boxes on M2 beside pins, and the one after it with 7, after which the route step freed 396 held nets within 1 um of them and the trial was stopped. Commit 28fdff6 therefore routes the held nets again on M1 and M2 and grows the boxes by the corner spacing only.
 
 Run 85 is ``make eco-func THREADS=8`` at commit 04ac760 in a separate build folder with copies of the stage's inputs, from 21:05 UTC, with ``scripts/drc_markers.py`` of commit 28fdff6 copied into its tree at 22:04, before its first use. Round 1:
 
@@ -200,7 +200,7 @@ Attempt  Nets routed     Router markers, minutes  Checker's new    Next attempt
 8        79              0, 10 min                49               68 nets, 12 boxes
 =======  ==============  =======================  ===============  ========================================
 
-The shorts check passed after every clean attempt. The round stopped after its eighth attempt at 23:26 UTC, not clean, and make stopped; it had routed 1,121 nets again and laid 240 keep-out boxes. The new markers fell from 208 to 49 over four checked attempts, by about half an attempt at first and by a seventh at the last, since each attempt's routed nets make new corner spacings against held wires at about half a marker a net (103 from 191 nets, 49 from 79), while the full route of attempt 2 made 208 from 1,077. At that rate the loop does not end in a useful number of attempts, so the remedy does not close the misses; no round 2, database or sign-off came of run 85.
+The shorts check passed after every clean attempt. ``runs/85-route.txt`` holds the round's attempt, check and marker lines. The round stopped after its eighth attempt at 23:26 UTC, not clean, and make stopped; it had routed 1,121 nets again and laid 240 keep-out boxes. The new markers fell from 208 to 49 over four checked attempts, by about half an attempt at first and by a seventh at the last, since each attempt's routed nets make new corner spacings against held wires at about half a marker a net (103 from 191 nets, 49 from 79), while the full route of attempt 2 made 208 from 1,077. At that rate the loop does not end in a useful number of attempts, so the remedy does not close the misses; no round 2, database or sign-off came of run 85.
 
 A trial to let the router see the nearby wires as ordinary routed nets, with guides only for the nets to route and the clock nets special, did not reach a route: an incremental global route gave the nets no guides (``DRT-0626 Guide loading failed``), and a full global route of the scratch session took 2 h 11 min, after which the detailed route was stopped at its start, for lack of time (run 87's set of trials).
 

@@ -250,7 +250,7 @@ Notes
 
 73. Run 85 is ``make eco-func THREADS=8`` at commit 04ac760 in a separate build folder with copies of the stage's inputs, from 21:05 UTC, with ``scripts/drc_markers.py`` of commit 28fdff6 copied into its tree at 22:04, before its first use. Round 1 routed in eight attempts (router markers 46, 0, 10, 0, 1, 0, 2, 0); the router's checker on the spliced DEF found 208, 103, 57 and 49 new markers after the clean ones, and make stopped at 23:26 with the round not clean. No database, so no figures.
 
-74. Run 86 is ``flow/eco_route_loop.sh`` of commit 04ac760 run by hand on run 82's round 2, four threads, from 21:06 UTC: 11 then 0 router markers, 50 new checker markers, then 16 and 7 router markers with keep-out boxes on every layer (11 shorts against boxes on M2 beside pins); stopped after four attempts. No figures.
+74. Run 86 is ``flow/eco_route_loop.sh`` of commit 04ac760 run by hand on run 82's round 2, four threads, from 21:06 UTC: 11 then 0 router markers, 50 new checker markers, then 16 and 7 router markers with keep-out boxes on every layer (11 shorts, 6 of them against boxes on M2 beside pins); stopped after four attempts. No figures.
 
 75. Run 87 is the set of checks by hand with ``drt::check_drc`` on run 82's DEFs, in the box of run 81's markers: the spliced DEF of round 2 had 551 markers with the DEF's grid of 0.57 um and 263 with a grid of 3 um, release 1.2's DEF 282 and 25, the scratch DEF with every other net special none. The set also holds the trial of a route with guides only for the nets to route, which was stopped at the start of its detailed route. The DRC column gives the spliced DEF's markers.
 

@@ -16,8 +16,8 @@ DEF does not have.
       prints each new marker and decides, for the next attempt, which nets lose their
       wires and are routed again (written to the redo list) and where the routed nets
       must keep out (keep-out boxes of the marker's layer, the marker's box grown on
-      each side by the layer's corner spacing). The routed nets are those that the lists name, the round's
-      own and those that it routed again. By the objects that a marker names:
+      each side by the layer's corner spacing). The routed nets are those that the
+      lists name, the round's own and those that it routed again. By the objects that a marker names:
         a held clock net, or held signal nets on M3 and above: the routed nets are
           routed again and keep out of the marker's box, so that the held wires stay as
           they are (a routed corner then stands at least the corner spacing from the
@@ -38,11 +38,11 @@ import re
 import sys
 
 # layers on which the cells' pins are reached: a keep-out box there can bar a pin's
-# access (run 82's second round, a trial of this script: 11 shorts against such boxes on
-# M2 in the next attempt)
+# access (run 86, a trial of this script on run 82's second round: 6 shorts against such
+# boxes on M2 in the next attempt)
 PIN_LAYERS = ("M1", "M2")
 # the technology LEF's corner spacing in nm: 20 on M2 and M3, 40 above
-CORNER_SPACING = {"M1": 20, "M2": 20, "M3": 20}
+CORNER_SPACING = {"M2": 20, "M3": 20}
 MARKER = re.compile(r"violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - "
                     r"\(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 
@@ -157,9 +157,8 @@ def compare(arguments):
         else:
             for name in mine:
                 again(name)
-            held_signal = [name for name in held if name not in clock]
-            if held and (layer in PIN_LAYERS and len(held_signal) == len(held)):
-                for name in held_signal:
+            if held and layer in PIN_LAYERS and not any(name in clock for name in held):
+                for name in held:
                     again(name)
             elif held:
                 bloat = CORNER_SPACING.get(layer, 40)
