@@ -494,7 +494,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 func_inputs := $(FLOW)/9_ports.odb $(FLOW)/9_ports.spef $(FLOW)/scan_chains.txt $(ECO)/1_synth.v \
-	scripts/netlist_dump.tcl scripts/eco_patch.py scripts/eco_verify.py scripts/def_splice.py scripts/def_shorts.py flow/load.tcl \
+	scripts/netlist_dump.tcl scripts/eco_patch.py scripts/eco_verify.py scripts/def_splice.py scripts/def_shorts.py scripts/def_fixed.py flow/load.tcl \
 	scripts/drc_markers.py flow/eco_route_loop.sh \
 	flow/settings.tcl flow/eco_steps.tcl flow/eco_func.tcl flow/eco_route.tcl flow/stream.tcl \
 	constraints/obb_func.sdc constraints/obb_shift.sdc
@@ -505,8 +505,9 @@ $(FLOW)/func.hash: $(FLOW)/9_ports.odb $(ECO)/1_synth.v
 # checked on the first round's functional database and on the final one.
 define eco_round
 	rm -f $(addprefix $(FLOW)/10_func_r$(1),_func.odb _nets.tcl _keepout.txt _placed.def _route_nets.txt \
-		_routed.def _free_nets.txt _short_nets.txt _none.txt _prev.def _redo.txt _rerouted.txt) \
-		$(addprefix $(FLOW)/10_func_r$(1)_,route_*.log shorts_*.txt check_*.rpt check_*.log markers_*.txt)
+		_routed.def _free_nets.txt _short_nets.txt _none.txt _prev.def _redo.txt _rerouted.txt _fixed.def \
+		_routed_nets.txt _clear_pins.txt _splice_freed.txt _near_nets.txt .guide) \
+		$(addprefix $(FLOW)/10_func_r$(1)_,route_*.log guides_*.log shorts_*.txt check_*.rpt check_*.log markers_*.txt)
 	ECO_FUNC_ROUND=$(1) $(RUN_OPENROAD) flow/eco_func.tcl 2>&1 | tee $(FLOW)/10_func_r$(1)_func.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	$(if $(filter 1,$(1)),DUMP_DB=$(FLOW)/10_func_r1_func.odb DUMP_OUT=$(ECO)/10_func_r1_func.tsv \

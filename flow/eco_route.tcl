@@ -4,21 +4,29 @@
 # routes, whatever their wire type: the port eco's route re-routed 252 clock nets that
 # it had not changed, and the functional eco's first routed trial 175 clock nets and 386
 # unchanged signal nets, and took over an hour (runs/13-functional-eco.rst). the route
-# runs instead in a scratch session read from the stage's def, in which every net that
-# keeps its wires is made special, with its wires copied as special wires, so that the
-# router takes them as fixed and routes only the nets without wires.
+# therefore runs in two scratch sessions read from the stage's def:
+# - guides: every net that keeps its wires is made special, with its wires copied as
+#   special wires, so that the global router routes only the nets without wires, and
+#   their guides are written. (a detailed route in this session would check only shorts
+#   against the special wires, not corner spacing, end-of-line or metal spacing: run 87.)
+# - route: the def with the held nets' wiring marked FIXED (scripts/def_fixed.py). the
+#   detailed router does not rip up a net whose wiring is FIXED, but loads it as an
+#   ordinary net and checks every rule against it; it routes the nets without wires
+#   along the guides of the first session.
 # scripts/def_splice.py then puts the routed nets' wiring into the stage's def, and the
 # load step reads that def into the stage's database.
 #
-# ECO_ROUTE_STEP route: ECO_ROUTE_NAME_placed.def and _route_nets.txt in,
-#                       ECO_ROUTE_NAME_routed.def out; a later attempt names its
-#                       input def, the nets without wires and the nets to free in
-#                       ECO_ROUTE_INPUT, ECO_ROUTE_NETS and ECO_ROUTE_FREE
-#                check: drt::check_drc on ECO_CHECK_DEF in the box ECO_CHECK_BOX
-#                       (def units), report ECO_CHECK_OUT
-#                load:  ECO_ROUTE_NAME.def in (spliced), ECO_ROUTE_NAME.odb, spef and,
-#                       with ECO_ROUTE_GDS set, gds out, with func-mode reports
-#                shift: ECO_ROUTE_NAME.odb and spef in, shift-mode reports
+# ECO_ROUTE_STEP guides: ECO_ROUTE_NAME_placed.def and _route_nets.txt in,
+#                        ECO_ROUTE_NAME.guide and _routed_nets.txt out; a later attempt
+#                        names its input def, the nets without wires and the nets to
+#                        free in ECO_ROUTE_INPUT, ECO_ROUTE_NETS and ECO_ROUTE_FREE
+#                route:  ECO_ROUTE_NAME_fixed.def, .guide and _routed_nets.txt in,
+#                        ECO_ROUTE_NAME_routed.def out
+#                check:  drt::check_drc on ECO_CHECK_DEF in the box ECO_CHECK_BOX
+#                        (def units), report ECO_CHECK_OUT
+#                load:   ECO_ROUTE_NAME.def in (spliced), ECO_ROUTE_NAME.odb, spef and,
+#                        with ECO_ROUTE_GDS set, gds out, with func-mode reports
+#                shift:  ECO_ROUTE_NAME.odb and spef in, shift-mode reports
 set step $::env(ECO_ROUTE_STEP)
 set name $::env(ECO_ROUTE_NAME)
 set eco_name eco_route
@@ -118,89 +126,87 @@ if {$step eq "load"} {
     exit
 }
 
-# route
+# route, in two sessions: guides, then the detailed route
 proc input_file {variable default} {
     expr {[info exists ::env($variable)] ? $::env($variable) : $default}
+}
+proc read_list {path} {
+    if {![file exists $path]} {
+        return {}
+    }
+    set handle [open $path]
+    set names [lsort -unique [lsearch -all -inline -not -exact [split [string trim [read $handle]] \n] {}]]
+    close $handle
+    return $names
 }
 set input_def [input_file ECO_ROUTE_INPUT build/flow/${name}_placed.def]
 set nets_file [input_file ECO_ROUTE_NETS build/flow/${name}_route_nets.txt]
 set free_file [input_file ECO_ROUTE_FREE build/flow/${name}_free_nets.txt]
-read_layout $input_def
+# the nets that the route session routes: the changed nets, and the unchanged nets freed
+# by an earlier attempt or around a pin without access point; the guides session writes it
+set routed_file build/flow/${name}_routed_nets.txt
+if {$step eq "guides"} {
+    read_layout $input_def
+} else {
+    read_layout build/flow/${name}_fixed.def
+}
 source flow/settings.tcl
 source flow/eco_steps.tcl
 set block [ord::get_db_block]
-set handle [open $nets_file]
-set route_names [split [string trim [read $handle]] \n]
-close $handle
-set to_route [dict create]
-foreach net_name $route_names {
-    if {$net_name eq ""} {
-        continue
-    }
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
-        error "eco_route: net $net_name is missing or still routed"
-    }
-    dict set to_route $net_name 1
-}
+set tech [ord::get_db_tech]
 
-# unchanged nets that an earlier attempt found in markers against the routed nets lose
-# their wires and are routed with them
-set free_names {}
-if {[file exists $free_file]} {
-    set handle [open $free_file]
-    set free_names [lsort -unique [lsearch -all -inline -not -exact [split [string trim [read $handle]] \n] {}]]
-    close $handle
-}
-foreach net_name $free_names {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $to_route $net_name]} {
-        error "eco_route: net $net_name to free is missing, unrouted or changed"
+# keep-out boxes that the stage names, as obstructions of this session only
+proc keep_out {} {
+    global name block tech
+    foreach line [read_list build/flow/${name}_keepout.txt] {
+        lassign $line layer x1 y1 x2 y2
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        stamp "keep-out on $layer from ($x1, $y1) to ($x2, $y2)"
     }
-    odb::dbWire_destroy [$net getWire]
-    dict set to_route $net_name 1
 }
 
 # held wires
 # each shape of a held net's wire becomes a special box of the same layer or via. the
 # wire path iterator leaves out the patches that the router added for minimum area
 # (RECT in the def, about 100,000 here), which are read from the def's text instead.
-set patches [dict create]
-set handle [open $input_def]
-set in_nets 0
-while {[gets $handle line] >= 0} {
-    if {!$in_nets} {
-        set in_nets [regexp {^NETS \d+ ;} $line]
-        continue
+# the nets whose wiring scripts/def_fixed.py made FIXED (skip) keep it and are left out.
+proc read_patches {def {skip {}}} {
+    set patches [dict create]
+    set handle [open $def]
+    set in_nets 0
+    set net_name {}
+    while {[gets $handle line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS \d+ ;} $line]
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+)} $line -> net_name]} {
+            continue
+        }
+        if {[dict exists $skip $net_name]} {
+            continue
+        }
+        if {[regexp {(?:ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+                -> layer x y x1 y1 x2 y2]} {
+            dict lappend patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        } elseif {[string first RECT $line] >= 0} {
+            error "eco_route: unparsed patch: $line"
+        }
     }
-    if {[regexp {^END NETS} $line]} {
-        break
-    }
-    if {[regexp {^\s*- (\S+)} $line -> net_name]} {
-        continue
-    }
-    if {[regexp {(?:ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
-            -> layer x y x1 y1 x2 y2]} {
-        dict lappend patches $net_name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-    } elseif {[string first RECT $line] >= 0} {
-        error "eco_route: unparsed patch: $line"
-    }
+    close $handle
+    return $patches
 }
-close $handle
-foreach net_name $free_names {
-    dict unset patches $net_name
-}
-set tech [ord::get_db_tech]
-set held 0
-set held_nets [dict create]
-set shapes 0
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
+
+# a held net's wire as special wires; the number of shapes
+proc hold_special {net patches} {
+    global tech
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
+    set shapes 0
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
     set special_wire [odb::dbSWire_create $net ROUTED]
     set iterator [odb::dbWirePathItr]
     $iterator begin $wire
@@ -227,46 +233,163 @@ foreach net [$block getNets] {
             odb::dbSBox_create $special_wire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
             incr shapes
         }
-        dict unset patches [$net getName]
     }
     odb::dbWire_destroy $wire
     $net setSpecial
-    dict set held_nets [$net getName] [$net getSigType]
-    incr held
+    return $shapes
 }
-if {[dict size $patches]} {
-    error "eco_route: patches of [dict size $patches] nets not held, first [lindex [dict keys $patches] 0]"
-}
-stamp "$held nets held as special wires ($shapes shapes), [dict size $to_route] to route,\
-    [llength $free_names] of them freed"
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $to_route [$net getName]]
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        error "eco_route: net [$net getName] has no wires and is not in the list"
+
+# every patch read belongs to a net held as special wires
+proc check_patches {patches} {
+    global block
+    dict for {net_name -} $patches {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || ![$net isSpecial]} {
+            error "eco_route: patches of net $net_name not held"
+        }
     }
 }
 
-# keep-out boxes that the stage names, as obstructions of this session only
-set handle [open build/flow/${name}_keepout.txt]
-foreach line [split [string trim [read $handle]] \n] {
-    if {$line ne ""} {
-        lassign $line layer x1 y1 x2 y2
-        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
-        stamp "keep-out on $layer from ($x1, $y1) to ($x2, $y2)"
+if {$step eq "guides"} {
+    # global route of the nets to route, with every other net held as special wires: a
+    # global route of the def as it stands would route all 66,000 nets again (2 h 11 min
+    # in run 87's trial)
+    set to_route [dict create]
+    foreach net_name [read_list $nets_file] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+            error "eco_route: net $net_name is missing or still routed"
+        }
+        dict set to_route $net_name 1
     }
-}
-close $handle
+    set free_names [read_list $free_file]
+    # a pin that the detailed router found without access point (DRT-1231, listed by
+    # flow/eco_route_loop.sh): the nets of every cell within 2 um of its cell are freed
+    # too, as run 72 routed after such a stop
+    foreach pin_name [read_list build/flow/${name}_clear_pins.txt] {
+        regexp {^(.*)/([^/]+)$} $pin_name -> inst_name -
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco_route: cell $inst_name of pin $pin_name not found"
+        }
+        set box [$inst getBBox]
+        set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+        set freed 0
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMin] >= [$box xMax] + $margin || [$near xMax] <= [$box xMin] - $margin
+                    || [$near yMin] >= [$box yMax] + $margin || [$near yMax] <= [$box yMin] - $margin} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"
+                        && ![dict exists $to_route [$net getName]] && [$net getName] ni $free_names} {
+                    lappend free_names [$net getName]
+                    incr freed
+                }
+            }
+        }
+        stamp "pin $pin_name without access point: $freed nets around it freed"
+    }
+    foreach net_name $free_names {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $to_route $net_name]} {
+            error "eco_route: net $net_name to free is missing, unrouted or changed"
+        }
+        odb::dbWire_destroy [$net getWire]
+        dict set to_route $net_name 1
+    }
+    set handle [open $routed_file w]
+    puts $handle [join [lsort [dict keys $to_route]] \n]
+    close $handle
 
-if {[dict size $to_route] == 0} {
-    write_def build/flow/${name}_routed.def
-    stamp "nothing to route"
+    set patches [read_patches $input_def]
+    foreach net_name $free_names {
+        dict unset patches $net_name
+    }
+    set held 0
+    set shapes 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        incr shapes [hold_special $net $patches]
+        incr held
+    }
+    check_patches $patches
+    stamp "$held nets held as special wires ($shapes shapes), [dict size $to_route] to route,\
+        [llength $free_names] of them freed"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $to_route [$net getName]]
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "eco_route: net [$net getName] has no wires and is not in the list"
+        }
+    }
+    keep_out
+    if {[dict size $to_route] == 0} {
+        error "eco_route: nothing to route"
+    }
+    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M3-M7 0.20
+    global_route -congestion_iterations 100 -verbose
+    write_guides build/flow/${name}.guide
+    stamp "global route, guides of [dict size $to_route] nets written"
     exit
 }
 
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3-M7 0.20
-global_route -congestion_iterations 100 -verbose
-stamp "global route"
+# detailed route
+# the def's held wiring near the guides is FIXED (scripts/def_fixed.py): the router does
+# not rip it up but checks every rule against it. the held nets without wiring near the
+# guides are held here as special wires, as in the guides session; the nets to route
+# keep ROUTED, and those that the guides session freed lose their wires here too.
+set to_route [dict create]
+foreach net_name [read_list $routed_file] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "eco_route: net $net_name to route is missing"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set to_route $net_name 1
+}
+set near_nets [dict create]
+set held_nets [dict create]
+foreach net_name [read_list build/flow/${name}_near_nets.txt] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $to_route $net_name]} {
+        error "eco_route: held net $net_name near the guides is missing, unrouted or to route"
+    }
+    dict set near_nets $net_name 1
+    dict set held_nets $net_name [$net getSigType]
+}
+set patches [read_patches build/flow/${name}_fixed.def $near_nets]
+set shapes 0
+foreach net [$block getNets] {
+    set net_name [$net getName]
+    if {[$net isSpecial] || [dict exists $to_route $net_name] || [dict exists $near_nets $net_name]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        incr shapes [hold_special $net $patches]
+        dict set held_nets $net_name [$net getSigType]
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "eco_route: net $net_name has no wires and is not in the list"
+    }
+}
+foreach net_name [dict keys $to_route] {
+    dict unset patches $net_name
+}
+check_patches $patches
+stamp "[dict size $held_nets] nets held, [dict size $near_nets] of them with FIXED wiring near the\
+    guides, the rest as special wires ($shapes shapes); [dict size $to_route] to route"
+# keep-out boxes serve only where the held wires are special: the router checks every rule
+# against FIXED wiring
+if {[dict size $near_nets] == 0} {
+    keep_out
+}
+read_guides build/flow/${name}.guide
 # a marker that the router cannot clear with its neighbours held stays through every
 # later pass, so the route ends after 12 passes and the next attempt frees them
 detailed_route -output_drc build/flow/${name}_route_drc.rpt -droute_end_iter 12 -verbose 1
@@ -304,26 +427,26 @@ if {$markers > 0} {
         if {[llength $boxes] != $markers} {
             error "eco_route: [llength $boxes] marker boxes read for $markers markers"
         }
-        foreach net_name [dict keys $held_nets] {
+        # the held wires near the routes are the FIXED ones
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        dict for {net_name -} $near_nets {
             if {[dict get $held_nets $net_name] eq "CLOCK"} {
                 continue
             }
             set near 0
-            foreach special_wire [[$block findNet $net_name] getSWires] {
-                foreach box [$special_wire getWires] {
+            set iterator [odb::dbWirePathItr]
+            $iterator begin [[$block findNet $net_name] getWire]
+            while {!$near && [$iterator getNextPath $path]} {
+                while {!$near && [$iterator getNextShape $path_shape]} {
+                    set shape [odb::dbWirePathShape_shape_get $path_shape]
                     foreach marker $boxes {
                         lassign $marker x1 y1 x2 y2
-                        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                        if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
                             set near 1
                             break
                         }
                     }
-                    if {$near} {
-                        break
-                    }
-                }
-                if {$near} {
-                    break
                 }
             }
             if {$near} {

@@ -9,14 +9,18 @@
 #
 # 1. held nets over the new cells' pins are freed before the first attempt
 #    (scripts/def_shorts.py on the def before the route).
-# 2. the first attempt routes the changed nets and the freed ones in a scratch session
-#    with every other wire held (flow/eco_route.tcl), and scripts/def_splice.py puts
-#    their wiring into the stage's def. a route that ends with markers frees the held
-#    signal nets that they name and runs again.
+# 2. the first attempt routes the changed nets and the freed ones with every other wire
+#    held (flow/eco_route.tcl: a global route with the held nets special, then a
+#    detailed route with their wiring FIXED, scripts/def_fixed.py), and
+#    scripts/def_splice.py puts their wiring into the stage's def. a route that ends
+#    with markers frees the held signal nets that they name and runs again; one that
+#    stops on a pin without access point (DRT-1231) frees the nets of the cells around
+#    that pin and runs again.
 # 3. the spliced def is checked for shorts (scripts/def_shorts.py) and by the router's
 #    checker against the start def (flow/eco_route.tcl step check,
-#    scripts/drc_markers.py): the scratch router checks shorts against held wires but
-#    not corner spacing, end-of-line or metal spacing (run 82: 218 corner spacings).
+#    scripts/drc_markers.py). with the held wires special in the detailed route, as up
+#    to commit 31be8d8, the router checked shorts only against them (run 82: 218 corner
+#    spacings in the spliced def); the check stays, to show that FIXED wiring closes it.
 # 4. each later attempt starts from the spliced def and routes again only the nets that
 #    the shorts and the new markers name, with keep-out boxes where a routed net met a
 #    held wire, so that the nets routed cleanly keep their wires.
@@ -28,7 +32,7 @@ name=10_func_r$round
 base=build/flow/$name
 lefs=($CELL_LEFS)
 
-touch ${base}_free_nets.txt
+touch ${base}_free_nets.txt ${base}_clear_pins.txt
 : > ${base}_none.txt
 cp ${base}_route_nets.txt ${base}_rerouted.txt
 
@@ -50,14 +54,34 @@ for attempt in $ATTEMPTS; do
         input=${base}_prev.def nets=${base}_none.txt free=${base}_redo.txt
     fi
     echo "eco_route_loop: round $round, attempt $attempt from $input, $(sort -u $free | grep -c .) nets freed"
-    ECO_ROUTE_STEP=route ECO_ROUTE_NAME=$name ECO_ROUTE_INPUT=$input ECO_ROUTE_NETS=$nets ECO_ROUTE_FREE=$free \
-        $RUN_OPENROAD flow/eco_route.tcl 2>&1 | tee ${base}_route_$attempt.log
+    export ECO_ROUTE_NAME=$name ECO_ROUTE_INPUT=$input ECO_ROUTE_NETS=$nets ECO_ROUTE_FREE=$free
+    ECO_ROUTE_STEP=guides $RUN_OPENROAD flow/eco_route.tcl 2>&1 | tee ${base}_guides_$attempt.log
+    test ${PIPESTATUS[0]} -eq 0 || exit 1
+    if [ $mode = first ]; then
+        # the first attempts hold every other wire as special wires
+        cp $input ${base}_fixed.def
+        : > ${base}_near_nets.txt
+    else
+        # later attempts route what the check named with the held wiring within 0.228 um
+        # of a guide FIXED, so that the router checks every rule against it
+        $PYTHON scripts/def_fixed.py $input ${base}_fixed.def ${base}_near_nets.txt ${base}.guide 228 \
+            ${base}_routed_nets.txt || exit 1
+    fi
+    ECO_ROUTE_STEP=route $RUN_OPENROAD flow/eco_route.tcl 2>&1 | tee ${base}_route_$attempt.log
     if [ ${PIPESTATUS[0]} -ne 0 ]; then
+        # a pin without access point: the next attempt frees the nets around it
+        pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' ${base}_route_$attempt.log)
+        if [ -n "$pin" ]; then
+            if grep -qxF "$pin" ${base}_clear_pins.txt; then exit 1; fi
+            echo "$pin" >> ${base}_clear_pins.txt
+            continue
+        fi
         grep -q '^eco_route: [0-9]* held nets freed' ${base}_route_$attempt.log || exit 1
         continue
     fi
-    sort -u $free >> ${base}_rerouted.txt
-    $PYTHON scripts/def_splice.py $input ${base}_routed.def $nets $out.def $free || exit 1
+    cat ${base}_routed_nets.txt >> ${base}_rerouted.txt
+    grep -vxF -f $nets ${base}_routed_nets.txt > ${base}_splice_freed.txt
+    $PYTHON scripts/def_splice.py $input ${base}_routed.def $nets $out.def ${base}_splice_freed.txt || exit 1
 
     # shorts against held wires
     : > ${base}_redo.txt
