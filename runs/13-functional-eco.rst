@@ -213,6 +213,19 @@ Run 88 gave ABC the check's remaining miter (``abc.rest.aig`` in its folder) wit
 
 ``scripts/anf_equiv.py`` (``make anf-equiv``, in ``make signoff-checks``) decides them exactly: it writes each register's data-input function in both netlists as a polynomial over GF(2) of the cut variables (register states, macro outputs, input ports), a canonical form, and compares the polynomials. Run 89, on run 80's database against the patched synthesis: ``PASS anf-equiv: 128 registers, 128 equal, 0 differ, 0 undecided; 512 cut variables, largest next state 73 monomials``, the 115 undecided ones among them (also run on that list alone, with the same result, in 3 min 16 s). ``anf-equiv-fault`` moves one input of the cell that drives ``staged_term[0]`` to its other input's net in a copy of the dump, and fails: ``FAIL anf-equiv: 128 registers, 127 equal, 1 differ``. ``signoff/pending`` holds the item ``obb_func:equiv:registers`` with a reason that starts with 'tool:', and this check stands in for it. It covers only these registers; every other register, output, clock, reset and macro input passed ``equiv`` in run 81.
 
+FIXED wiring near the routes (runs 90 to 94)
+--------------------------------------------
+
+OpenROAD's detailed router (26Q2, as installed) marks a net whose wiring in the database is of type FIXED as fixed when it reads the design, which was read from its code, not from its documentation: it does not rip such a net up, but loads its wires as an ordinary net's, so that every rule is checked against them. Held wires made FIXED thus give what special wires did not. The trials, by hand on run 85's data in its build folder, with the stage's guides written by a session that holds every other net special (``write_guides``; 47 s for 1,077 nets) and read by the routing session (``read_guides``), 8 threads:
+
+- Run 90: every held net FIXED (66,105 nets), the 1,077 nets of run 85's first attempt to route. The first pass took 21 minutes at 37 GB and stopped at nine tenths on ``[ERROR DRT-1231] Pin u_front.packed_data\[85\]$_DFF_P_/SE does not have access point``, the pin of runs 69 and 70, whose net (``net2721``) had been held special in every attempt since.
+- Run 91: the same with the nets of every cell within 2 um of that cell freed as well (125 more, 1,202 to route). The first pass ended with 6,715 markers after 21 minutes (38.7 GB peak); the second pass was as slow (four tenths in 8.7 minutes) and the run was stopped: the router loads each FIXED net into every worker that it crosses, in every pass.
+- Run 92: only the routing lines within two global-route cells of a guide FIXED (23,296 nets, 400,445 lines), the held nets' other lines left out, the remaining nets special. First pass 15 minutes, 6,732 markers, second pass as slow; stopped.
+- Run 93: the 68 nets of run 85's last 49 new markers (``10_func_r1_redo.txt``) routed again from run 85's last spliced DEF, with only the lines within 0.228 um of their guides FIXED. After its second pass the router stopped: ``[ERROR DRT-0206] checkConnectivity error`` on the held net ``net3254`` (``10 pin not visited``), since it checks every net's connectivity, FIXED ones too, and the lines left out had joined its pins.
+- Run 94: the same 68 nets with the whole wiring FIXED of every held net that has a line within 0.228 um of their guides (7,999 nets, 270,827 lines; the other 59,115 held nets special). The route ended with no marker after 8 passes (992, 138, 100, 35, 26, 19, 19, 0) in 43.5 minutes, peak 26.4 GB; the first two passes took 9.5 minutes each and the others about 2 to 7. None of the 7,999 FIXED nets' entries in the routed DEF differs from the input's. Spliced into run 85's DEF, the shorts check passed (``PASS def-shorts: no box of 3827 listed nets touches another net``), and the router's checker, with a grid of 3 um over the die, found 52 markers on both the spliced DEF and release 1.2's, of which 2 are new: corner spacings on M4, each between a routed net and a FIXED held net, against 49 new before the attempt.
+
+Commit 6e1aa3a puts this into the stage (``scripts/def_fixed.py``, ``flow/eco_route.tcl``, ``flow/eco_route_loop.sh``). A round's first attempts still hold every other wire special, since with 1,000 to 1,200 nets to route a FIXED route took 15 to 21 minutes a pass in its first two passes (runs 91 and 92) and a special one about 3 (run 85), and they free the held nets that the router's markers name as before; once the spliced DEF has no router marker and no short, the checker's new markers name the nets to route again, and every later attempt routes them with the wiring near their guides FIXED (keep-out boxes are then not used). A route that stops on DRT-1231 frees the nets of the cells within 2 um of the pin's cell and runs again.
+
 Not done, and what follows
 --------------------------
 

@@ -99,6 +99,11 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 87    none      checks        none        none       none      none      fail   none        none      75          13-functional-eco
 88    none      equivalence   none        none       none      none      none   none        none      76          13-functional-eco
 89    e73f2e0   equivalence   none        none       none      none      none   none        none      77          13-functional-eco
+90    none      detail route  none        none       none      0         stop   none        none      78          13-functional-eco
+91    none      detail route  none        none       none      0         stop   none        none      79          13-functional-eco
+92    none      detail route  none        none       none      0         stop   none        none      80          13-functional-eco
+93    none      detail route  none        none       none      0         stop   none        none      81          13-functional-eco
+94    none      detail route  none        none       none      0         0      none        none      82          13-functional-eco
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
 
 Notes
@@ -257,3 +262,13 @@ Notes
 76. Run 88 is three ABC runs by hand on the miter that run 81's ``equiv`` check left (``&fraig -x -C 2000000``, ``iprove``, ``&sat -C 20000000``), each stopped by a 40-minute time-out without a result. No figures.
 
 77. Run 89 is ``scripts/anf_equiv.py`` of commit e73f2e0 on run 80's database dump against the patched synthesis: ``PASS anf-equiv: 128 registers, 128 equal, 0 differ, 0 undecided; 512 cut variables, largest next state 73 monomials``; with one input of the cell that drives ``staged_term[0]`` moved, ``FAIL anf-equiv: 128 registers, 127 equal, 1 differ``.
+
+78. Run 90 is a route trial by hand on run 85's first round (1,077 nets to route) with every held net's wiring FIXED (66,105 nets) and guides from a session with the held nets special, 8 threads, from 02:39 UTC: its first pass stopped at nine tenths after 21 minutes, at 38.6 GB, on DRT-1231 at ``u_front.packed_data[85]$_DFF_P_/SE``.
+
+79. Run 91 is run 90 again with the nets of the cells within 2 um of that pin's cell freed (1,202 nets to route), from 03:16 UTC: 6,715 markers after a first pass of 21 minutes, peak 38.7 GB; stopped in its second pass, which was as slow.
+
+80. Run 92 is run 91 with only the held wiring within two global-route cells of a guide FIXED and the held nets' other lines left out (23,296 nets, 400,445 lines), from 03:54 UTC: 6,732 markers after a first pass of 15 minutes, peak about 30 GB; stopped in its second pass, which was as slow.
+
+81. Run 93 routes the 68 nets of run 85's last 49 new checker markers again from run 85's last spliced DEF, with the held lines within 0.228 um of their guides FIXED and the held nets' other lines left out, from 04:20 UTC: it stopped after its second pass on DRT-0206 (``net3254``, a held net whose pins the lines left out had joined), 15 minutes, 19.1 GB.
+
+82. Run 94 is run 93 with the whole wiring FIXED of the 7,999 held nets with a line within 0.228 um of a guide, the other held nets special, from 04:42 UTC: 0 router markers after 8 passes in 43.5 minutes, peak 26.4 GB, no FIXED net changed; spliced into run 85's DEF, the shorts check passed and the router's checker (3 um grid, whole die) found 2 new markers (corner spacings on M4 between a routed and a FIXED net), against 49 before. The DRC column gives the router's markers.
