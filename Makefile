@@ -504,7 +504,7 @@ $(FLOW)/func.hash: $(FLOW)/9_ports.odb $(ECO)/1_synth.v
 # extracts; the second round repairs on the first round's extraction. the patch is
 # checked on the first round's functional database and on the final one.
 define eco_round
-	rm -f $(addprefix $(FLOW)/10_func_r$(1),_func.odb _nets.tcl _keepout.txt _placed.def _route_nets.txt \
+	rm -f $(addprefix $(FLOW)/10_func_r$(1),_func.odb _nets.tcl _keepout.txt _keepout_stage.txt _placed.def _route_nets.txt \
 		_routed.def _free_nets.txt _short_nets.txt _none.txt _prev.def _redo.txt _rerouted.txt _fixed.def \
 		_routed_nets.txt _clear_pins.txt _splice_freed.txt _near_nets.txt .guide) \
 		$(addprefix $(FLOW)/10_func_r$(1)_,route_*.log guides_*.log shorts_*.txt check_*.rpt check_*.log markers_*.txt)

@@ -156,9 +156,15 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # keep-out boxes that the stage names, as obstructions of this session only
-proc keep_out {} {
+# the shift session writes the stage's own boxes (the M6 strips beside the read-data
+# clock leaf); the checks of later attempts append boxes around their markers
+# (scripts/drc_markers.py). the first session of a round keeps a copy of the stage's own.
+proc keep_out {{file keepout}} {
     global name block tech
-    foreach line [read_list build/flow/${name}_keepout.txt] {
+    if {![file exists build/flow/${name}_keepout_stage.txt]} {
+        file copy build/flow/${name}_keepout.txt build/flow/${name}_keepout_stage.txt
+    }
+    foreach line [read_list build/flow/${name}_${file}.txt] {
         lassign $line layer x1 y1 x2 y2
         odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
         stamp "keep-out on $layer from ($x1, $y1) to ($x2, $y2)"
@@ -384,10 +390,12 @@ foreach net_name [dict keys $to_route] {
 check_patches $patches
 stamp "[dict size $held_nets] nets held, [dict size $near_nets] of them with FIXED wiring near the\
     guides, the rest as special wires ($shapes shapes); [dict size $to_route] to route"
-# keep-out boxes serve only where the held wires are special: the router checks every rule
-# against FIXED wiring
+# the boxes around markers serve only where the held wires are special: the router checks
+# every rule against FIXED wiring. the stage's own boxes stay.
 if {[dict size $near_nets] == 0} {
     keep_out
+} else {
+    keep_out keepout_stage
 }
 read_guides build/flow/${name}.guide
 # a marker that the router cannot clear with its neighbours held stays through every
