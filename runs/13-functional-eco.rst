@@ -226,11 +226,25 @@ OpenROAD's detailed router (26Q2, as installed) marks a net whose wiring in the 
 
 Commit 6e1aa3a puts this into the stage (``scripts/def_fixed.py``, ``flow/eco_route.tcl``, ``flow/eco_route_loop.sh``). A round's first attempts still hold every other wire special, since with 1,000 to 1,200 nets to route a FIXED route took 15 to 21 minutes a pass in its first two passes (runs 91 and 92) and a special one about 3 (run 85), and they free the held nets that the router's markers name as before; once the spliced DEF has no router marker and no short, the checker's new markers name the nets to route again, and every later attempt routes them with the wiring near their guides FIXED (keep-out boxes are then not used). A route that stops on DRT-1231 frees the nets of the cells within 2 um of the pin's cell and runs again.
 
+Run 95 is ``make eco-func THREADS=12`` at commit 6e1aa3a in a separate build folder, with ``flow/eco_route.tcl`` of commit 4d92376 copied in before its first FIXED route (commit 6e1aa3a had left out the stage's own M6 keep-out strips in FIXED routes too). Round 1:
+
+=======  ==============  =======================  ===============  ===========================================
+Attempt  Nets routed     Router markers, minutes  Checker's new    Next attempt
+=======  ==============  =======================  ===============  ===========================================
+1        1,034 special   47, 31 min               none             43 held nets freed
+2        1,077 special   0, 18 min                223              194 nets, FIXED wiring near their guides
+3        194, FIXED      stopped, 12 min          none             DRT-1231: 125 nets around the pin freed
+4        319, FIXED      0, 27 min                3                3 nets
+5        3, FIXED        0, 16 min                0                round 1 done
+=======  ==============  =======================  ===============  ===========================================
+
+So the checked loop converges once the router sees the held wires as FIXED: 223 new markers became 3 and then none, where run 85's loop with special wires and keep-out boxes went 208, 103, 57, 49. Round 2 routed in two special attempts (13 markers, then 0), its checker found 43 new markers, and its first FIXED attempt (37 nets) was still running at 08:15 UTC, when the session's time ran out; nothing of round 2 is measured, and the run wrote no database.
+
 Not done, and what follows
 --------------------------
 
-- No database of the ECO has passed sign-off. Run 81 failed on shorts and spacings against held wires and on 115 undecided registers in ``equiv``; the shorts have a remedy (commit 880dfc7, run 82), the undecided registers an own check that stands in (``make anf-equiv``, above), and the corner spacings against held wires none that ends: run 85's loop of checked attempts left 49 new markers after eight attempts (above).
-- What might close them: a router that checks spacing rules against the held wires (the scratch session's special wires are checked for shorts only), or a final route in the stage's database in which only the clock nets are held. Neither was shown to work here.
+- No database of the ECO has passed sign-off. Run 81 failed on shorts and spacings against held wires and on 115 undecided registers in ``equiv``; the shorts have a remedy (commit 880dfc7, run 82), the undecided registers an own check that stands in (``make anf-equiv``, above), and the corner spacings against held wires a remedy since commit 6e1aa3a (FIXED wiring near the routes), shown on round 1 of run 95 only; run 85's loop with special wires had left 49 new markers after eight attempts (above).
+- Remedy since commit 6e1aa3a: later route attempts hold the wiring near the routes as FIXED (above, runs 90 to 95). Round 1 of run 95 closed with no new checker marker; a whole ``make eco-func`` with both rounds, and its sign-off, are still to run.
 - ``views/`` holds release 1.2's views. ``make faults`` (run 84, on run 80's database) passed all 12 fault cases, with ``route-diff-fault``, ``check-release-db-fault`` and ``def-shorts-fault`` (one M2 segment of a net copied into the next net of the port ECO's DEF) among them.
 - A clean ``make signoff`` would take about 6 h 20 min on 8 threads (run 60's 3 h 33 min to the port ECO, about 1 h 42 min for the ECO stage as runs 79 and 80 measured it, 7 min of hand-off, about 45 min of sign-off as run 81 took), over the budget of 5 h 30 min. The stage's time is mostly its route attempts, each a whole detailed route of the changed nets with the die's 1.4 million held shapes; an attempt that keeps the clean nets of the one before and routes only what the markers name would shorten it.
 - ``flow/eco.tcl`` and ``flow/ports.tcl`` are not on the shared steps (above).
