@@ -238,7 +238,7 @@ Attempt  Nets routed     Router markers, minutes  Checker's new    Next attempt
 5        3, FIXED        0, 16 min                0                round 1 done
 =======  ==============  =======================  ===============  ===========================================
 
-So the checked loop converges once the router sees the held wires as FIXED: 223 new markers became 3 and then none, where run 85's loop with special wires and keep-out boxes went 208, 103, 57, 49. Round 2 routed in two special attempts (13 markers, then 0), its checker found 43 new markers, and its first FIXED attempt (37 nets) was still running at 08:15 UTC, when the session's time ran out; nothing of round 2 is measured, and the run wrote no database.
+So the checked loop converges once the router sees the held wires as FIXED: 223 new markers became 3 and then none, where run 85's loop with special wires and keep-out boxes went 208, 103, 57, 49. Round 2 routed in two special attempts (13 markers, then 0), its checker found 43 new markers, and its first FIXED attempt (37 nets) was still running at 08:13 UTC, when this record was written; nothing of round 2 is measured, and the run wrote no database.
 
 Not done, and what follows
 --------------------------
