@@ -435,25 +435,42 @@ if {$markers > 0} {
         if {[llength $boxes] != $markers} {
             error "eco_route: [llength $boxes] marker boxes read for $markers markers"
         }
-        # the held wires near the routes are the FIXED ones
+        # a held net's shapes are its FIXED wire's if it has one, else its special wires
+        proc overlaps {box boxes} {
+            foreach marker $boxes {
+                lassign $marker x1 y1 x2 y2
+                if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                    return 1
+                }
+            }
+            return 0
+        }
         set path [odb::dbWirePath]
         set path_shape [odb::dbWirePathShape]
-        dict for {net_name -} $near_nets {
-            if {[dict get $held_nets $net_name] eq "CLOCK"} {
+        dict for {net_name type} $held_nets {
+            if {$type eq "CLOCK"} {
                 continue
             }
+            set net [$block findNet $net_name]
             set near 0
-            set iterator [odb::dbWirePathItr]
-            $iterator begin [[$block findNet $net_name] getWire]
-            while {!$near && [$iterator getNextPath $path]} {
-                while {!$near && [$iterator getNextShape $path_shape]} {
-                    set shape [odb::dbWirePathShape_shape_get $path_shape]
-                    foreach marker $boxes {
-                        lassign $marker x1 y1 x2 y2
-                        if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+            if {[dict exists $near_nets $net_name]} {
+                set iterator [odb::dbWirePathItr]
+                $iterator begin [$net getWire]
+                while {!$near && [$iterator getNextPath $path]} {
+                    while {!$near && [$iterator getNextShape $path_shape]} {
+                        set near [overlaps [odb::dbWirePathShape_shape_get $path_shape] $boxes]
+                    }
+                }
+            } else {
+                foreach special_wire [$net getSWires] {
+                    foreach box [$special_wire getWires] {
+                        if {[overlaps $box $boxes]} {
                             set near 1
                             break
                         }
+                    }
+                    if {$near} {
+                        break
                     }
                 }
             }

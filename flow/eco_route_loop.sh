@@ -9,21 +9,20 @@
 #
 # 1. held nets over the new cells' pins are freed before the first attempt
 #    (scripts/def_shorts.py on the def before the route).
-# 2. the first attempt routes the changed nets and the freed ones with every other wire
-#    held (flow/eco_route.tcl: a global route with the held nets special, then a
-#    detailed route with their wiring FIXED, scripts/def_fixed.py), and
-#    scripts/def_splice.py puts their wiring into the stage's def. a route that ends
-#    with markers frees the held signal nets that they name and runs again; one that
-#    stops on a pin without access point (DRT-1231) frees the nets of the cells around
-#    that pin and runs again.
+# 2. the first attempts route the changed nets and the freed ones with every other wire
+#    held as special wires (flow/eco_route.tcl: a global route, then a detailed route),
+#    and scripts/def_splice.py puts their wiring into the stage's def. a route that ends
+#    with markers frees the held signal nets that they name and runs again.
 # 3. the spliced def is checked for shorts (scripts/def_shorts.py) and by the router's
 #    checker against the start def (flow/eco_route.tcl step check,
-#    scripts/drc_markers.py). with the held wires special in the detailed route, as up
-#    to commit 31be8d8, the router checked shorts only against them (run 82: 218 corner
-#    spacings in the spliced def); the check stays, to show that FIXED wiring closes it.
+#    scripts/drc_markers.py): the router checks shorts against special wires but not
+#    corner spacing, end-of-line or metal spacing (run 82: 218 corner spacings).
 # 4. each later attempt starts from the spliced def and routes again only the nets that
-#    the shorts and the new markers name, with keep-out boxes where a routed net met a
-#    held wire, so that the nets routed cleanly keep their wires.
+#    the shorts and the new markers name, with the held wiring near their guides FIXED
+#    (scripts/def_fixed.py), which the router checks every rule against; the boxes that
+#    scripts/drc_markers.py writes around markers then steer only the global route. a
+#    route that stops on a pin without access point (DRT-1231) frees the nets of the
+#    cells around that pin and runs again.
 set -u
 round=$1
 out=build/flow/$2

@@ -24,7 +24,7 @@ Release 1.3 is in progress and not released. It adds PAGE_WAIT_COUNT at 0x038, t
 - `make eco-func` now routes the changed nets in a scratch session in which every other wire is held as special wires, and splices them into the stage's DEF; a second round repairs both modes on the first round's extraction. On run 80's database (the stage of commit dc179ec, continued by hand with the route step's freeing near markers that commit 880dfc7 holds) no clock net was routed again but the 24 leaves that gain registers, and 115 of 64,641 unchanged signal nets were (`make route-diff` passes; the port ECO's route re-routed 252 clock nets), every own check passed (port wires, M7, SLVT share, utilization, scan shift, four-state, hand-off models, abstract, floorplan), and in the stage's own extraction hold at FF is +5.0 ps in both modes and the read-data register `apb_rdata[2]` has +51.0 ps of hold at FF and 43.5 ps of clock slew. `doc/eco_func.png` shows that database's new cells (red, the 96 registers dark red) and the 256 removed ones (blue).
 - Its sign-off (run 81, check lines in `runs/81-signoff.txt`) failed: `SIGNOFF FAIL obb_func (not signed off): 26 passed; failed: equiv, routing, drc, lvs, record`. LVS found 70 shorts, the routing check 470 markers and DRC 109 corner-to-corner spacings. Each of the routing check's markers lies between a wire that the ECO routed and one that its route held, or between a held wire and a new scan register, whose input pin is on M2: the router holds pins and held wires alike as fixed and reported none of them. `equiv` left 115 bits of the framer's `staged_term` undecided, with no register found different, and `rtl` passed against the patched RTL. Timing, power, IR drop, the frozen check and the four ECO goals passed (638 cells added, 256 removed, 0 moved, 1,406 nets routed again); hold at FF is +5.0 ps in both modes and the worst clock-pin slew at TT 48.7 ps, the two targets of the port ECO's lost margin (`runs/13-functional-eco.rst` has the figures before and after).
 - Commit 880dfc7 frees the kept nets over the new cells before the route, checks the spliced DEF for shorts after each attempt (`scripts/def_shorts.py`, which passes on release 1.2's DEF and fails on run 80's with 169 pairs), and keeps the clock tree's M2 wires free of newly placed cells. Run 82, the stage at that commit, freed 136 held nets over the new cells before its first route, and both its rounds routed with no router marker and no short in that check.
-- The router's own checker (`drt::check_drc`) then showed the cause of the remaining misses (run 87): on run 82's spliced DEF of round 2 it found 263 markers with a grid of 3 um, against 25 on release 1.2's DEF, 218 of them corner spacings, 200 of those between a net that a round routed and a held net, and on the scratch session's DEF, where the held nets are special, none. The scratch router checks shorts against held wires but not corner spacing, end-of-line or metal spacing. Commits 04ac760 and 28fdff6 check each spliced DEF with that checker against the round's start DEF (`flow/eco_route_loop.sh`, `scripts/drc_markers.py`) and route again only the nets that new markers name, with keep-out boxes where a routed net met a held wire above M2. Run 85 (`make eco-func` at that stage) did not converge: round 1's new markers fell from 208 to 49 in eight attempts, since each attempt's routed nets make new corner spacings against held wires at about half a marker a net, and make stopped there. The corner-spacing misses against held wires remain without a remedy that ends.
+- The router's own checker (`drt::check_drc`) then showed the cause of the remaining misses (run 87): on run 82's spliced DEF of round 2 it found 263 markers with a grid of 3 um, against 25 on release 1.2's DEF, 218 of them corner spacings, 200 of those between a net that a round routed and a held net, and on the scratch session's DEF, where the held nets are special, none. The scratch router checks shorts against held wires but not corner spacing, end-of-line or metal spacing. Commits 04ac760 and 28fdff6 check each spliced DEF with that checker against the round's start DEF (`flow/eco_route_loop.sh`, `scripts/drc_markers.py`) and route again only the nets that new markers name, with keep-out boxes where a routed net met a held wire above M2. Run 85 (`make eco-func` at that stage) did not converge: round 1's new markers fell from 208 to 49 in eight attempts, since each attempt's routed nets make new corner spacings against held wires at about half a marker a net, and make stopped there. The corner-spacing misses against held wires had no remedy that ends until commit 6e1aa3a (next item).
 - The scratch router checks only shorts against special wires. Since commit 6e1aa3a, once a round's spliced DEF routes cleanly, the nets that the router's checker names are routed again with the held wiring near their guides marked FIXED (`scripts/def_fixed.py`): the router does not rip FIXED wiring up but checks every rule against it. In run 95 (`make eco-func THREADS=12`, stopped with the session) round 1 closed: 223 new checker markers, then 3, then none, where run 85's loop had gone 208, 103, 57, 49. Round 2 was still routing; there is no new database yet.
 - Sign-off's `equiv` cannot decide 115 bits of the framer's `staged_term` (run 81), the CRC data term: ABC maps the whole flat design at once, so the patched synthesis groups those XOR trees otherwise than release 1.2's synthesis, from which the layout's come (all 128 cones differ in structure), and ABC with 40 and 400 times the check's conflict limit did not end in 40 minutes (run 88). `make anf-equiv` (`scripts/anf_equiv.py`) decides them exactly by their algebraic normal form over GF(2): 128 of 128 equal on run 80's database (run 89), and its fault case fails. `signoff/pending` lists `obb_func:equiv:registers` with a reason starting with 'tool:', and this check stands in for it. Tried again with signoff 1.6d (run 96): the same 115 registers undecided, shown as open under the pending row.
 - `make faults` passed all 12 fault cases on run 80's database (run 84), `route-diff-fault`, `check-release-db-fault` and `def-shorts-fault` among them. `anf-equiv-fault`, added since, was run by its commands (run 89), not by `make faults`.
