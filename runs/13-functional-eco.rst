@@ -238,7 +238,7 @@ Attempt  Nets routed     Router markers, minutes  Checker's new    Next attempt
 5        128, FIXED      0, 16 min                0                round 1 done
 =======  ==============  =======================  ===============  ===========================================
 
-So the checked loop converges once the router sees the held wires as FIXED: 223 new markers became 3 and then none, where run 85's loop with special wires and keep-out boxes went 208, 103, 57, 49. Attempt 5 routed the 3 nets of the check and, again, the 125 freed around the DRT-1231 pin, since the round keeps its list of such pins. Round 2 routed in two special attempts (13 markers, then 0), its checker found 43 new markers, its first FIXED attempt (37 nets) ended with 1 router marker, and its next (38 nets) was running at 08:35 UTC, when this record was written; nothing of round 2 is measured, and the run wrote no database. ``runs/95-route.txt`` holds the run's attempt, check and marker lines.
+So the checked loop converges once the router sees the held wires as FIXED: 223 new markers became 3 and then none, where run 85's loop with special wires and keep-out boxes went 208, 103, 57, 49. Attempt 5 routed the 3 nets of the check and, again, the 125 freed around the DRT-1231 pin, since the round keeps its list of such pins. Round 2 routed in two special attempts (13 markers, then 0), its checker found 43 new markers, its first FIXED attempt (37 nets) ended with 1 router marker, and its next (38 nets) was running at 08:32 UTC, when this record was written; nothing of round 2 is measured, and the run wrote no database. ``runs/95-route.txt`` holds the run's attempt, check and marker lines.
 
 Not done, and what follows
 --------------------------

@@ -275,7 +275,7 @@ Notes
 
 82. Run 94 is run 93 with the whole wiring FIXED of the 7,999 held nets with a line within 0.228 um of a guide, the other held nets special, from 04:42 UTC: 0 router markers after 8 passes in 43.5 minutes, peak 26.4 GB, no FIXED net changed; spliced into run 85's DEF, the shorts check passed and the router's checker (3 um grid, whole die) found 2 new markers (corner spacings on M4 between a routed and a FIXED net), against 49 before. The DRC column gives the router's markers.
 
-83. Run 95 is ``make eco-func THREADS=12`` at commit 6e1aa3a in a separate build folder with copies of the stage's inputs, from 05:37 UTC, with ``flow/eco_route.tcl`` of commit 4d92376 copied into its tree at 06:18, before its first route with FIXED wiring, and the round's copy of the stage's keep-out boxes made by hand at the same time (``10_func_r1_keepout_stage.txt``, the two M6 strips). Round 1: attempts 1 and 2 with every other wire special (47 router markers, 43 held nets freed, then 0; 31 and 18 min); the checker then found 223 new markers (194 nets to route again); attempt 3, the first with FIXED wiring, stopped on DRT-1231 at ``u_front.packed_data[85]$_DFF_P_/SE`` after 12 minutes; attempt 4 (319 nets, the 125 around that pin freed too; 17,604 held nets FIXED) ended with 0 router markers in 27 min and 3 new checker markers; attempt 5 (the 3 nets and again the 125 around the pin) with 0 router markers and no new checker marker, which closed round 1 at 07:43. Round 2's first two attempts ended with 13 and then 0 router markers, its check found 43 new markers, its first FIXED attempt (37 nets) ended with 1 router marker, and its next (38 nets) was running when this was written, at 08:35; the run was stopped with the session, so it wrote no database.
+83. Run 95 is ``make eco-func THREADS=12`` at commit 6e1aa3a in a separate build folder with copies of the stage's inputs, from 05:37 UTC, with ``flow/eco_route.tcl`` of commit 4d92376 copied into its tree at 06:18, before its first route with FIXED wiring, and the round's copy of the stage's keep-out boxes made by hand at the same time (``10_func_r1_keepout_stage.txt``, the two M6 strips). Round 1: attempts 1 and 2 with every other wire special (47 router markers, 43 held nets freed, then 0; 31 and 18 min); the checker then found 223 new markers (194 nets to route again); attempt 3, the first with FIXED wiring, stopped on DRT-1231 at ``u_front.packed_data[85]$_DFF_P_/SE`` after 12 minutes; attempt 4 (319 nets, the 125 around that pin freed too; 17,604 held nets FIXED) ended with 0 router markers in 27 min and 3 new checker markers; attempt 5 (the 3 nets and again the 125 around the pin) with 0 router markers and no new checker marker, which closed round 1 at 07:43. Round 2's first two attempts ended with 13 and then 0 router markers, its check found 43 new markers, its first FIXED attempt (37 nets) ended with 1 router marker, and its next (38 nets) was running when this was written, at 08:32; the run was stopped with the session, so it wrote no database.
 
 84. Run 96 is ``signoff run signoff/obb_func.toml --only equiv -j 2`` (signoff 1.6d) on run 80's database at commit db4a1ec, from 05:41 UTC, trying the pending item again: ``OPEN equiv 5 of 6 items passed``, the same 115 ``staged_term`` registers undecided, listed as open under the pending row's 'tool:' reason; ``SIGNOFF PARTIAL``.
 
