@@ -190,7 +190,7 @@ Within the block each reset pin is bounded at 1 ns to its first synchronizer sta
 Test
 ----
 
-``test_mode`` is held high for the whole scan test. It selects ``clk`` for the APB domain through ``u_pclk_mux`` and opens every clock gate, so the whole block shifts and captures on ``clk``. ``scan_en`` high shifts and low captures. Shift and capture are timed at 100 MHz, with 2 ns on every port against the reference pin of the shift SDC. A load or unload takes 844 shift cycles, the longest chain. In operation ``test_mode`` and ``scan_en`` are held low.
+``test_mode`` is held high for the whole scan test. It selects ``clk`` for the APB domain through ``u_pclk_mux`` and opens the 56 clock gates of the RTL. The 76 gates that synthesis infers are opened by ``scan_en``, so in capture they follow their functional enable. Every flip-flop shifts and captures on ``clk``. ``scan_en`` high shifts and low captures. Shift and capture are timed at 100 MHz, with 2 ns on every port against the reference pin of the shift SDC. A load or unload takes 844 shift cycles, the longest chain. In operation ``test_mode`` and ``scan_en`` are held low.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` (``build/flow/scan_chains.txt``, placement of run 39). The ASAP7 scan flip-flop has an inverting output, so a chain of odd length delivers its pattern inverted.
 

@@ -109,6 +109,7 @@ The port follows the AXI4-Stream handshake, with the controller's request sideba
 
 =============  ===================================  ==================  ============================  ====================
 Request        ``dma_addr``                         ``dma_len``         Beats                         ``dma_tkeep``
+               (64-bit sum, modulo 2^64)
 =============  ===================================  ==================  ============================  ====================
 Data write     DATA_BASE + 4096 x (slot mod N)      64 x beat count     The page's beats, in order    all ones
 Descriptor     DESC_BASE + 32 x (slot mod N)        32                  One                           0x0000_0000_FFFF_FFFF
@@ -139,7 +140,7 @@ A page is freed for reuse when the completions of both of its requests have arri
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Within an orbit block, with the DMA port always ready, all lanes valid and every completion returned within 250 cycles of its page's last data beat at the port, the port carries at least 64 data beats in every 66 cycles. A page's completion that appears on the port in cycle t makes the page available for allocation by cycle t + 3. Allocation is single-cycle: the write that fills a page and the first write to the next page take consecutive cycles whenever a page is free. PAGE_WAIT_COUNT counts the cycles in which no page was free when one was needed (see Registers).
+Within an orbit block, with the DMA port always ready, all lanes valid and every completion returned within 250 cycles of its page's last data beat at the port, the port carries at least 64 data beats in every window of 66 consecutive cycles. A page's completion that appears on the port in cycle t makes the page available for allocation by cycle t + 3. Allocation is single-cycle: the write that fills a page and the first write to the next page take consecutive cycles whenever a page is free. PAGE_WAIT_COUNT counts the cycles in which no page was free when one was needed (see Registers).
 
 Ring and credit
 ---------------
@@ -154,14 +155,14 @@ Producer index         ``PROD_IDX``: the oldest committed slot whose descriptor 
 Consumer index         ``CONS_IDX``: written by the host after it has consumed slots
 =====================  ===========================================================================
 
-A page is committed only while slots taken minus the consumer index, modulo 8192, is less than N. The ring is therefore never overrun, even with earlier descriptors still in the controller. A consumer index that runs ahead of the slots taken makes the difference 4096 or more and withholds all credit. The producer index only advances, and a slot below it has a completed descriptor. The host may read a slot's descriptor and data once ``PROD_IDX`` has passed it, and must not advance ``CONS_IDX`` past ``PROD_IDX``.
+A page is committed only while slots taken minus the consumer index, modulo 8192, is less than N. The ring is therefore never overrun, even with earlier descriptors still in the controller. A consumer index that runs ahead of the slots taken makes the difference 4096 or more and withholds all credit. The producer index only advances, and a slot below it has a completed descriptor. The host may read a slot's descriptor and data once ``PROD_IDX`` has passed it, and must not advance ``CONS_IDX`` past ``PROD_IDX``. Software places the data buffers and the descriptor ring apart. At the reset values of the bases they overlap.
 
 The consumer index reaches the core through the clock crossing some 30 ns after the write completes on APB. A commit decided in the same cycle as a new consumer index arrives uses the old one, which can only withhold credit.
 
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Every transfer has one wait state: ``apb_ready`` is first high in the second cycle of the access phase, and a write takes effect in the cycle in which ``apb_ready`` is high. A transfer cut by a reset is held and completes once the reset has ended. Byte strobes apply to writes of read-write fields. An access to an address not listed, a write to a read-only register, and a write of an illegal ``RING_LOG2`` complete with ``apb_slverr`` high and change nothing. A write to STATUS is legal. The legality of a RING write depends on bits 3:0 alone. Reads of unlisted addresses return zero. Unused bits read as zero.
+All registers are 32 bits wide at word addresses. Every transfer has one wait state: ``apb_ready`` is first high in the second cycle of the access phase, and a write takes effect in the cycle in which ``apb_ready`` is high. A transfer cut by a reset is held and completes once the reset has ended. Byte strobes apply to every field that a write changes, so FLUSH and the RESET_SEEN clear act only with ``apb_strb[0]`` high. An access to an address not listed, a write to a read-only register, and a write of an illegal ``RING_LOG2`` complete with ``apb_slverr`` high and change nothing. A write to STATUS is legal. The legality of a RING write with ``apb_strb[0]`` high depends on bits 3:0 alone. Reads of unlisted addresses return zero. Unused bits read as zero.
 
 =======  ===============  ======  =============  ==========================================================
 Offset   Name             Access  Reset          Fields
@@ -188,27 +189,27 @@ ID holds the block code 0x0B0B in bits 31:16 and the version of the register map
 STATUS fields:
 
 * IDLE is high when the core holds no open block, no page and no request, and no abort is in progress.
-* ABORT is high from an APB reset until the core has finished its abort (see Resets).
-* RESET_SEEN is set by every core reset, including the one that ends an abort, and cleared by writing 1. A set in the same cycle as the clear wins. It is high after power-up with both resets.
+* ABORT is high from the first snapshot after an APB reset until the core has finished its abort (see Resets).
+* RESET_SEEN is set by either reset pin, by the first snapshot after a reset and by the core reset that ends an abort, so software clears it once IDLE has read 1. Writing 1 clears it, and a set in the same cycle as the clear wins.
 * CTRL_PENDING is high from a write to CTRL until the core has acknowledged the word that carries it.
 
 PAGE_WAIT_COUNT counts the core cycles in which the framer offers a beat to the page writer and the page writer does not take it, which are the cycles with ``blk_valid`` high and ``blk_ready`` low on the block stream (chapter Specification, section Internal streams). The page writer lowers ``blk_ready`` only while it holds a beat that needs a page and no page is free. The count saturates at 0xFFFF_FFFF and never wraps.
 
-The page writer can take a beat in every cycle, while the DMA port needs 65 cycles for a full page, its 64 data beats and the descriptor beat. At full input rate, when the framer offers a beat in every cycle, the page store is full after about six pages, and from then on the page writer waits whenever no page has been freed yet. Over a stretch of many pages within an orbit block the count then rises by the number of cycles in which the DMA port carries no data beat. Under the conditions of Throughput and latency that is the descriptor beat alone, so the count rises by one cycle for each page written, and the same cycle limits the port to 64 data beats in 65 cycles. Every further cycle in which the port carries no data beat adds about one to the count. Such cycles come from completions later than 250 cycles, which leave the port without a full page to send, from ``dma_tready`` low, and from full pages that wait for ring credit (``CONS_IDX`` held back). Below full input rate the page writer catches up on a late page in cycles in which the framer has no beat, so the count rises by less, or not at all. A block always starts a new page, so a stream of blocks much shorter than a page can also run out of pages with timely completions.
+The page writer can take a beat in every cycle, while the DMA port needs 65 cycles for a full page, its 64 data beats and the descriptor beat. At full input rate, when the framer offers a beat in every cycle, the page store is full after about six pages when completions take about 250 cycles, and after about 64 x (PAGES - 2) pages, 256 with six pages, when they return at once. From then on the page writer waits whenever no page has been freed yet, and over a stretch of many pages within an orbit block the count rises by the number of cycles in which the DMA port carries no data beat. Under the conditions of Throughput and latency, once the store is full, that is the descriptor beat alone, so the count rises by one cycle for each page written, and the same cycle limits the port to 64 data beats in 65 cycles. Every further cycle in which the port carries no data beat adds about one to the count. Such cycles come from completions later than 250 cycles, which leave the port without a full page to send, from ``dma_tready`` low, and from full pages that wait for ring credit (``CONS_IDX`` held back). Below full input rate the page writer catches up on a late page in cycles in which the framer has no beat, so the count rises by less, or not at all. A block always starts a new page, so a stream of blocks much shorter than a page can also run out of pages with timely completions.
 
 The count is not a count of cycles with ``agg_tready`` low. The front holds some beats between the aggregator port and the page writer, so ``agg_tready`` falls some cycles after a wait begins and rises some cycles after it ends, and ``agg_tready`` is also low for the other reasons given under Aggregator port. The aggregator port shows the count through the words that the front passes on. Each accepted beat becomes its crossing word and the objects of its valid lanes, and the page writer takes eight words in every cycle in which it does not wait. Within an orbit block, while ENABLE is set and the aggregator offers a beat in every cycle, the count therefore rises over any stretch by the cycles of the stretch less one eighth of the words accepted in it. The two differ by at most one eighth of the 93 words that the front can hold, which are two beats of up to nine words in the ingress, three such beats and a 16-word accumulator in the compactor, and four beats of eight words in the framer. With seven valid lanes a beat is eight words, so the count then equals the cycles with ``agg_tready`` low to within 11 beats.
 
 Like ORBIT_COUNT, PAGE_WAIT_COUNT is cleared by every core reset, which is ``rst_n`` and, after ``presetn``, the core reset that ends the abort. An abort does not stop the count.
 
-PROD_IDX, ORBIT_COUNT, PAGE_COUNT, BAD_CPL_COUNT, PAGE_WAIT_COUNT, IDLE and ABORT are a snapshot that the core sends across the clock crossing about every 40 ns. All of them are taken in one core cycle, so they agree with each other, and a read can be up to about 60 ns old. A read never returns a producer index above the true one. IDLE and ABORT read zero after either reset until the first snapshot after it has arrived, about 40 ns after the reset ends.
+PROD_IDX, ORBIT_COUNT, PAGE_COUNT, BAD_CPL_COUNT, PAGE_WAIT_COUNT, IDLE and ABORT are a snapshot that the core sends across the clock crossing every third ``pclk`` period (30 ns). All of them are taken in one core cycle, so they agree with each other, and a read returns a snapshot taken at most 70 ns before its ``apb_ready``. A read never returns a producer index above the true one. IDLE and ABORT read zero after either reset until the first snapshot after it has arrived, at most 50 ns after the reset pin rises.
 
 Configuration reaches the core as one word that crosses the clock boundary, loaded whenever a core-bound register has been written and the previous word has been acknowledged. CTRL, RUN, RING, the bases and CONS_IDX are core-bound. The core applies each word as a whole, so a word never shows half of one write.
 
-A CTRL write takes effect in the core within 120 ns of its completion on APB (about 15 ns in practice). A write to CTRL is held pending until the word that carries it has been acknowledged by the core. While it is pending a further write to CTRL is stalled with ``apb_ready`` low, so every ENABLE clear and every FLUSH reaches the core. Writes to the other registers are not stalled, and consecutive writes to CONS_IDX can be merged into one word, of which the core sees the last.
+A CTRL write takes effect in the core within 120 ns of its completion on APB (about 15 ns in practice). A write to CTRL is held pending until the word that carries it has been acknowledged by the core. While it is pending a further write to CTRL is stalled with ``apb_ready`` low, so every ENABLE clear and every FLUSH reaches the core. A CTRL write made during an abort stays pending until the abort has ended, so a second one stalls until then. Writes to the other registers are not stalled, and consecutive writes to CONS_IDX can be merged into one word, of which the core sees the last.
 
 A write of RING with ``apb_strb[0]`` low leaves RING_LOG2 unchanged and is not an error. Any write to CTRL counts for CTRL_PENDING and the stall, even one that changes nothing.
 
-RUN is taken into a block's header when the block opens. RING and the bases are applied at each commit. Software changes RING, DATA_BASE and DESC_BASE only while STATUS.IDLE is high and ENABLE is clear.
+RUN is taken into a block's header when the block opens. RING and the bases are applied at each commit. Software changes RING, DATA_BASE and DESC_BASE only while STATUS.IDLE is high and ENABLE is clear. After clearing ENABLE, software takes IDLE only from a STATUS read that completes at least 200 ns after the clear (120 ns to reach the core and 70 ns of snapshot age).
 
 Resets
 ------
@@ -229,22 +230,23 @@ During an abort the DMA writer commits no page and starts reading no committed p
 
 The controller is reset with ``rst_n`` and returns no completion for a request from before the reset. It is not reset with ``presetn``, which is why an APB reset does not cut a request short. After an APB reset, software waits for STATUS.IDLE, programs the ring again and writes CONS_IDX equal to the slots taken, which the core has reset to zero.
 
-No port accepts a transfer while the logic behind it is in reset. ``agg_tready`` is low within 5 core cycles of either reset pin falling, and ``dma_tvalid`` within 5 core cycles of ``rst_n`` falling. An APB access that starts in the first cycle after ``presetn`` or ``rst_n`` rises is held with ``apb_ready`` low until the synchronized reset has ended in the ``pclk`` domain, at most 3 ``pclk`` cycles, and then completes normally. The first aggregator beat after ``rst_n`` rises is accepted once ENABLE has been written and has crossed to the core.
+No port accepts a transfer while the logic behind it is in reset. ``agg_tready`` is low within 6 core cycles of either reset pin falling (5 cycles from the first ``clk`` edge at which its synchronizer samples the pin low), and ``dma_tvalid`` likewise after ``rst_n`` falls. An APB access that starts in the first cycle after ``presetn`` or ``rst_n`` rises is held with ``apb_ready`` low until the synchronized reset has ended in the ``pclk`` domain, at most 3 ``pclk`` cycles, and then completes normally. The first aggregator beat after ``rst_n`` rises is accepted once ENABLE has been written and has crossed to the core.
 
 Requests that meet
 ------------------
 
 The outcome where two requests meet on one resource:
 
-======================================================  ================================================================================
-Case                                                    Outcome
-======================================================  ================================================================================
-Two completions of one page, any order or same cycle    The page is freed after the second. Completions are taken one a cycle, as the port allows.
-Completion and allocation in one cycle                  The allocation does not see the page freed in that cycle; it is free from the next.
-Completion for a tag not in flight                      Dropped, BAD_CPL_COUNT incremented, no page or tag state changes. This includes a completion before or in the cycle of its request's first beat.
-Consumer-index write during a credit check              The check uses the index that the core holds in that cycle; a late index only withholds credit.
-ENABLE clear or FLUSH against an orbit change           Whichever the core sees first closes the block. The beat of the new orbit opens the next block if ENABLE is still set. A CTRL write with ENABLE and FLUSH both set closes the block once.
-ENABLE clear or FLUSH during a crossing                 The block closes after the last accepted beat; the crossing continues in the next block.
-APB write during a crossing transfer                    The register updates at once; the word reloads after the acknowledge. CTRL writes stall while one is pending.
-Reset during any of these                               The reset's own outcome above applies; a request on the DMA port is never cut short by ``presetn``.
-======================================================  ================================================================================
+=======================================================================  ================================================================================
+Case                                                                     Outcome
+=======================================================================  ================================================================================
+Two completions of one page, any order or same cycle                     The page is freed after the second. Completions are taken one a cycle, as the port allows.
+Completion and allocation in one cycle                                   The allocation does not see the page freed in that cycle; it is free from the next.
+Completion for a tag not in flight                                       Dropped, BAD_CPL_COUNT incremented, no page or tag state changes. This includes a completion before or in the cycle of its request's first beat.
+Completion for a tag not in flight at the core reset that ends an abort  Counted in BAD_CPL_COUNT before the reset, or not at all.
+Consumer-index write during a credit check                               The check uses the index that the core holds in that cycle; a late index only withholds credit.
+ENABLE clear or FLUSH against an orbit change                            Whichever the core sees first closes the block. The beat of the new orbit opens the next block if ENABLE is still set. A CTRL write with ENABLE and FLUSH both set closes the block once.
+ENABLE clear or FLUSH during a crossing                                  The block closes after the last accepted beat; the crossing continues in the next block.
+APB write during a crossing transfer                                     The register updates at once; the word reloads after the acknowledge. CTRL writes stall while one is pending.
+Reset during any of these                                                The reset's own outcome above applies; a request on the DMA port is never cut short by ``presetn``.
+=======================================================================  ================================================================================

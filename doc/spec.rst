@@ -152,7 +152,7 @@ Allocation of the freed page into the write register       1
 Total                                                      388
 =========================================================  =======
 
-Six pages cover 6 x 66 = 396 cycles of the port, so the round trip leaves 8 cycles of margin at 64 data beats in 66 cycles. Each page added or removed moves the completion window by 66 cycles. The port itself carries a full page every 65 cycles, which gives 64/65 within an orbit block when completions return sooner. The page writer takes a beat in every cycle and is one cycle a page faster, so at full input rate it waits one cycle for each page, which PAGE_WAIT_COUNT of release 1.3 counts (chapter Interface, section Registers).
+Six pages cover 6 x 66 = 396 cycles of the port, so the round trip leaves 4 cycles of margin in every window of 66 cycles, and 8 on the average rate. Each page added or removed moves the completion window by 66 cycles. The port itself carries a full page every 65 cycles, which gives 64/65 within an orbit block when completions return sooner. The page writer takes a beat in every cycle and is one cycle a page faster, so at full input rate, once the page store is full, it waits one cycle for each page, which PAGE_WAIT_COUNT of release 1.3 counts (chapter Interface, section Registers).
 
 At the end of a block its last page is partial. The port then carries the partial page's beats and its descriptor, and the next block's first page follows at once if it has been filled. The front needs 3 cycles to close a block and open the next (pad, trailer, header), and the new block's first page is written only after its header, so the port can be idle for up to about 70 cycles after a block's last page while the next page fills. The sustained rate is therefore stated within a block.
 
@@ -303,11 +303,11 @@ M9     Vertical straps              1.88 um  5.76 um     Feed points under the b
 
 M6 stays 288 nm wide although M6 tracks are scarce. The deck wants every V5 as wide as the M6 strap above it, and the kit's LEF generates such a V5 for 288 nm only.
 
-M7 allows 32 nm spacing only between wires of the minimum width, and the monitor wires on the reserved tracks are 32 nm from the free ones. Each supply column is therefore one corridor between two reserved tracks, with VDD and VSS as single 32 nm wires on its two free tracks, never merged. The columns are 52 corridors (9.984 um) apart and centred on the core. Thirty columns take 60 of the 3,096 free tracks (1.9%), and every other free track runs unbroken from north to south. After pdngen the script stops with an error if any supply wire or via on M7 is off the free tracks or not 32 nm wide.
+M7 allows 32 nm spacing only between wires of the minimum width, and the monitor wires on the reserved tracks are 32 nm from the free ones. Each supply column is therefore one corridor between two reserved tracks, with VDD and VSS as single 32 nm wires on its two free tracks, never merged. The columns are 51 corridors (9.792 um) apart and centred on the core. Thirty columns take 60 of the 3,060 free tracks (1.96%), and every other free track runs unbroken from north to south. After pdngen the script stops with an error if any supply wire or via on M7 is off the free tracks or not 32 nm wide.
 
 Each M8 strap lies directly over the M6 strap of its own net, so V6 and V7 stack inside the columns. The deck caps M8 and M9 at 2.0 um wide and asks for 1.0 um between long straps. Two straps of 1.88 um and two spaces of 1.0 um fill the 5.76 um pitch exactly, which gives each rail the most metal on both layers. At this pitch every 20 um bump pad spans at least three M9 straps of its own net.
 
-The grid takes this share of each signal layer's routing resource, counted on the final sizing grid:
+The grid takes this share of each signal layer's routing resource. The shares of M2 to M6 were counted on the sizing grid of the earlier outline (297.216 by 185.76 um) and not again on this one. The M7 row is this outline's:
 
 =====  =====  =======================================
 Layer  Share  Taken by
@@ -317,7 +317,7 @@ M3     0.2%   Via stacks from M2 to M5
 M4     0.6%   Via stacks from M2 to M5
 M5     8.1%   Straps
 M6     15.4%  Straps
-M7     1.9%   Supply columns, 60 of 3,096 free tracks
+M7     1.96%  Supply columns, 60 of 3,060 free tracks
 =====  =====  =======================================
 
 Bumps
@@ -334,16 +334,16 @@ Drop budget
 
 The limit is 3% of 0.7 V at 1.25 times the peak workload's power, which is 21 mV. At the workload's own power this is 21 / 1.25 = 16.8 mV, or 2.4%. Macros are carried at the larger of their Liberty figure and their budget, which is 4 mW in a cycle with an access and 0.3 mW in an idle one.
 
-The grid was sized on a quick placement at an assumed load of 70 mW. The logic was estimated at about 40 mW. Two pages are accessed at once (one filling, one draining), which puts four macros at 4 mW and eight at 0.3 mW, 18.4 mW in all. The sum of 58.4 mW was rounded up to 70 mW for margin. The sizing runs used ``flow/ir.tcl`` with its load spread over the logic by cell area, and with the ohms per square and per cut that sign-off uses. They are estimates, not the sign-off run.
+The grid was sized on a quick placement of the earlier outline (297.216 by 185.76 um, 52 corridors between columns, 12 bumps a rail) at an assumed load of 70 mW. The logic was estimated at about 40 mW. Two pages are accessed at once (one filling, one draining), which puts four macros at 4 mW and eight at 0.3 mW, 18.4 mW in all. The sum of 58.4 mW was rounded up to 70 mW for margin. The sizing runs used ``flow/ir.tcl`` with its load spread over the logic by cell area, and with the ohms per square and per cut that sign-off uses. They are estimates, not the sign-off run.
 
 ===================================  ========  ========
 Grid, at 70 mW and 1.0 times         VDD (mV)  VSS (mV)
 ===================================  ========  ========
 Limit                                16.8      16.8
-Final grid, worst of accessed pages  6.6       8.2
+Chosen grid on the earlier outline   6.6       8.2
 ===================================  ========  ========
 
-The worst VDD drop occurs with pages 0 and 1 accessed and the worst VSS drop with pages 2 and 3. The sizing went in three steps, each judged on the same load.
+The worst VDD drop occurs with pages 0 and 1 accessed and the worst VSS drop with pages 2 and 3. The sizing went in three steps on the earlier outline, each judged on the same load, and was not repeated on this one.
 
 =================  =========================  ============================
 Step               Trial                      Worst drop at 1.0 times (mV)

@@ -99,7 +99,7 @@ module obb_page_wait_tb;
     end
   endtask
 
-  // the status snapshot is about 60 ns old, so the count is read 100 ns after it last moved
+  // the status snapshot is at most 70 ns old, so the count is read 100 ns after it last moved
   task expect_count(input [31:0] expected, input [8*40-1:0] what);
     begin
       #100;

@@ -9,7 +9,8 @@ module obb_xprop_tb;
   localparam real RUN_END = 800.0;
 
   // core outputs are checked from 5 core cycles into the reset, the bound that the
-  // interface gives for agg_tready and dma_tvalid. apb outputs are checked from 4 pclk
+  // interface gives for agg_tready and dma_tvalid from the first clk edge at which the
+  // synchronizer samples the pin low (here the pins are low from time zero). apb outputs are checked from 4 pclk
   // periods, which covers the two-stage synchronizer, a gate's latch cycle and one
   // reset edge.
   localparam real CORE_CHECK_START = 5.0;

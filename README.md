@@ -1,6 +1,6 @@
 # obb: orbit block builder and DMA writer
 
-`obb` takes the link aggregator's stream of bunch crossings, packs it into orbit blocks of 512-bit beats with a header, a trailer and a CRC-32, stages them in six 4 KB pages of on-chip SRAM, and writes each page with a 32-byte descriptor into a host ring through the DMA write port of a PCIe Gen5 x16 controller. It is one flat block in ASAP7 at 1.0 GHz: 50,668 synthesized cells (64,026 routed, with the clock tree and hold buffers) and twelve fakeram7_64x256 macros on a 293.76 by 183.6 um outline.
+`obb` takes the link aggregator's stream of bunch crossings, packs it into orbit blocks of 512-bit beats with a header, a trailer and a CRC-32, stages them in six 4 KB pages of on-chip SRAM, and writes each page with a 32-byte descriptor into a host ring through the DMA write port of a PCIe Gen5 x16 controller. It is one flat block in ASAP7 at 1.0 GHz: 50,668 synthesized cells (64,075 routed, with the clock tree and hold buffers) and twelve fakeram7_64x256 macros on a 293.76 by 183.6 um outline.
 
 ![layout](doc/layout.png)
 
@@ -37,7 +37,7 @@ What is not done or stays weak:
 - Release 1.3 is not made, and the functional ECO is not signed off (see above). `flow/eco.tcl` and `flow/ports.tcl` keep their own copies of the steps that `flow/eco_steps.tcl` now holds, since moving them needs both stages run again to show DEF-equal databases. The ECO stage's route attempts take 8 to 34 minutes each, however few nets they route, since the detailed router's passes cover the whole die; run 85's round 1 took 2 h 20 min in eight attempts and did not end clean (`runs/85-route.txt`).
 - Sign-off's `equiv` leaves the framer's `staged_term` undecided (see above); an own check, `make anf-equiv`, stands in for it, and covers those 128 registers only.
 - The patch is found and checked by simulation on matched registers, with the APB address enumerated because random addresses missed a changed decode (run 63's patch left `apb_slverr` wrong, which `scripts/eco_verify.py` caught), and with shared-bias chunks since run 77; only sign-off's `equiv` and `rtl` checks prove it.
-- At full input rate PAGE_WAIT_COUNT rises by about one cycle a page even with timely completions, because the DMA port carries 65 beats a page against the page writer's 64 (the same cycle makes the throughput 64/65). The bench asserts that figure rather than a count of zero.
+- At full input rate PAGE_WAIT_COUNT rises by about one cycle a page even with timely completions once the page store is full (after about six pages with completions near 250 cycles, about 256 with immediate ones), because the DMA port carries 65 beats a page against the page writer's 64 (the same cycle makes the throughput 64/65). The bench asserts that figure rather than a count of zero.
 - The port ECO (release 1.2) cost hold margin at one register: hold at FF fell from +5.0 to +0.8 ps in both modes, and its clock pin's slew rose from 39.9 to 58.0 ps at TT (limit 60), both at `apb_rdata[2]$_SDFF_PN0_`. Its clock leaf kept its routing, but its coupling capacitance rose from 6.0 to 13.0 fF at TT, 8.4 fF of it now to a wire that the ECO's own repair put on `apb_wdata[29]`, which runs 72 um on the next M6 track (sign-off's extraction, `scripts/net_coupling.py`). The data path's cells are of the slowest flavour already, and nothing is repaired after the ECO's detailed route. Shift-mode hold at SS fell from +5.6 to +3.6 ps because the ECO's route re-routed a clock trunk of the status capture registers, which added 73 Ohm ahead of their leaf buffer.
 - The port ECO's detailed route also re-routed 252 clock nets and 173 signal nets that it did not change (236 and 174 when `scripts/route_diff.py` compares shapes rather than text); the frozen check keeps the tree's cells, places and sinks, not its wires.
 - The port ECO's repairs ran on placement estimates for the changed nets.
