@@ -8,10 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test mode
-# test_mode is high throughout a scan test: u_pclk_mux clocks the apb domain from clk,
-# and the 56 clock gates of the rtl are held open. The 76 gates that synthesis infers
-# have their test pin on scan_en, so in capture they follow their functional enable.
-# scan_en is left free to time shift and capture alike.
+# test_mode is high throughout a scan test, so u_pclk_mux clocks the apb domain from clk
+# and the 56 clock gates of the rtl are open. the 76 gates that synthesis infers take
+# scan_en on their test pin, so in capture they follow their functional enable. scan_en
+# is left free to time shift and capture alike.
 set_case_analysis 1 [get_ports test_mode]
 
 # boundary drivers and loads

@@ -9,9 +9,9 @@ module obb_xprop_tb;
   localparam real RUN_END = 800.0;
 
   // core outputs are checked from 5 core cycles into the reset, the bound that the
-  // interface gives for agg_tready and dma_tvalid from the first clk edge at which the
-  // synchronizer samples the pin low (here the pins are low from time zero). apb outputs are checked from 4 pclk
-  // periods, which covers the two-stage synchronizer, a gate's latch cycle and one
+  // interface gives for agg_tready and dma_tvalid from the first clk edge that samples
+  // the pin low (the pins are low from time zero here). apb outputs are checked from 4
+  // pclk periods, which covers the two-stage synchronizer, a gate's latch cycle and one
   // reset edge.
   localparam real CORE_CHECK_START = 5.0;
   localparam real APB_CHECK_START = PCLK_OFFSET + 40.0;

@@ -1,6 +1,6 @@
 # obb: orbit block builder and DMA writer
 
-`obb` takes the link aggregator's stream of bunch crossings, packs it into orbit blocks of 512-bit beats with a header, a trailer and a CRC-32, stages them in six 4 KB pages of on-chip SRAM, and writes each page with a 32-byte descriptor into a host ring through the DMA write port of a PCIe Gen5 x16 controller. It is one flat block in ASAP7 at 1.0 GHz: 50,668 synthesized cells (64,075 routed, with the clock tree and hold buffers) and twelve fakeram7_64x256 macros on a 293.76 by 183.6 um outline.
+`obb` takes the link aggregator's stream of bunch crossings, packs it into orbit blocks of 512-bit beats with a header, a trailer and a CRC-32, stages them in six 4 KB pages of on-chip SRAM, and writes each page with a 32-byte descriptor into a host ring through the DMA write port of a PCIe Gen5 x16 controller. It is one flat block in ASAP7 at 1.0 GHz: 50,668 synthesized cells (64,075 routed, with the clock tree and hold buffers, in release 1.2's run 60) and twelve fakeram7_64x256 macros on a 293.76 by 183.6 um outline.
 
 ![layout](doc/layout.png)
 
