@@ -240,11 +240,16 @@ Attempt  Nets routed     Router markers, minutes  Checker's new    Next attempt
 
 So the checked loop converges once the router sees the held wires as FIXED: 223 new markers became 3 and then none, where run 85's loop with special wires and keep-out boxes went 208, 103, 57, 49. Attempt 5 routed the 3 nets of the check and, again, the 125 freed around the DRT-1231 pin, since the round keeps its list of such pins. Round 2 routed in two special attempts (13 markers, then 0), its checker found 43 new markers, its first FIXED attempt (37 nets) ended with 1 router marker, and its next (38 nets) was running at 08:32 UTC, when this record was written; nothing of round 2 is measured, and the run wrote no database. ``runs/95-route.txt`` holds the run's attempt, check and marker lines.
 
+Rebuild on a new machine (run 97)
+---------------------------------
+
+The build folder was empty on a new machine, so run 97 started ``make ports THREADS=8`` to rebuild release 1.2 and hold it to its digests. Synthesis to placement took 14 minutes and the tree 4 to 6, where run 60 took 9 minutes for both. The base design's detailed route was much slower: its first three passes took 51, 62 and 30 minutes (the first beside a CI run), where run 60's whole detailed route took 61 minutes. It was ended in its fourth pass, since the ECO round and the port ECO could not follow within the session. Nothing of release 1.2 was checked against its digests on this machine.
+
 Not done, and what follows
 --------------------------
 
 - No database of the ECO has passed sign-off. Run 81 failed on shorts and spacings against held wires and on 115 undecided registers in ``equiv``; the shorts have a remedy (commit 880dfc7, run 82), the undecided registers an own check that stands in (``make anf-equiv``, above), and the corner spacings against held wires a remedy since commit 6e1aa3a (FIXED wiring near the routes), shown on round 1 of run 95 only; run 85's loop with special wires had left 49 new markers after eight attempts (above).
 - Remedy since commit 6e1aa3a: later route attempts hold the wiring near the routes as FIXED (above, runs 90 to 95). Round 1 of run 95 closed with no new checker marker; a whole ``make eco-func`` with both rounds, and its sign-off, are still to run.
 - ``views/`` holds release 1.2's views. ``make faults`` (run 84, on run 80's database) passed all 12 fault cases, with ``route-diff-fault``, ``check-release-db-fault`` and ``def-shorts-fault`` (one M2 segment of a net copied into the next net of the port ECO's DEF) among them.
-- A clean ``make signoff`` would take about 6 h 20 min on 8 threads (run 60's 3 h 33 min to the port ECO, about 1 h 42 min for the ECO stage as runs 79 and 80 measured it, 7 min of hand-off, about 45 min of sign-off as run 81 took), over the budget of 5 h 30 min. The stage's time is mostly its route attempts, each a whole detailed route of the changed nets with the die's 1.4 million held shapes; an attempt that keeps the clean nets of the one before and routes only what the markers name would shorten it.
+- A clean ``make signoff`` would take about 6 h 20 min on 8 threads (run 60's 3 h 33 min to the port ECO, about 1 h 42 min for the ECO stage as runs 79 and 80 measured it, 7 min of hand-off, about 45 min of sign-off as run 81 took), over the budget of 5 h 30 min, on the machine of run 60; on the machine of run 97 the base design's route stage ran 2 h 56 min and did not finish. The stage's time is mostly its route attempts, each a whole detailed route of the changed nets with the die's 1.4 million held shapes; an attempt that keeps the clean nets of the one before and routes only what the markers name would shorten it.
 - ``flow/eco.tcl`` and ``flow/ports.tcl`` are not on the shared steps (above).

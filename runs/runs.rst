@@ -106,6 +106,7 @@ Run   Commit    Stage         WNS         TNS        Hold      Overflow  DRC    
 94    none      detail route  none        none       none      0         0      none        none      82          13-functional-eco
 95    6e1aa3a   ECO           none        none       none      none      none   none        none      83          13-functional-eco
 96    db4a1ec   equivalence   none        none       none      none      none   none        none      84          13-functional-eco
+97    7eade50   detail route  none        none       none      0         stop   none        none      85          13-functional-eco
 ====  ========  ============  ==========  =========  ========  ========  =====  ==========  ========  ==========  ==================
 
 Notes
@@ -279,3 +280,4 @@ Notes
 
 84. Run 96 is ``signoff run signoff/obb_func.toml --only equiv -j 2`` (signoff 1.6d) on run 80's database at commit db4a1ec, from 05:41 UTC, trying the pending item again: ``OPEN equiv 5 of 6 items passed``, the same 115 ``staged_term`` registers undecided, listed as open under the pending row's 'tool:' reason; ``SIGNOFF PARTIAL``.
 
+85. Run 97 is ``make ports THREADS=8`` from an empty build folder on a new machine (15 cores of an Intel Xeon at 2.00 GHz), started at 20:16 UTC at commit 2970338 with the shift SDC's new comment in the tree before the clock-tree stage, so that its inputs are those of commit 7eade50, to rebuild release 1.2 and hold it to its digests (``make check-release-db``). The clock-tree stage had stamped the old comment, so it was removed and run again (20:37 to 20:43). Commit 3ce710e changed that comment once more, after the run. Global route: no overflow, 57,572 nets, 892,438 um. It was ended by hand at 23:39 UTC in the fourth pass of the base design's detailed route, which could not reach the port ECO within the session: passes of 51 min (beside a CI run), 62 min and 30 min, peak 37.0 GB. No database of the route stage came of it.

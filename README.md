@@ -28,7 +28,7 @@ Release 1.3 is in progress and not released. It adds PAGE_WAIT_COUNT at 0x038, t
 - The scratch router checks only shorts against special wires. Since commit 6e1aa3a, once a round's spliced DEF routes cleanly, the nets that the router's checker names are routed again with the held wiring near their guides marked FIXED (`scripts/def_fixed.py`): the router does not rip FIXED wiring up but checks every rule against it. In run 95 (`make eco-func THREADS=12`, stopped with the session) round 1 closed: 223 new checker markers, then 3, then none, where run 85's loop had gone 208, 103, 57, 49. Round 2 was still routing; there is no new database yet.
 - Sign-off's `equiv` cannot decide 115 bits of the framer's `staged_term` (run 81), the CRC data term: ABC maps the whole flat design at once, so the patched synthesis groups those XOR trees otherwise than release 1.2's synthesis, from which the layout's come (all 128 cones differ in structure), and ABC with 40 and 400 times the check's conflict limit did not end in 40 minutes (run 88). `make anf-equiv` (`scripts/anf_equiv.py`) decides them exactly by their algebraic normal form over GF(2): 128 of 128 equal on run 80's database (run 89), and its fault case fails. `signoff/pending` lists `obb_func:equiv:registers` with a reason starting with 'tool:', and this check stands in for it. Tried again with signoff 1.6d (run 96): the same 115 registers undecided, shown as open under the pending row.
 - `make faults` passed all 12 fault cases on run 80's database (run 84), `route-diff-fault`, `check-release-db-fault` and `def-shorts-fault` among them. `anf-equiv-fault`, added since, was run by its commands (run 89), not by `make faults`.
-- Not yet done: a signed-off database of the ECO, its hand-off views (`views/` holds release 1.2's), and release 1.3's clean `make signoff`. A clean `make signoff` would now take about 6 h 20 min on 8 threads (run 60's 3 h 33 min to the port ECO, about 1 h 42 min for the ECO stage as runs 79 and 80 measured it, 7 min of hand-off and about 55 min of sign-off), over the 5 h 30 min budget.
+- Not yet done: a signed-off database of the ECO, its hand-off views (`views/` holds release 1.2's), and release 1.3's clean `make signoff`. A clean `make signoff` would now take about 6 h 20 min on 8 threads (run 60's 3 h 33 min to the port ECO, about 1 h 42 min for the ECO stage as runs 79 and 80 measured it, 7 min of hand-off and about 55 min of sign-off), over the 5 h 30 min budget. That estimate is from the machine of run 60. On the machine of run 97 the base design's route stage alone ran 2 h 56 min without finishing, and release 1.2 was not rebuilt there (`runs/13-functional-eco.rst`).
 
 `make signoff` now builds the functional ECO and runs `signoff run` on `signoff/obb_func.toml` alone. The base design's and the port ECO's configurations still run by name (`make signoff-run-obb`, `make signoff-run-obb_ports`), but a clean `make signoff` no longer runs them: their databases are release 1.2's, which the digest check confirms, and running them beside the final design's sign-off would lengthen the release run. Until release 1.3 is made, `views/` holds release 1.2's views, and the functional ECO's `rebuilt` check compares its own hand-off with them, so it fails until they are replaced from a signed-off ECO database.
 
