@@ -534,6 +534,8 @@ The self-checking testbench (``tb/obb_tb.sv`` with the host model ``tb/obb_host.
    * - ``+test=scenarios``
      - Directed cases from the protocol models, such as a completion with its request's first beat, the tag free list wrapping while two tags stay out, held descriptors in rings of 4 and 8, and RUN written behind a full page store.
 
+Every STATUS read of every run is also held against the DMA port. A request on the port, a transfer in progress or a tag in flight means that the core holds a page, so IDLE is low, and a read returns a snapshot taken at most 70 ns before its ``apb_ready``. A read that shows IDLE therefore fails unless the port was free in some cycle within those 70 ns and two cycles more. Each run prints how many of its STATUS reads found the port busy through that window. The scenarios run also reads IDLE low in two states in which the port is free or stalled: three pages waiting for ``dma_tready``, and a third page waiting for a slot of a ring of 2. In run 98 the twelve runs passed on the RTL as it is, and 9 of them failed with the load of the back end's idle register removed (``idle <= pages_free`` in ``obb_back.v``, which then holds its reset value). Of the three that passed, status made one STATUS read with the port busy through the window and read IDLE low in it, since that fault leaves the front's share of IDLE, and registers and reset_both made none.
+
 ``signoff run --only bench`` at commit a705cbd gave 0.9846 data beats per cycle, 1,792 data beats in 1,820 cycles over 28 pages of one block. This is 64/65, the rate at which the port carries full pages when completions return within the window. The same commit reached 100% of lines and branches in coverage, and the benches caught 30 of 30 mutants drawn over all modules and 20 of 20 in control logic. The RTL of commit 3f330c8 gave the same figures in sign-off run 23: 0.9846 data beats per cycle, 100% of 877 lines and 451 branches, and 30 of 30 and 20 of 20 mutants.
 
 On the patched design of release 1.3 (run 71) the workload run gives the same 0.9846. Between two reads inside the window, which end at 1,218.4 and 2,838.4 ns, PAGE_WAIT_COUNT rises by 25. In that stretch 24 to 26 pages started, and the cycles less an eighth of the words accepted at the aggregator port come to 23 to 27, depending on the age of each snapshot. All twelve runs pass.

@@ -367,6 +367,30 @@ module obb_tb;
     u_checker.note_run(0, $realtime);
   endfunction
 
+  // STATUS.IDLE against the DMA port
+  // a request on the port, a transfer in progress or a tag in flight means that the core
+  // holds a page, so IDLE is low. A read returns a snapshot taken at most 70 ns before its
+  // apb_ready, so a read that shows IDLE needs a cycle with the port free within those
+  // 70 ns; two cycles more cover the order in which the clock edge runs the bench's blocks.
+  localparam real IDLE_SNAPSHOT_NS = 70.0;
+  real port_free_time = 0.0;
+  int  idle_busy_reads = 0;
+
+  always @(posedge clk) begin
+    if (!dma_tvalid && !u_host.in_request && u_host.in_flight == 0) begin
+      port_free_time = $realtime;
+    end
+  end
+
+  function automatic void check_idle(input logic [31:0] status);
+    if (port_free_time < $realtime - IDLE_SNAPSHOT_NS - 2.0 * clk_period) begin
+      idle_busy_reads++;
+      if (status[STATUS_IDLE]) begin
+        fail($sformatf("STATUS.IDLE high with the DMA port busy since %0.1f ns", port_free_time));
+      end
+    end
+  endfunction
+
   // apb master
   int  apb_ticket_next = 0;
   int  apb_ticket_served = 0;
@@ -458,6 +482,9 @@ module obb_tb;
     apb_access(0, addr, 32'd0, 4'd0, data, slverr);
     if (slverr != expect_error) begin
       fail($sformatf("read of %h: apb_slverr %0d, expected %0d", addr, slverr, expect_error));
+    end
+    if (addr == REG_STATUS && !slverr) begin
+      check_idle(data);
     end
   endtask
 
@@ -1721,6 +1748,10 @@ module obb_tb;
     if (u_host.slots_issued != 0 || u_host.in_request) begin
       fail("stalled block: a request transferred while dma_tready was low");
     end
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_IDLE]) begin
+      fail("stalled block: STATUS.IDLE high with three pages waiting for dma_tready");
+    end
     first = u_host.page_start.size();
     u_host.ready_off = 0;
     start_software();
@@ -1758,6 +1789,10 @@ module obb_tb;
     #(1500.0);
     if (u_host.slots_issued != 2 || u_host.in_request) begin
       fail($sformatf("ring of 2: %0d pages written with CONS_IDX at 0", u_host.slots_issued));
+    end
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_IDLE]) begin
+      fail("ring of 2: STATUS.IDLE high with a third page waiting for a ring slot");
     end
     reg_expect(REG_PROD_IDX, 32'd2, "ring of 2: both slots written");
     consume_slot(software_next);
@@ -1912,6 +1947,7 @@ module obb_tb;
       "scenarios": test_scenarios();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("STATUS reads with the DMA port busy through the snapshot window: %0d", idle_busy_reads);
     finish_bench();
   end
 
