@@ -14,6 +14,8 @@ Release 1.2 (commit ad4d51e) is the signed-off release. It is one `make signoff 
 - `signoff run signoff/obb.toml --release`, the base design: `SIGNOFF PASS obb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 - Every own check passed on the port ECO's database, the port wire check among them (0 of 1,355 signal ports over 250 Ohm). The hand-off views that it built equal the committed ones in `views/`.
 
+Since commit 7abfe4f the sign-off bench also holds every STATUS read against the DMA port: IDLE may read high only if the port was free within the snapshot's 70 ns, so an IDLE that rises while the back end still holds a page fails. With it, release 1.2's RTL passes the bench, coverage and mutants (run 98: 12 runs, lines and branches 100%, mutants 30 of 30 and 20 of 20), and 9 of the 12 runs fail when the back end's idle register is never loaded (`runs/14-status-idle.rst`). Run 60, release 1.2's sign-off, ran the bench before that commit.
+
 Release 1.2 supersedes release 1.1 (commit bc6d10f, runs 51 and 52), whose database is its start. Release 1.1's placer had left port buffers anywhere between their register and their pin (368 signal port wires over 250 Ohm, up to 2.30 kOhm). `flow/ports.tcl` (`make ports`) moves every signal port's first cell to its pin, repairs what the move made slower, and routes the changed nets again. Every signal port's wire is now within 174 Ohm, and the clock tree, the logic, the ports and the outline are release 1.1's (`runs/12-port-eco.rst`). Release 1.0 (commit 6c283eb, run 49) was superseded by release 1.1, since its models held the SDC's output load. RTL freeze stands: the RTL of commit 3f330c8, the page count of six and the outline of 293.76 by 183.6 um are fixed, and the outline is one of the specification's locked limits.
 
 Release 1.3 is in progress and not released. It adds PAGE_WAIT_COUNT at 0x038, the core cycles in which the page writer waited for a free page, and raises the register map version in ID to 0x0101 (Design review, row I1), as a functional ECO on release 1.2's routed database (`runs/13-functional-eco.rst`):
