@@ -283,4 +283,4 @@ Notes
 
 85. Run 97 is ``make ports THREADS=8`` from an empty build folder on a new machine (15 cores of an Intel Xeon at 2.00 GHz), started at 20:16 UTC at commit 2970338 with the shift SDC's new comment in the tree before the clock-tree stage, so that its inputs are those of commit 7eade50, to rebuild release 1.2 and hold it to its digests (``make check-release-db``). The clock-tree stage had stamped the old comment, so it was removed and run again (20:37 to 20:43). Commit 3ce710e changed that comment once more, after the run. Global route: no overflow, 57,572 nets, 892,438 um. It was ended by hand at 23:39 UTC in the fourth pass of the base design's detailed route, which could not reach the port ECO within the session: passes of 51 min (beside a CI run), 62 min and 30 min, peak 37.0 GB. No database of the route stage came of it.
 
-86. Run 98 is ``signoff run signoff/obb.toml`` (signoff 1.6d) on the bench of commit 7abfe4f, from 16:22 UTC on the machine of run 97: ``--only lock,design,bench,coverage,mutants -j 8`` on the RTL as it is (every stage passed; 100% of lines and branches, mutants 30 of 30 and 20 of 20 caught, 0.9846 data beats a cycle), ``--only design,bench -j 6`` on a copy in which ``idle <= pages_free`` in ``rtl/obb_back.v`` was replaced by an empty statement (9 of the 12 runs failed, each on the STATUS.IDLE check; status, registers and reset_both passed), and ``signoff run signoff/obb_func.toml --only lock,design,bench -j 8`` on the patched design (every stage passed).
+86. Run 98 is ``signoff run signoff/obb.toml`` (signoff 1.6d) on the bench of commit 7abfe4f, from 16:22 UTC on a machine of the kind of run 97 (15 cores of an Intel Xeon at 2.00 GHz, with an empty build folder, so possibly not the same one): ``--only lock,design,bench,coverage,mutants -j 8`` on the RTL as it is (every stage passed; 100% of lines and branches, mutants 30 of 30 and 20 of 20 caught, 0.9846 data beats a cycle), ``--only design,bench -j 6`` on a copy in which ``idle <= pages_free`` in ``rtl/obb_back.v`` was replaced by an empty statement (9 of the 12 runs failed, each on the STATUS.IDLE check; status, registers and reset_both passed), and ``signoff run signoff/obb_func.toml --only lock,design,bench -j 8`` on the patched design (every stage passed).
